@@ -22,29 +22,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "clk_lnk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "clk_lnk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": false},
-    {"port": "rst_lnk_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lnk_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hxe_tb",
-    "files": ["tb/hxe_tb.sv"],
+    "files": [
+      "tb/hxe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_peer",
+      "+test=dedup",
+      "+test=tracker",
+      "+test=config",
+      "+test=receive",
+      "+test=backpressure",
+      "+test=flush",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_lnk",
+      "+test=reset_all"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hxe_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hxe_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hxe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

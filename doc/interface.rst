@@ -342,7 +342,9 @@ Status packets
 ~~~~~~~~~~~~~~
 
 A status packet has five 64-bit beats. It is sent after a status request,
-after a refused command and when a batch completes. A batch completes when
+after a refused command and when a batch completes. At most four status
+packets wait to be sent; an event that finds four waiting is still counted,
+but sends no packet of its own. A batch completes when
 every row of it has been written to the transmit FIFO as part of a packet.
 Counters are 16 bits wide, wrap around, and are cleared only by a core reset.
 
@@ -509,6 +511,8 @@ Places where requests meet
      - Commands and received packets are not ordered against each other.
        Software changes a way only while no packet in flight uses it; a
        lookup after the write's beat is taken plus 16 core cycles sees it.
+       Mapping writes stall the lookups, so the receive latency above holds
+       only while no mapping packet is being written.
    * - Send-list write to the buffer of a running batch
      - Refused: the packet is dropped, ``REFUSED`` counts it and a status
        packet reports it. The other buffer may be written at any time.
@@ -555,7 +559,10 @@ Resets
        received packets are dropped. Configuration state, send lists, mapping
        table and sent bits survive.
 
-While a domain is in reset, no port behind it asserts a ready or valid:
+While a domain is in reset, no port behind it asserts a ready or valid. Each
+such signal is low within 10 ns of the reset pin's falling edge, because the
+reset is sampled by its synchronizer first, and it stays low until the reset
+has ended:
 ``fab_in_ready`` and ``fab_out_valid`` are low during a core or fabric reset,
 ``agg_ready`` and ``agg_rsp_valid`` during a core reset, ``lnk_rx_ready`` during
 a link or core reset, and ``lnk_tx_valid`` during a link reset. The fabric's

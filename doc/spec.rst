@@ -1,0 +1,955 @@
+Bentbill-HXE specification
+==========================
+
+Bentbill-HXE is the halo exchange engine of the GNN training accelerator. The
+chip carries four of them, one per chip-to-chip link port. Each engine sends
+the feature rows of its chip's boundary nodes to up to eight peer chips and
+writes the rows that its peers send into a halo cache, which the aggregation
+engine reads. A row is 512 bits (32 BF16 features).
+
+The block is built in ASAP7 at a 1.0 GHz core clock. It holds about 48,000
+standard cells and 24 SRAM macros. Everything seen at the ports, including
+packet, configuration and status formats, is given in "Bentbill-HXE
+interface" and is not repeated here. This note covers the design behind the
+ports, its clocking and resets, the budgets that size it, its floorplan and
+clock tree, test, and verification.
+
+Block overview
+--------------
+
+.. code-block:: text
+
+   west (clk_lnk)         centre (clk_core)                      east (clk_fab, clk_core)
+
+   lnk_tx <-- TX FIFO <-- packer <-- pack buffers <-- tracker <-- fab_if <-- fab_in (returns)
+                             |                         ^   |
+                             |                 dedup --+   +--> fab_if --> fab_out (requests)
+                             |                   ^
+                             |            walker, send lists <-- cfg <-- fab_if <-- fab_in (configuration)
+                             |                                   |
+                             |                                   +--> fab_if --> fab_out (status)
+   lnk_rx --> link_if --> RX FIFO --> unpacker, mapping --> halo cache <--> agg port
+
+Send path:
+
+- Configuration packets arrive on the fabric inbound stream. ``hxe_cfg``
+  writes send-list entries into the idle buffer and mapping sets into the
+  mapping table.
+- A start-batch command starts ``hxe_walker`` on one send-list buffer. It
+  passes one entry a cycle to ``hxe_dedup``.
+- ``hxe_dedup`` reads the entry's sent bits, drops the peers already served
+  in this epoch, sets the others and passes the node with its surviving mask
+  to ``hxe_tracker``.
+- ``hxe_tracker`` issues one fabric read per node, with the entry index as
+  tag, and matches the returns, which may come out of order.
+- ``hxe_packer`` copies each returned row into one pack slot per surviving
+  peer and writes packets of up to seven rows into the transmit FIFO, from
+  which the link side sends them.
+
+Receive path:
+
+- ``hxe_link_if`` registers the receive port, and the receive FIFO carries
+  flits into the core domain.
+- ``hxe_unpacker`` frames the packets, looks up each global ID in the mapping
+  table and writes the row into the halo cache.
+- ``hxe_halo`` serves the aggregation port at a fixed latency of four cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``clk_core``
+     - 1.0 ns
+     - chip PLL
+     - every unit except the fabric stream registers and the link side
+   * - ``clk_fab``
+     - 2.0 ns
+     - ``clk_core`` divided by 2 in the chip clock generator
+     - fabric stream registers, phase toggle
+   * - ``clk_lnk``
+     - 1.0 ns
+     - link controller PLL, asynchronous
+     - receive port registers, link side of both link FIFOs
+
+Core and fabric clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_fab`` is a synchronous 2:1 relative of ``clk_core``. Every rising edge
+of ``clk_fab`` coincides with a rising edge of ``clk_core``. We call those core
+edges shared edges and the core edges between them mid edges.
+
+Every path between the two domains is timed by plain STA at one core period
+(1.0 ns), which is what the tool derives for a launch at a shared edge and a
+capture at the next mid edge, or a launch at a mid edge and a capture at the
+next shared edge. There is no multicycle path. The 512-bit inbound beat is the
+widest of these paths and drives the insertion match between the two trees
+(see `Clock tree and hold`_).
+
+The core learns the phase from a toggle register ``fab_phase`` in the fabric
+domain, which inverts at every ``clk_fab`` edge. The core samples it at every
+core edge into ``phase_sample`` and delays that once into
+``phase_delayed``. ``fab_edge_next`` (their XOR) is high exactly in the core
+cycles whose closing edge is a shared edge. Two rules follow from it:
+
+- The core capture of an inbound beat loads only at mid edges (its clock
+  gate is enabled while ``fab_edge_next`` is low). That is one core period
+  after the fabric register changed, so each beat is taken exactly once.
+- The outbound offer, the only core register that carries beats into the
+  fabric domain, loads only at mid edges. It is then stable for one core
+  period before the shared edge that samples it, and each offer is taken
+  once. Levels that the fabric registers sample (skid fill, drain, resets)
+  may change at any core edge.
+
+``hxe_fab_if`` carries two assertions that ``fab_edge_next`` alternates
+while the core is out of reset. The testbench checks every beat at the ports,
+which a wrong phase would drop or duplicate.
+
+Link clock
+~~~~~~~~~~
+
+``clk_lnk`` crosses to ``clk_core`` only inside the two ``hxe_link_fifo``
+instances, through these paths:
+
+- Gray-coded pointers and the transmit packet count, through ``hxe_sync``
+  (two stages).
+- The start-of-packet column of the receive FIFO, read on the core side only
+  at places that the synchronized write pointer has passed.
+- The flush request and acknowledgement of each side, through ``hxe_sync``.
+
+The macro data paths cross inside the two-clock register files. Each
+crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of
+1.0 ns and ``set_false_path -hold``. No clock groups are declared. Reset
+synchronizers are the only other asynchronous inputs.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low. Each is taken into every
+domain that must see it by its own ``hxe_reset_sync`` (three stages, the pin
+sampled on assertion and on release, bypassed by ``scan_mode``). All other
+flops use a synchronous active-high reset from those outputs, because no ASAP7
+scan flop has an asynchronous reset. Only control state is reset. Wide data
+registers are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer output
+     - Pin
+     - Domain
+     - Used by
+   * - ``core_rst``
+     - ``rst_core_n``
+     - ``clk_core``
+     - every core unit, core side of both link FIFOs
+   * - ``fab_rst_c``
+     - ``rst_fab_n``
+     - ``clk_core``
+     - ``hxe_fab_if`` (offer), ``hxe_cfg``, ``hxe_tracker``
+   * - ``fab_rst_f``
+     - ``rst_fab_n``
+     - ``clk_fab``
+     - fabric stream registers
+   * - ``core_rst_f``
+     - ``rst_core_n``
+     - ``clk_fab``
+     - fabric stream registers, phase toggle
+   * - ``lnk_rst``
+     - ``rst_lnk_n``
+     - ``clk_lnk``
+     - ``hxe_link_if``, link side of both link FIFOs
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The effects seen at the ports are listed in "Bentbill-HXE interface", section
+Resets. Inside the block they come about as follows.
+
+- ``rst_core_n`` clears every core queue, pipeline, list and counter. Both link
+  FIFOs flush through the handshake below. The link side of the transmit FIFO
+  first sends the rest of a packet that it has started. The tracker starts
+  its drain, and ``hxe_cfg`` drops configuration beats until one with
+  ``fab_in_sop`` set. The macros keep their contents, but the sent bits, send
+  lists and mapping table count as undefined, so the epoch is marked broken.
+- ``rst_fab_n`` clears the fabric stream registers and, in the core, the
+  outbound offer and the tracker's request register. The tracker then walks
+  its entries at one a cycle and counts every live one in ``FAB_DROPPED``,
+  which marks the epoch broken. It starts its drain, and ``hxe_cfg`` waits for
+  ``fab_in_sop`` as above. The walker and dedup stage hold until the tracker
+  takes entries again. No macro and no configuration register is touched.
+- ``rst_lnk_n`` clears the receive port registers and the link side of both
+  FIFOs, and both FIFOs flush. On the transmit side the core reports the
+  flits lost (``TX_FLUSHED``), and a packet that the packer is writing is
+  dropped whole with its slots freed (``rows_lost``). Both mark the epoch
+  broken. Rows still in pack slots are sent after the flush. On the receive
+  side the unpacker drops its partial packet, withdraws a half row whose
+  second half will not come, and waits for the next start of packet.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+Each link FIFO has a request and an acknowledgement in each direction, so a
+reset of either side, or of both, flushes both sides.
+
+1. A side in reset raises its request and holds its pointers and published
+   count at zero.
+2. The other side sees the request through two stages, clears its pointers and
+   answers with its acknowledgement. It stays in flush while it sees the
+   request. On the transmit FIFO after a core reset, the link side answers
+   only once it has sent the packet that it had started.
+3. When its reset has ended and the acknowledgement has been seen, the reset
+   side drops its request two cycles later. It has cleared its published
+   pointer by then, so the other side never leaves flush on a stale pointer.
+4. The other side leaves flush when it sees the request fall.
+
+A request depends only on its own side's reset and the acknowledgement it
+receives, so the two directions cannot hold each other.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum length (16 ns, in "Bentbill-HXE interface", section Clocks and
+resets) is set so that every domain that sees a reset is in reset, and every
+flush handshake that the reset starts has been acknowledged, before the pin
+is released. The release then needs only the fixed bounds of the interface.
+
+Times below count from the pin's falling edge. A synchronizer's first stage
+can go metastable once, so a three-stage reset synchronizer asserts within
+three periods of its clock, and a two-stage ``hxe_sync`` passes a level within
+two periods of the receiving clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizers asserted
+     - Handshake acknowledged
+     - Longest
+   * - ``rst_core_n``
+     - ``clk_core`` 3 ns, ``clk_fab`` 6 ns
+     - 3 + 1 + 2 + 1 + 2 = 9 ns (receive FIFO)
+     - 9 ns
+   * - ``rst_fab_n``
+     - ``clk_core`` 3 ns, ``clk_fab`` 6 ns
+     - none
+     - 6 ns
+   * - ``rst_lnk_n``
+     - ``clk_lnk`` 3 ns
+     - 3 + 1 + 2 + 1 + 2 = 9 ns (both FIFOs)
+     - 9 ns
+
+The handshake sum is the synchronizer, the request register, two stages into
+the other clock, the acknowledgement register and two stages back. The longest
+case is 9 ns. Adding the slowest synchronizer (6 ns) to a full round trip
+(about 6 ns) instead gives 12 ns, so 16 ns leaves at least 4 ns of margin in
+either count. Core pipelines need one cycle of the synchronized reset and add
+nothing. The transmit FIFO after a core reset is the exception. Its link side
+acknowledges only after finishing a started packet, which depends on
+``lnk_tx_ready``, so the transmit side is ready again only after that
+packet has gone out.
+
+Ports at reset entry
+~~~~~~~~~~~~~~~~~~~~
+
+A port follows its synchronized reset, not the pin. Every ready or valid that
+must fall is low within 10 ns of the pin's falling edge and stays low until
+the reset ends. A transfer accepted before that is lost with the rest of the
+traffic that the reset cuts. The testbench uses this 10 ns bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Reset
+     - Low within
+   * - ``fab_in_ready``, ``fab_out_valid``
+     - ``rst_core_n`` or ``rst_fab_n``
+     - 5 ns (core synchronizer, then the next fabric edge)
+   * - ``agg_ready``, ``agg_rsp_valid``
+     - ``rst_core_n``
+     - 4 ns
+   * - ``lnk_rx_ready``
+     - ``rst_lnk_n``
+     - 4 ns
+   * - ``lnk_rx_ready``
+     - ``rst_core_n``
+     - 8 ns (flush request into ``clk_lnk``, space register, ready register)
+   * - ``lnk_tx_valid``
+     - ``rst_lnk_n``
+     - 4 ns
+
+Fabric tags after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core or fabric reset the tracker drains for 2,048 core cycles,
+counted from the end of the later of the two synchronized resets. During the
+drain it issues no read, ``fab_in_ready`` is held high and every read return
+is counted as stale and dropped before the skid queue. The block therefore
+never holds a return back during the drain, and a return of a read issued
+before the reset arrives within the fabric's own worst latency. That latency
+must stay below 2,048 core cycles (2.048 us, about 21 times the nominal
+96 ns), which the integration notes ask of the chip.
+
+Memories
+--------
+
+Every macro sits behind a wrapper of our own, with our own simulation model,
+since the kit's models are wrong or missing for the register file and
+``fakeram7_64x256``. Single-port macros take one access a cycle, and read data
+is valid in the cycle after the address edge only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro (wrapper)
+     - Count
+     - Organisation
+     - Owner
+   * - send lists
+     - ``fakeram_256x64`` (``hxe_sram_256x64``)
+     - 2
+     - one per buffer, entries 2w and 2w + 1 in word w
+     - ``hxe_walker``
+   * - sent bits
+     - ``fakeram_256x128`` (``hxe_sram_256x128``)
+     - 2
+     - word = node[12:4], 16 nodes x 8 peers, bit = node[3:0] x 8 + peer,
+       even words (node[4] = 0) in macro 0, address node[12:5]
+     - ``hxe_dedup``
+   * - mapping table
+     - ``fakeram_256x128``
+     - 2
+     - 256 sets, ways 0 and 1 in macro A, ways 2 and 3 in macro B
+     - ``hxe_unpacker``
+   * - pack buffers
+     - ``fakeram7_64x256`` (``hxe_sram_64x256``)
+     - 2
+     - 64 shared slots, row bits [255:0] in one macro, [511:256] in the other
+     - ``hxe_packer``
+   * - halo cache
+     - ``fakeram_256x128``
+     - 8
+     - bank = row[1:0], two macros wide, address {row[8:2], half}
+     - ``hxe_halo``
+   * - link FIFOs
+     - ``fakeregfile_64x64`` (``hxe_regfile_64x64``)
+     - 8
+     - four in lockstep per FIFO, 64 flits of 256 bits, write mask tied high
+     - ``hxe_link_fifo``
+
+Macro area is 23,243 um2: 12 x 1,404.5 (256x128), 2 x 702.2 (256x64),
+2 x 1,556.1 (64x256) and 8 x 234.1 (register file).
+
+Units and pipeline
+------------------
+
+fab_if
+~~~~~~
+
+The fabric domain holds only the inbound and outbound stream registers and
+the phase toggle. The inbound register takes a beat when ``fab_in_valid`` and
+``fab_in_ready`` are high. Its core-side capture splits the beat by type into
+a one-cycle ``return_valid`` or ``config_valid`` pulse, with the data held for
+two core cycles.
+
+``fab_in_ready`` is a fabric register. It is high during the tracker's drain
+and otherwise when the skid queue, counting the return in the capture stage
+and the one taken at this edge, has room for one more (see `Skid queue`_).
+Configuration beats never lower it.
+
+The outbound offer is a core register loaded at mid edges. Status beats win
+over read requests, so a status packet that has started stays whole.
+``fab_out_valid`` holds its beat until ``fab_out_ready``.
+
+cfg
+~~~
+
+``hxe_cfg`` decodes configuration packets at line rate and never waits on
+engine state. Send-list and mapping data go through a queue of four 512-bit
+beats. It writes one 64-bit send-list word a cycle (eight cycles a beat) and
+one mapping set a cycle (two a beat). A mapping write takes both mapping
+macros for its cycle, and a lookup waits. A data beat that finds the queue
+full is dropped and counted in ``CFG_ERRORS``.
+
+It refuses these commands, counts them in ``REFUSED`` and sends a status
+packet:
+
+- a send-list write to the buffer of the running batch,
+- start batch while a batch runs or while the epoch is broken,
+- new epoch unless the walker, dedup stage, tracker, skid queue and pack slots
+  are all idle.
+
+A start batch takes effect once the data beats queued ahead of it have been
+written, so a list loaded just before its start command is complete when the
+walker reads it. Up to four status requests and refusals wait for their
+status packets, and a batch completion has a flag of its own. A status packet
+cut by a fabric reset is sent again whole.
+
+It owns the registers, counters and the status packet builder. The epoch is
+marked broken by a core reset, by a read counted in ``FAB_DROPPED``, by a
+transmit flush that dropped flits and by a packet that the packer lost to a
+flush. Only new epoch clears it.
+
+walker
+~~~~~~
+
+The walker owns both send-list macros. On start batch it reads its buffer from
+entry 0 on, one macro read giving two entries, and passes one entry a cycle to
+the dedup stage on a valid/ready handshake. It stops after the first entry
+with the last flag, or after entry 511. ``hxe_cfg`` writes the other buffer
+through the walker's write port at the same time.
+
+dedup
+~~~~~
+
+The sent-bit update is a read-modify-write loop, pipelined as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - s1
+     - address to the sent-bit macro, unless the entry continues a run
+   * - s2
+     - macro read, data registered at the end of the stage
+   * - s3
+     - merge of the entry's mask into the youngest copy of its word, surviving
+       mask out
+   * - pending
+     - the run's merged word, written back once when the run ends
+   * - write
+     - write-back to the macro
+   * - written
+     - copy kept for a lookup whose read was issued before the write landed
+
+An entry whose word equals that of the entry just ahead skips the macro read
+and merges into the pending word. Every merge compares its word with the
+pending, write and written copies and takes the youngest, falling back to the
+registered macro data. This closes the A-B-A case, where A' would otherwise
+read word A before A's write lands. A read that meets a write-back in the same
+macro stalls the walker for one cycle. The merge and compare form a
+single-cycle loop on registers, and the macro data is registered before use.
+
+Nodes with a surviving mask go to the tracker through an eight-entry queue.
+New epoch clears the 512 words in 256 cycles, both macros at once.
+
+tracker
+~~~~~~~
+
+``GATHER_ENTRIES`` entries (default 64, 32 to 96). An entry holds the node, its
+surviving mask and a live bit, and its index is the tag. Allocation is a
+registered two-level find-first-free over groups of eight. The request
+address is ``ROW_BASE`` + node. A return reads its entry by tag in one stage,
+clears the live bit and pushes the row, node and mask into the skid queue in
+the next. A return whose tag has no live entry, or that arrives during the
+drain, is counted in ``STALE_RETURNS`` and dropped.
+
+The drain rule is given under `Fabric tags after a reset`_. A tag freed by
+the reset is never reused before the drain ends, because no entry is
+allocated during the drain.
+
+packer
+~~~~~~
+
+The 64 pack slots are shared by all peers. A free-slot FIFO holds the free
+slot numbers, and each peer keeps a linked list of its slots in claim order.
+
+- Claim. The head row of the skid queue takes one slot per surviving peer, one
+  peer a cycle, lowest peer first. Both pack-buffer macros are written in the
+  same cycle. With no free slot the claim waits, and the skid queue fills
+  behind it.
+- Packet. A peer is eligible with 7 rows, or with at least one row once the
+  batch has no more rows coming. Eligible peers are served round robin, so the
+  order of packets between peers is free. The chosen peer's slots are popped
+  one a cycle, and their global IDs (``NODE_BASE`` + node) are built for the
+  header while the previous packet is still being sent.
+- Launch. A packet starts only when ``tx_space`` covers its 3 to 15 flits plus
+  every flit still owed by the packet before and one more. It is then written
+  one flit a cycle with no gap.
+- Read. A row is read from both macros in one cycle, at launch and then while
+  the low flit of the row before is presented. The high half waits in a hold
+  register. Claims write in the other cycles. The slot returns to the free
+  FIFO in the cycle of its read, so it can be claimed again in the next.
+
+If the transmit FIFO starts a flush while a packet is being written, the
+whole packet is dropped and its slots are freed. Incomplete packets hold at
+most 6 x 8 = 48 slots, so whenever all 64 are taken some peer has 7 rows and
+can send. The claim stage cannot deadlock as long as the link drains.
+
+Link FIFOs
+~~~~~~~~~~
+
+Both FIFOs are ``hxe_link_fifo``, four register files in lockstep with 7-bit
+pointers (six address bits and a wrap bit). The read side has an output
+register and reads the macro again every cycle until that register takes the
+flit, so backpressure needs no skid buffer. A place is released when its flit
+has left the output register, and the released pointer goes back to the write
+side in Gray code.
+
+- Receive (write ``clk_lnk``, read ``clk_core``). The write pointer crosses in
+  Gray code. Each flit's start-of-packet bit is written into a 64 x 1 flop
+  column beside the macros and read at the head place.
+- Transmit (write ``clk_core``, read ``clk_lnk``). The core side publishes a
+  6-bit Gray-coded packet count, which steps by one when a packet's last
+  flit is written, so one bit changes at a time. The link side reads each
+  header, takes the packet's length (1 + 2 x rows) from its row count one
+  cycle later and reads on to the end of the packet. It marks the header with
+  ``lnk_tx_sop`` from this framing, so the transmit FIFO needs no
+  start-of-packet column. The FIFO's output register drives the
+  ``lnk_tx_*`` pins.
+
+Publishing whole packets lets the link side finish a started packet after a
+core reset, since the flits are already in the macros and the length is
+already known.
+
+link_if
+~~~~~~~
+
+``hxe_link_if`` holds the receive port registers. The flit and its
+start-of-packet bit are registered on ``clk_lnk``. ``lnk_rx_ready`` is
+registered and is high only while the receive FIFO has room for 3 flits, for
+the flit in the input register, the one that can be taken while ready is
+high and the one taken as it falls. The FIFO reports no room in reset and
+in flush. The transmit pins are driven by the transmit FIFO's output
+register.
+
+unpacker
+~~~~~~~~
+
+The unpacker takes one flit a cycle from the receive FIFO. After any flush it
+drops flits until one with start of packet. It checks each header, counts a
+malformed packet once in ``RX_ERRORS`` and drops it up to the next start of
+packet. A start of packet inside a packet cuts it, and the cut packet's
+queued rows and lookups are discarded.
+
+The ID lookup runs one ID a cycle from the header, ahead of the rows. The
+first ID goes to the mapping macros straight from the flit, a cycle before the
+header register, to keep row 0 within the receive budget. The set is the XOR
+of the ID's four bytes. The way data is registered after the macro read, and
+the four-way compare has a stage of its own. Results wait in an eight-entry
+queue and rows in a four-flit queue. A row's first half takes the head result,
+and its second half goes to the same halo row. A first half left without its
+second half by a cut or a flush is withdrawn from the halo queue.
+
+halo
+~~~~
+
+Four banks by ``row[1:0]``, each two ``fakeram_256x128`` wide (256 bits) and
+256 deep (128 rows x 2 halves). The aggregation read pipeline is given under
+`Aggregation latency`_. A read wins its bank.
+
+Each bank has its own two-place write queue, so a write to a free bank passes
+one that waits for a busy bank, and one bank's writes stay in order. A first
+half waits uncommitted until its second half arrives. A packet cut between the
+two halves therefore leaves the row unchanged. ``agg_ready`` is a register
+that goes high one cycle after ``core_rst`` falls.
+
+Throughput and port budgets
+---------------------------
+
+The link sets the send rate. A full packet is 15 flits carrying 7 rows, so
+the link carries 7/15 = 0.467 rows per ``clk_lnk`` cycle, 466.7 per 1,000
+cycles or 239 Gb/s of payload. The locked goal is 443 rows per 1,000 cycles,
+95% of that. The demands below are at link rate with k peers per node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Demand
+     - Capacity
+     - Margin at k = 1
+   * - link flits
+     - 15 per packet
+     - 1 per ``clk_lnk`` cycle
+     - none, sets the rate
+   * - fabric requests, returns
+     - 0.467 / k per core cycle
+     - 0.5 (one beat per fabric cycle)
+     - 7%
+   * - tracker entries
+     - 0.467 x 104 = 49
+     - ``GATHER_ENTRIES`` (64)
+     - 31%
+   * - pack-buffer claim writes
+     - 0.467 per cycle (one per row copy)
+     - 8 free cycles per 15-flit packet = 0.533
+     - 14%
+   * - walker and dedup
+     - 0.467 / k entries per cycle, 0.933 with half the pairs served
+     - 1 per cycle
+     - 7%
+   * - halo writes
+     - 14/15 = 0.933 half rows per cycle
+     - 3 free banks of 4 while reads take one
+     - about 3x
+
+Tracker depth
+~~~~~~~~~~~~~
+
+An entry lives from allocation to the return's match. That is the 96 ns
+fabric latency plus about 4 core cycles on the way out (request register,
+offer at a mid edge, fabric register) and about 4 back (fabric register, mid
+edge capture, match, push), so about 104 cycles. At one peer per node the
+link needs 0.467 rows a cycle, so 0.467 x 104 = 49 entries must be
+outstanding. With 64 entries the fabric's 0.5 beats a cycle is the limit
+rather than the tracker. We expect the workload to miss 443 below about 47
+entries (0.443 x 104). At 32 entries we expect 32 / 104 = 0.31 rows a
+cycle, about 300 per 1,000. ``GATHER_ENTRIES`` is finally set within 32 to 96
+from the cell count at the first synthesis.
+
+Skid queue
+~~~~~~~~~~
+
+The skid queue holds 4 rows. ``fab_in_ready`` is a fabric register, so the
+value set at fabric edge E admits a return at E + 2. It must leave a place for
+that return and for one taken at E itself, which the core has not seen yet.
+The fill that ready is set from counts the queue and the return in the
+capture stage, but not the pops. Ready is set when that fill is at most 3, or
+at most 2 when a return is taken at E.
+
+At one return per fabric cycle the capture stage always holds one, so ready
+stays high as long as the queue holds at most one row when ready is set. A
+claim stage that takes each row within two cycles therefore never stops the
+stream. The remaining place covers short claim stalls, which come from the
+pack-buffer reads during a packet and from rows with more than one peer. With
+3 places a row waiting one cycle longer would already drop ready. An
+assertion in the tracker checks that the queue never overflows.
+
+Halo write queues
+~~~~~~~~~~~~~~~~~
+
+Each bank queue holds one row (two half rows). That is the smallest depth at
+which a row waiting for a bank that the aggregation port is reading does not
+hold up rows for the other three banks. Reads take at most one bank a cycle,
+so three banks can always be written. A single shared queue would give 0.75
+writes a cycle against the 0.933 needed. The unpacker stalls only when the
+next row goes to a bank whose queue still holds a row.
+
+Configuration queue and send-list spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full 512-bit send-list beat is eight 64-bit words and takes eight core
+cycles to write, while beats can arrive every two. The four-beat queue holds
+one packet's data. At one word a cycle a four-beat packet drains in 32 core
+cycles, so packets that start at least 32 core cycles (16 fabric cycles)
+apart never overflow it. A 512-entry list is 32 data beats in 8 packets, 40
+beats in all, and loads in 256 core cycles. Mapping data drains at two sets a
+cycle, which is line rate.
+
+Loading the next list while sending is a budget on the inbound stream. A
+512-entry batch at one peer per node returns 512 rows, and with its 40
+configuration beats the stream carries 552 beats, which take 1,104 core
+cycles. The link needs 512 / 0.467 = 1,097 cycles for the same rows, so
+sending falls at most to 512 / 1,104 x 1,000 = 464 rows per 1,000 cycles,
+above 443. Loading the mapping table (160 beats) during a batch is not
+budgeted. It belongs to the start of a graph.
+
+Aggregation latency
+~~~~~~~~~~~~~~~~~~~
+
+A request present at the pins in core cycle n has its data at the pins in
+cycle n + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+     - Budget in the cycle before
+   * - n + 1
+     - request registered
+     - 450 ps input delay, 550 ps to the register
+   * - n + 2
+     - bank macros take the address (read wins the bank)
+     - bank decode, address mux
+   * - n + 3
+     - macro data registered
+     - 240 ps macro read, wire
+   * - n + 4
+     - ``agg_rsp_data`` launched
+     - 4:1 bank mux
+   * - (pins)
+     - data valid in cycle n + 4
+     - 450 ps output delay
+
+The request, data and response registers are placed in the east channel
+between the halo rows, so every stage stays short.
+
+Receive budget
+~~~~~~~~~~~~~~
+
+A row's first flit leaves the receive FIFO at edge r when the unpacker takes
+it, and both halves must be written into the halo cache by edge r + 7 unless
+its bank is busy with reads. For row 0 of a packet (the tightest case, since
+its lookup starts only one cycle earlier from the header flit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - r - 1
+     - header taken, mapping macros take the set of ID 0
+   * - r
+     - first flit into the row queue, way data registered
+   * - r + 1
+     - second flit into the row queue, compare result into the result queue
+   * - r + 2
+     - first half into its bank queue, uncommitted
+   * - r + 3
+     - second half into the bank queue, first half committed
+   * - r + 4
+     - first half written
+   * - r + 5
+     - second half written
+
+This leaves 2 cycles of slack. Later rows have their results ready before
+their flits. A mapping write from ``hxe_cfg`` takes the mapping macros for a
+cycle and delays the lookup by that cycle, and a whole mapping packet (up to
+eight sets) delays it by up to eight. The 7-cycle budget therefore holds only
+while no mapping packet is being written, and the integration notes ask
+software to load the mapping table while no packets are received. The
+port-level consequence, when a received row can be read, is given in
+"Bentbill-HXE interface", section Aggregation read port.
+
+Floorplan
+---------
+
+The figures here are a first estimate. They will be replaced by the
+measured synthesized area, and the outline is fixed from that.
+
+Outline
+~~~~~~~
+
+- Standard cells: about 48,000 at about 0.14 um2, 6,700 um2.
+- Macros: 23,243 um2.
+- At 54% starting utilization (cells and macros over core), the core is
+  (6,700 + 23,243) / 0.54 = 55,500 um2.
+- At 1.3:1 (west to east over south to north) that is about 268 um by
+  207 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed by data flow, in R0 or MY only, on the manufacturing grid,
+with 2 um halos and channels of at least 8 um on pin sides. Soft blockages
+keep logic out of narrower channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Reason
+   * - transmit FIFO (4)
+     - north-west, 2 x 2
+     - MY (pins face east)
+     - link pins on the west edge, core side toward the centre
+   * - receive FIFO (4)
+     - south-west, 2 x 2
+     - MY
+     - as above
+   * - halo cache (8)
+     - east edge, one row of four at north-east and one at south-east
+     - R0 (pins face west)
+     - fixed 4-cycle aggregation latency at the east port
+   * - pack buffers (2)
+     - stacked just west of the east channel
+     - R0 (pins face west, toward the packer)
+     - the 512-bit return enters at the east edge
+   * - mapping (2)
+     - centre-south
+     - R0
+     - lookup between receive FIFO and halo cache
+   * - sent bits (2), send lists (2)
+     - centre-north
+     - R0
+     - with walker, dedup and configuration logic
+
+Tracker and packer logic sits between the pack buffers and the transmit
+FIFOs. The transmit and receive flits each get one register stage on their
+way across the block (the packer's flit register and the unpacker's row
+queue).
+
+Pins by edge
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - west
+     - link transmit and receive, ``clk_lnk``, ``rst_lnk_n``
+     - 520
+     - M4, M6
+   * - east
+     - fabric inbound (524), fabric outbound (75), aggregation (269)
+     - 868
+     - M4, M6
+   * - north
+     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, test port
+     - 38
+     - M5
+
+The east edge is 207 um long and has 4,300 M4 and 3,230 M6 tracks. The
+aggregation pins stay within the span of the channel. Clock pins sit at north
+centre.
+
+East channel
+~~~~~~~~~~~~
+
+The two halo rows are 168 um tall together (2 x 84 um), which leaves a
+channel of about 39 um at the east edge between them. It holds the
+aggregation pipeline, the fabric stream registers and the core-side capture
+of the 512-bit return. The fabric pins in front of the halo macros reach the
+channel over the macros, which block M1 to M4 only, by M6 and then M5 or M7.
+No repeater can stand over a macro, so the supply straps over the halo rows
+are spaced to leave those tracks free.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails on the standard-cell rows.
+- M5 and M6 straps over the core.
+- M7 straps as the block's supply pins.
+- M5 straps onto every macro's M4 supply pins.
+
+Signals use M2 to M7. The static IR-drop limit is 3% per rail, with the
+macros taken at 1.2 mW for each 256x128 or 64x256 macro and 0.6 mW for each
+smaller one (22.8 mW in all). Logic power comes from the workload run's
+activity once the design is placed.
+
+Clock tree and hold
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (SS)
+     - Value
+   * - skew per domain, macro clock pins included
+     - 80 ps
+   * - insertion delay per domain
+     - 350 ps at most
+   * - ``clk_core`` to ``clk_fab`` insertion
+     - within 40 ps
+   * - hold buffers
+     - under 10% of standard-cell area
+
+- Three trees, one per clock, from pins at north centre.
+- Clock buffers and clock gates are LVT. With RVT buffers the insertion from
+  the north-centre pins to the far corners is estimated at about 370 ps before
+  clock gates, over the limit. Clock wire is estimated on M5.
+- ``clk_core`` and ``clk_fab`` are matched in insertion because STA checks
+  hold on the 512-bit inbound beat against the core edge that coincides with
+  its launch, across the two trees.
+- The fakeram hold requirement is 50 ps at every corner. Macro clock pins
+  are hung on early taps, 30 to 35 ps ahead of the flops that feed them at
+  SS. Macro inputs then need few hold buffers, and the 240 ps macro read paths
+  gain the same margin. The offset shrinks to about half at FF. A larger offset
+  would add to a tree spread of about 30 ps and OCV and break the 80 ps skew
+  limit, which we measure with the macro clock pins included. Inputs that
+  still miss hold get one buffer.
+- Hold buffers are expected on the 512-bit fab-to-core transfer, on about
+  3,500 macro input pins at FF and on scan shift inside each domain. Our
+  estimate is about 6% of standard-cell area.
+- Flops and clock buffers use RVT, with LVT and SLVT for repair. SLVT stays at
+  or below 25% of cells.
+
+The insertion, skew and hold figures are estimates until the clock tree is
+built and measured.
+
+Design for test
+---------------
+
+- Full scan with 16 chains, sorted by domain: chains 0 to 11 on
+  ``clk_core``, 12 and 13 on ``clk_fab``, 14 and 15 on ``clk_lnk``. No chain
+  crosses a domain, so no lockup latch is needed.
+- No chain ends on the first stage of a synchronizer.
+- Flops are swapped to scan flops and stitched after synthesis. Until then
+  ``scan_out`` is tied low and ``scan_in`` is unused.
+- Every wide register group (row, flit and entry registers) sits behind an
+  ``hxe_clock_gate``, whose SE input is ``scan_en``, so shift opens every gate.
+- ``scan_mode`` makes every reset synchronizer pass its pin straight through.
+- Shift runs at 100 MHz on all three clock pins, in phase. Hold in shift is
+  checked within each domain only.
+
+Verification
+------------
+
+The reference model (``model/``, Python) follows "Bentbill-HXE interface" at
+the level of packets, rows and counters. It covers dedup over an epoch, the
+per-peer row sets and packet rules, status counters, and on receive the hash,
+four-way lookup, halo contents, mapping misses and malformed packets. Its
+generator writes the stimulus and expected results into ``tests/cases/``.
+
+The self-checking top-level testbench is written from the interface, apart
+from the RTL. It has at most 12 runs, under 40 s together, each with a
+watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained send, one peer per node over all eight peers, link always
+       ready, 96 ns fabric latency, the next send list loaded during the
+       window, prints ``FIGURE tx_rows_per_kcycle`` (at least 443), activity
+       for power
+   * - ``single_peer``
+     - every row to one peer, prints ``FIGURE tx_single_peer_rows_per_kcycle``
+       (at least 443)
+   * - ``dedup``
+     - same-word runs, A-B-A word patterns, repeated pairs, a second list in
+       one epoch with half its pairs served
+   * - ``tracker``
+     - tracker full, out-of-order returns, a return with a stale tag
+   * - ``config``
+     - configuration between returns under pack-slot backpressure, refused
+       commands (busy buffer, start batch, new epoch while busy), send-list
+       packets at the minimum spacing, malformed packets
+   * - ``receive``
+     - packets at link rate with an aggregation read every cycle, latency
+       n + 4, when a received row becomes readable, mapping miss,
+       ``RX_ENABLE`` clear, malformed packets
+   * - ``backpressure``
+     - random ready patterns on the link and fabric streams
+   * - ``reset_core``, ``reset_fab``, ``reset_lnk``
+     - each reset alone in mid-traffic (mid-packet both ways, mid
+       configuration packet), late returns, framing recovery, broken epoch,
+       new epoch and replay until every pair arrives, an access on each port
+       in the first cycle after the reset, no transfer accepted in reset
+   * - ``reset_all``
+     - all resets together at 16 ns from a random start state, and a 16 ns
+       pulse placed in each cycle of a transmit and a receive crossing
+   * - ``flush``
+     - partial packets at batch end, the slot and skid cases behind the send
+       rate
+
+Scripts of our own cover what ``signoff`` does not measure:
+
+- a scan shift simulation through every chain, once chains are stitched,
+- a short four-state simulation (Icarus) in which no control output is
+  unknown after reset,
+- the floorplan and scan check in CI on the placed design,
+- skew with macro clock pins, insertion and the core-to-fabric match, and the
+  hold-buffer share, on the routed design.
+
+The run records keep the workload figure at ``GATHER_ENTRIES`` = 32. At the
+time of writing none of these scripts has run, the 32-entry figure has not
+been taken and no design has been routed. The figures in `Floorplan`_ and
+`Clock tree and hold`_ stay estimates until they are measured.

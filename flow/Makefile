@@ -1,0 +1,117 @@
+# Included from the repository root, so every path counts from there.
+
+include flow/config.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR     ?= build/flow
+RUN_LIB_DIR  ?= $(FLOW_DIR)/lib
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+PYTHON       ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN_TOP TOP_PARAMETERS MACROS SDC_FUNC SDC_SHIFT
+export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL PIN_LAYERS_HOR PIN_LAYERS_VER
+export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 SCAN_CHAINS PLACE_DENSITY THREADS REPAIR_VT
+export CTS_BUFFERS CTS_CLOCK_GATE CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
+export TMPDIR = /tmp
+
+STAMP = $(PYTHON) flow/stamp.py
+STAGE_RUN = mkdir -p $(FLOW_DIR)/$(1) && STAGE_DIR=$(FLOW_DIR)/$(1)
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PY  = $(OPENROAD) -python -exit -threads $(THREADS)
+
+SETTINGS = $(foreach name,$(1),$(name)="$($(name))")
+
+.PHONY: synth floorplan taps pdn scan gplace resize place ci-flow flow-clean FORCE
+FORCE:
+
+synth:     $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v
+floorplan: $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb
+taps:      $(FLOW_DIR)/taps/$(DESIGN_TOP).odb
+pdn:       $(FLOW_DIR)/pdn/$(DESIGN_TOP).odb
+scan:      $(FLOW_DIR)/scan/$(DESIGN_TOP).odb
+gplace:    $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+resize:    $(FLOW_DIR)/resize/$(DESIGN_TOP).odb
+place:     $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+
+# RUN-TIME LIBERTY
+# Yosys hands these to ABC, which reads no compressed files.
+$(RUN_LIB_DIR)/.done:
+	mkdir -p $(RUN_LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(RUN_LIB_DIR)/$$(basename $$lib .gz) ;; *) cp $$lib $(RUN_LIB_DIR)/ ;; esac; \
+	done
+	touch $@
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/inputs.sha256: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) flow/synth.tcl flow/stamp.py -- \
+	  $(call SETTINGS,DESIGN_TOP TOP_PARAMETERS MACROS CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL)
+
+$(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v: $(FLOW_DIR)/synth/inputs.sha256 $(RUN_LIB_DIR)/.done
+	$(call STAGE_RUN,synth) $(YOSYS) -q -l $(FLOW_DIR)/synth/synth.log -c flow/synth.tcl
+
+# PHYSICAL STAGES
+# Each stage reads the database of the one before it and the settings that it
+# names, and runs again only when the content of one of them has changed.
+FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL PIN_LAYERS_HOR PIN_LAYERS_VER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+COMMON_FILES = flow/load.tcl $(SDC_FUNC) flow/stamp.py
+
+$(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/floorplan.tcl flow/floorplan.py -- $(call SETTINGS,$(FLOORPLAN_SETTINGS) MACROS PDN_M6_STRAP)
+
+$(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb: $(FLOW_DIR)/floorplan/inputs.sha256
+	$(call STAGE_RUN,floorplan) $(OPENROAD_RUN) -log $(FLOW_DIR)/floorplan/init.log flow/floorplan.tcl
+	STAGE_DIR=$(FLOW_DIR)/floorplan $(OPENROAD_PY) -log $(FLOW_DIR)/floorplan/macros_pins.log flow/floorplan.py
+
+$(FLOW_DIR)/taps/inputs.sha256: $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/taps.tcl -- $(call SETTINGS,TAP_CELL TAP_DISTANCE MACRO_HALO)
+
+$(FLOW_DIR)/taps/$(DESIGN_TOP).odb: $(FLOW_DIR)/taps/inputs.sha256
+	$(call STAGE_RUN,taps) INPUT_DB=$(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/taps/taps.log flow/taps.tcl
+
+$(FLOW_DIR)/pdn/inputs.sha256: $(FLOW_DIR)/taps/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/pdn.tcl -- $(call SETTINGS,PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5)
+
+$(FLOW_DIR)/pdn/$(DESIGN_TOP).odb: $(FLOW_DIR)/pdn/inputs.sha256
+	$(call STAGE_RUN,pdn) INPUT_DB=$(FLOW_DIR)/taps/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/pdn/pdn.log flow/pdn.tcl
+
+$(FLOW_DIR)/scan/inputs.sha256: $(FLOW_DIR)/pdn/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< flow/scan.py flow/stamp.py -- $(call SETTINGS,SCAN_CHAINS)
+
+$(FLOW_DIR)/scan/$(DESIGN_TOP).odb: $(FLOW_DIR)/scan/inputs.sha256
+	mkdir -p $(FLOW_DIR)/scan
+	STAGE_DIR=$(FLOW_DIR)/scan INPUT_DB=$(FLOW_DIR)/pdn/$(DESIGN_TOP).odb $(OPENROAD_PY) -log $(FLOW_DIR)/scan/scan.log flow/scan.py
+
+$(FLOW_DIR)/gplace/inputs.sha256: $(FLOW_DIR)/scan/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/gplace.tcl -- $(call SETTINGS,PLACE_DENSITY THREADS)
+
+$(FLOW_DIR)/gplace/$(DESIGN_TOP).odb: $(FLOW_DIR)/gplace/inputs.sha256
+	$(call STAGE_RUN,gplace) INPUT_DB=$(FLOW_DIR)/scan/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/gplace/gplace.log flow/gplace.tcl
+
+$(FLOW_DIR)/resize/inputs.sha256: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/resize.tcl -- $(call SETTINGS,REPAIR_VT THREADS)
+
+$(FLOW_DIR)/resize/$(DESIGN_TOP).odb: $(FLOW_DIR)/resize/inputs.sha256
+	$(call STAGE_RUN,resize) INPUT_DB=$(FLOW_DIR)/gplace/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/resize/resize.log flow/resize.tcl
+
+$(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/resize/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/place.tcl -- $(call SETTINGS,THREADS)
+
+$(FLOW_DIR)/place/$(DESIGN_TOP).odb: $(FLOW_DIR)/place/inputs.sha256
+	$(call STAGE_RUN,place) INPUT_DB=$(FLOW_DIR)/resize/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/place/place.log flow/place.tcl
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement, then its own checks on that database.
+ci-flow: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+	mkdir -p $(FLOW_DIR)/ci
+	STAGE_DIR=$(FLOW_DIR)/ci INPUT_DB=$< $(OPENROAD_RUN) -log $(FLOW_DIR)/ci/ci.log flow/ci_checks.tcl
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
+	  $(FLOW_DIR)/gplace $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/ci

@@ -1,0 +1,75 @@
+yosys -import
+
+set top $::env(DESIGN_TOP)
+set out $::env(STAGE_DIR)
+set lib_dir $::env(RUN_LIB_DIR)
+
+# LIBRARIES
+# Flops come from the RVT sequential library alone. ABC maps the logic onto LVT
+# and RVT, and SLVT is left for timing repair so that its share stays small.
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set logic_libs {}
+foreach vt $::env(SYNTH_LOGIC_VT) {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend logic_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib]
+  }
+}
+
+foreach lib [concat $seq_lib $logic_libs] {
+  read_liberty -lib -overwrite $lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty -lib $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+
+# ELABORATION
+set parameters {}
+foreach {name value} $::env(TOP_PARAMETERS) {
+  lappend parameters -G $name=$value
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$parameters {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+synth -flatten -noabc -top $top
+opt_clean -purge
+
+# Registers take the names of the nets that they drive, so that reports,
+# exceptions and equivalence points read like the RTL.
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+
+set abc_args [list -D $::env(CLOCK_PERIOD_PS)]
+foreach lib $logic_libs {
+  lappend abc_args -liberty $lib
+}
+abc {*}$abc_args {*}$dont_use
+setundef -zero
+splitnets
+opt_clean -purge
+
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
+insbuf -buf {*}$::env(BUFFER_CELL)
+
+# REPORTS
+tee -o $out/check.rpt check -assert -mapped
+set stat_args {}
+foreach lib [concat $seq_lib $logic_libs] {
+  lappend stat_args -liberty $lib
+}
+foreach macro $::env(MACROS) {
+  lappend stat_args -liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+tee -o $out/stat.rpt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.synth.v

@@ -1,0 +1,2369 @@
+`timescale 1ns/1ps
+
+module hxe_tb;
+
+  // PORTS
+
+  logic         clk_core;
+  logic         clk_fab;
+  logic         clk_lnk;
+  logic         rst_core_n;
+  logic         rst_fab_n;
+  logic         rst_lnk_n;
+  logic [255:0] lnk_tx_data;
+  logic         lnk_tx_sop;
+  logic         lnk_tx_valid;
+  logic         lnk_tx_ready;
+  logic [255:0] lnk_rx_data;
+  logic         lnk_rx_sop;
+  logic         lnk_rx_valid;
+  logic         lnk_rx_ready;
+  logic         fab_in_valid;
+  logic         fab_in_type;
+  logic         fab_in_sop;
+  logic         fab_in_last;
+  logic [6:0]   fab_in_tag;
+  logic [511:0] fab_in_data;
+  logic         fab_in_ready;
+  logic         fab_out_valid;
+  logic         fab_out_type;
+  logic [6:0]   fab_out_tag;
+  logic         fab_out_last;
+  logic [63:0]  fab_out_data;
+  logic         fab_out_ready;
+  logic         agg_req_valid;
+  logic [9:0]   agg_req_addr;
+  logic         agg_rsp_valid;
+  logic [255:0] agg_rsp_data;
+  logic         agg_ready;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  hxe dut (.*);
+
+  // CONSTANTS
+
+  localparam int GATHER_ENTRIES = 64;
+  localparam int NODES = 8192;
+  localparam int HALF_ROWS = 1024;
+  localparam int CORE = 0;
+  localparam int FAB = 1;
+  localparam int LNK = 2;
+
+  localparam logic [7:0] OP_WRITE_REG = 8'h01;
+  localparam logic [7:0] OP_SEND_LIST = 8'h02;
+  localparam logic [7:0] OP_MAPPING = 8'h03;
+  localparam logic [7:0] OP_START = 8'h04;
+  localparam logic [7:0] OP_NEW_EPOCH = 8'h05;
+  localparam logic [7:0] OP_STATUS = 8'h06;
+
+  localparam logic [7:0] REG_CHIP_ID = 8'h00;
+  localparam logic [7:0] REG_NODE_BASE = 8'h01;
+  localparam logic [7:0] REG_ROW_BASE = 8'h02;
+  localparam logic [7:0] REG_CONTROL = 8'h03;
+
+  localparam int REASON_REQUEST = 0;
+  localparam int REASON_COMPLETE = 1;
+  localparam int REASON_REFUSED = 2;
+
+  localparam logic [2:0] DEFAULT_CHIP_ID = 3'd5;
+  localparam logic [31:0] DEFAULT_NODE_BASE = 32'h00A0_0000;
+  localparam logic [31:0] DEFAULT_ROW_BASE = 32'h0040_0000;
+  localparam logic [31:0] DEDUP_NODE_BASE = 32'h7FFF_FF00;
+
+  localparam real RESET_SETTLE_NS = 10.0;    // pin to port, through three synchronizer stages of clk_fab
+  localparam real MIN_RESET_NS = 16.0;
+  localparam int DRAIN_CYCLES = 2048;
+  localparam int LANDED_CYCLES = 400;        // a half-row older than this is taken as written
+
+  // RUN CONTROL
+
+  string      test_name;
+  int         seed;
+  real        core_period;
+  real        lnk_period;
+  real        drive_core;
+  real        drive_fab;
+  real        drive_lnk;
+  int         errors;
+  string      first_error;
+  bit         judge;
+  longint     core_cycle;
+  longint     fab_cycle;
+  longint     lnk_cycle;
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (errors == 0) begin
+      first_error = message;
+    end
+    errors++;
+    $display("%0.3f ns ERROR %s", now_ns(), message);
+    if (errors >= 25) begin
+      finish_run();
+    end
+  endtask
+
+  // ROW CONTENTS
+
+  function automatic logic [31:0] hash32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [511:0] row_data(input logic [31:0] key);
+    logic [511:0] row;
+    logic [31:0] salt;
+    for (int index = 0; index < 16; index++) begin
+      salt = 32'(index + 1) * 32'h9E3779B9;
+      row[32*index +: 32] = hash32(key ^ salt);
+    end
+    return row;
+  endfunction
+
+  function automatic int popcount8(input logic [7:0] mask);
+    int count;
+    count = 0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      count += int'(mask[bit_index]);
+    end
+    return count;
+  endfunction
+
+  // CASE FILES
+
+  logic [31:0]  list_words [0:4095];
+  logic [31:0]  expect_words [0:4095];
+  logic [343:0] rx_lines [0:255];
+  logic [63:0]  map_words [0:1023];
+  logic [35:0]  halo_words [0:511];
+  logic [31:0]  count_words [0:7];
+
+  int list_start [0:15];
+  int list_length [0:15];
+  int list_count;
+  int batch_start [0:15];
+  int batch_length [0:15];
+  int batch_count;
+  int rx_packet_count;
+
+  task automatic read_lists(input string name);
+    int position;
+    for (int index = 0; index < 4096; index++) begin
+      list_words[index] = 32'hFFFF_FFFF;
+      expect_words[index] = 32'hFFFF_FFFF;
+    end
+    $readmemh({"tests/cases/", name, "_lists.hex"}, list_words);
+    $readmemh({"tests/cases/", name, "_expect.hex"}, expect_words);
+    position = 0;
+    list_count = 0;
+    while (list_words[position] != 32'hFFFF_FFFF && list_words[position][31]) begin
+      list_start[list_count] = position + 1;
+      list_length[list_count] = int'(list_words[position][15:0]);
+      position += 1 + list_length[list_count];
+      list_count++;
+    end
+    position = 0;
+    batch_count = 0;
+    while (expect_words[position] != 32'hFFFF_FFFF && expect_words[position][31]) begin
+      batch_start[batch_count] = position + 1;
+      batch_length[batch_count] = int'(expect_words[position][15:0]);
+      position += 1 + batch_length[batch_count];
+      batch_count++;
+    end
+    if (list_count == 0 || batch_count == 0) begin
+      fail($sformatf("case files of %s missing or empty", name));
+    end
+  endtask
+
+  task automatic read_stream(input string name);
+    logic [343:0] lines [0:255];
+    for (int index = 0; index < 256; index++) begin
+      lines[index] = '0;
+    end
+    $readmemh({"tests/cases/", name, "_rx.hex"}, lines);
+    rx_packet_count = int'(lines[0][15:0]);
+    for (int index = 0; index < 255; index++) begin
+      rx_lines[index] = lines[index + 1];
+    end
+    if (rx_packet_count == 0) begin
+      fail($sformatf("receive stream %s missing or empty", name));
+    end
+  endtask
+
+  task automatic read_map();
+    for (int index = 0; index < 1024; index++) begin
+      map_words[index] = '0;
+    end
+    $readmemh("tests/cases/map.hex", map_words);
+    if (map_words[0] == '0 && map_words[1] == '0 && map_words[2] == '0 && map_words[1023] == '0) begin
+      fail("mapping table case file missing");
+    end
+  endtask
+
+  // RESETS
+
+  realtime reset_assert_time [0:2];
+  realtime reset_release_time [0:2];
+  bit      reset_pin_low [0:2];
+  int      reset_count [0:2];
+
+  function automatic bit in_reset(input int domain);
+    return reset_pin_low[domain] && now_ns() >= reset_assert_time[domain] + RESET_SETTLE_NS;
+  endfunction
+
+  function automatic bit reset_near(input int domain, input real window_ns);
+    return reset_pin_low[domain] || now_ns() < reset_release_time[domain] + window_ns;
+  endfunction
+
+  function automatic bit reset_since(input int domain, input real since_ns);
+    return reset_pin_low[domain] || reset_release_time[domain] >= since_ns;
+  endfunction
+
+  task automatic drive_reset_pin(input int domain, input logic value);
+    case (domain)
+      CORE: rst_core_n = value;
+      FAB: rst_fab_n = value;
+      default: rst_lnk_n = value;
+    endcase
+  endtask
+
+  task automatic assert_reset(input int domain);
+    reset_assert_time[domain] = now_ns();
+    reset_pin_low[domain] = 1'b1;
+    reset_count[domain]++;
+    drive_reset_pin(domain, 1'b0);
+    reset_asserted_hook(domain);
+  endtask
+
+  task automatic release_reset(input int domain);
+    reset_release_time[domain] = now_ns();
+    reset_pin_low[domain] = 1'b0;
+    drive_reset_pin(domain, 1'b1);
+    reset_released_hook(domain);
+  endtask
+
+  task automatic pulse_resets(input bit [2:0] domains, input real length_ns);
+    for (int domain = 0; domain < 3; domain++) begin
+      if (domains[domain]) begin
+        assert_reset(domain);
+      end
+    end
+    #(length_ns);
+    for (int domain = 0; domain < 3; domain++) begin
+      if (domains[domain]) begin
+        release_reset(domain);
+      end
+    end
+  endtask
+
+  // Ports become ready within their stated bound once the last reset behind them ends.
+  task automatic check_ready_after(input int port);
+    realtime ended;
+    realtime limit;
+    bit seen;
+    case (port)
+      0: begin
+        ended = reset_release_time[CORE] > reset_release_time[FAB] ? reset_release_time[CORE] : reset_release_time[FAB];
+        limit = ended + 17 * core_period;
+      end
+      1: begin
+        ended = reset_release_time[CORE] > reset_release_time[LNK] ? reset_release_time[CORE] : reset_release_time[LNK];
+        limit = ended + 17 * lnk_period + (reset_release_time[CORE] == ended ? 16 * core_period : 0.0);
+      end
+      default: begin
+        ended = reset_release_time[CORE];
+        limit = ended + 9 * core_period;
+      end
+    endcase
+    seen = 1'b0;
+    while (now_ns() <= limit && !seen) begin
+      case (port)
+        0: begin
+          @(posedge clk_fab);
+          seen = fab_in_ready;
+        end
+        1: begin
+          @(posedge clk_lnk);
+          seen = lnk_rx_ready;
+        end
+        default: begin
+          @(posedge clk_core);
+          seen = agg_ready;
+        end
+      endcase
+    end
+    if (port == 1 && !lnk_rx_valid) begin
+      seen = 1'b1;
+    end
+    if (!seen && !reset_pin_low[CORE] && !reset_pin_low[FAB] && !reset_pin_low[LNK]) begin
+      fail($sformatf("%s not ready %0.1f ns after the reset ended at %0.3f",
+                     port == 0 ? "fab_in_ready" : port == 1 ? "lnk_rx_ready" : "agg_ready", limit - ended, ended));
+    end
+  endtask
+
+  // CLOCKS
+
+  task automatic run_core_clocks();
+    forever begin
+      #(core_period / 2.0);
+      clk_core = 1'b1;
+      clk_fab = ~clk_fab;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_link_clock();
+    #(0.37 * core_period);
+    forever begin
+      #(lnk_period / 2.0);
+      clk_lnk = 1'b1;
+      #(lnk_period / 2.0);
+      clk_lnk = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk_core) core_cycle++;
+  always @(posedge clk_fab) fab_cycle++;
+  always @(posedge clk_lnk) lnk_cycle++;
+
+  // The core learns the fabric phase from its own register, so every clk_fab edge must fall on a clk_core edge.
+  always @(posedge clk_fab) begin
+    if (clk_core !== 1'b1) begin
+      fail("clk_fab edge without a clk_core edge");
+    end
+  end
+
+  // REGISTERS AS WRITTEN
+
+  logic [2:0]  chip_id;
+  logic [31:0] node_base;
+  logic [31:0] row_base;
+  bit          rx_enable;
+  realtime     rx_enable_changed;
+
+  // SEND SCOREBOARD
+
+  logic [7:0] allow_mask [0:NODES-1];        // pairs that may be sent in this epoch
+  logic [7:0] expect_mask [0:NODES-1];       // pairs that must be sent by the next check
+  logic [7:0] sent_mask [0:NODES-1];
+  bit         exact_epoch;
+  int         reads_expected;
+  int         packets_expected;
+  int         rows_expected;
+  int         batches_expected;
+  bit         rows_sent_exact;
+
+  int         ret_node [0:16383];
+  int         ret_total;
+  int         peer_last_return [0:7];
+
+  int         tx_rows;                       // rows completed at lnk_tx since power-on
+  int         tx_rows_since_reset;
+  int         tx_packets;
+  int         tx_packets_since_reset;
+  longint     tx_row_cycle [0:16383];
+  longint     tx_last_flit_cycle;
+  int         tx_peer_rows [0:7];
+  int         tx_peer_packets [0:7];
+  int         expect_peer_packets [0:7];
+
+  task automatic clear_epoch();
+    for (int node = 0; node < NODES; node++) begin
+      allow_mask[node] = '0;
+      expect_mask[node] = '0;
+      sent_mask[node] = '0;
+    end
+    exact_epoch = 1'b1;
+  endtask
+
+  // Rows of a batch are allowed at once; they must all have arrived at the next epoch check.
+  task automatic expect_batch(input int batch);
+    int reads;
+    int peer_rows [0:7];
+    logic [31:0] word;
+    reads = 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      peer_rows[peer] = 0;
+    end
+    for (int index = 0; index < batch_length[batch]; index++) begin
+      word = expect_words[batch_start[batch] + index];
+      allow_mask[word[12:0]] |= word[23:16];
+      expect_mask[word[12:0]] |= word[23:16];
+      if (word[23:16] != 0) begin
+        reads++;
+      end
+      for (int peer = 0; peer < 8; peer++) begin
+        peer_rows[peer] += int'(word[16 + peer]);
+      end
+    end
+    reads_expected += reads;
+    for (int peer = 0; peer < 8; peer++) begin
+      packets_expected += (peer_rows[peer] + 6) / 7;
+      expect_peer_packets[peer] += (peer_rows[peer] + 6) / 7;
+      rows_expected += peer_rows[peer];
+    end
+  endtask
+
+  function automatic int batch_rows(input int batch);
+    int rows;
+    logic [31:0] word;
+    rows = 0;
+    for (int index = 0; index < batch_length[batch]; index++) begin
+      word = expect_words[batch_start[batch] + index];
+      rows += popcount8(word[23:16]);
+    end
+    return rows;
+  endfunction
+
+  task automatic check_epoch_complete(input string where);
+    int missing;
+    int first_node;
+    missing = 0;
+    first_node = -1;
+    for (int node = 0; node < NODES; node++) begin
+      if (sent_mask[node] != expect_mask[node]) begin
+        missing++;
+        if (first_node < 0) begin
+          first_node = node;
+        end
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d nodes not sent as expected, first node %0d sent %02h expected %02h",
+                     where, missing, first_node, sent_mask[first_node], expect_mask[first_node]));
+    end
+  endtask
+
+  task automatic record_pair(input int peer, input int node);
+    int position;
+    if (!allow_mask[node][peer]) begin
+      fail($sformatf("row of node %0d sent to peer %0d, which no batch of this epoch asks for", node, peer));
+      return;
+    end
+    if (sent_mask[node][peer]) begin
+      fail($sformatf("row of node %0d sent twice to peer %0d in one epoch", node, peer));
+      return;
+    end
+    sent_mask[node][peer] = 1'b1;
+    position = peer_last_return[peer] + 1;
+    while (position < ret_total && ret_node[position] != node) begin
+      position++;
+    end
+    if (position >= ret_total) begin
+      fail($sformatf("row of node %0d to peer %0d out of the order of its returns", node, peer));
+    end else begin
+      peer_last_return[peer] = position;
+    end
+  endtask
+
+  // LINK TRANSMIT MONITOR
+
+  int          tx_ready_mode;                // 0 always, 1 random, 2 held low
+  int          tx_ready_percent;
+  bit          tx_in_packet;
+  int          tx_flit_index;
+  int          tx_row_count;
+  int          tx_peer;
+  int          tx_nodes [0:6];
+  bit          tx_prev_valid;
+  bit          tx_prev_taken;
+  logic [256:0] tx_prev_flit;
+  bit          tx_reset_seen;
+  longint      tx_first_sop_cycle;
+  realtime     tx_first_sop_time;
+
+  task automatic tx_flit(input logic sop, input logic [255:0] data);
+    logic [31:0] global_id;
+    logic [31:0] node;
+    logic [511:0] row;
+    int row_index;
+    if (!tx_in_packet) begin
+      if (!sop) begin
+        fail("lnk_tx flit outside a packet without sop");
+        return;
+      end
+      if (tx_first_sop_time < 0) begin
+        tx_first_sop_time = now_ns();
+      end
+      if (data[7:0] != 8'h01) fail($sformatf("lnk_tx header type %02h", data[7:0]));
+      if (data[11:8] == 0 || data[11:8] > 7) begin
+        fail($sformatf("lnk_tx header row count %0d", data[11:8]));
+        return;
+      end
+      if (data[15] != 1'b0 || data[31:19] != '0) fail("lnk_tx header reserved bits set");
+      if (data[18:16] != chip_id) fail($sformatf("lnk_tx source chip %0d, CHIP_ID is %0d", data[18:16], chip_id));
+      tx_row_count = int'(data[11:8]);
+      tx_peer = int'(data[14:12]);
+      for (int index = 0; index < 7; index++) begin
+        global_id = data[32*index + 32 +: 32];
+        if (index < tx_row_count) begin
+          node = global_id - node_base;
+          if (node >= NODES) begin
+            fail($sformatf("lnk_tx global ID %08h is not NODE_BASE plus a node index", global_id));
+            node = 0;
+          end
+          tx_nodes[index] = int'(node);
+        end else if (global_id != '0) begin
+          fail($sformatf("lnk_tx unused ID slot %0d holds %08h", index, global_id));
+        end
+      end
+      tx_in_packet = 1'b1;
+      tx_flit_index = 1;
+      return;
+    end
+    if (sop) begin
+      fail("lnk_tx packet cut short by a new sop");
+      tx_in_packet = 1'b0;
+      tx_flit(sop, data);
+      return;
+    end
+    row_index = (tx_flit_index - 1) / 2;
+    row = row_data(row_base + 32'(tx_nodes[row_index]));
+    if (data != row[256*((tx_flit_index - 1) % 2) +: 256]) begin
+      fail($sformatf("lnk_tx row data of node %0d (peer %0d, half %0d) does not match its ID",
+                     tx_nodes[row_index], tx_peer, (tx_flit_index - 1) % 2));
+    end
+    if ((tx_flit_index - 1) % 2 == 1) begin
+      tx_row_cycle[tx_rows % 16384] = lnk_cycle;
+      tx_rows++;
+    end
+    tx_flit_index++;
+    if (tx_flit_index == 1 + 2 * tx_row_count) begin
+      tx_in_packet = 1'b0;
+      tx_packets++;
+      tx_packets_since_reset++;
+      tx_peer_packets[tx_peer]++;
+      for (int index = 0; index < tx_row_count; index++) begin
+        record_pair(tx_peer, tx_nodes[index]);
+        tx_rows_since_reset++;
+        tx_peer_rows[tx_peer]++;
+      end
+    end
+  endtask
+
+  always @(posedge clk_lnk) begin
+    bit taken;
+    taken = lnk_tx_valid && lnk_tx_ready;
+    if (judge) begin
+      if (in_reset(LNK) && lnk_tx_valid) fail("lnk_tx_valid high during link reset");
+      if (tx_prev_valid && !tx_prev_taken && !tx_reset_seen && !reset_pin_low[LNK]) begin
+        if (!lnk_tx_valid || {lnk_tx_sop, lnk_tx_data} != tx_prev_flit) begin
+          fail("lnk_tx flit changed or withdrawn before it was taken");
+        end
+      end
+      if (taken) begin
+        tx_flit(lnk_tx_sop, lnk_tx_data);
+        tx_last_flit_cycle = lnk_cycle;
+      end
+    end
+    tx_prev_valid = lnk_tx_valid;
+    tx_prev_taken = taken;
+    tx_prev_flit = {lnk_tx_sop, lnk_tx_data};
+    tx_reset_seen = reset_pin_low[LNK];
+    #(drive_lnk);
+    case (tx_ready_mode)
+      0: lnk_tx_ready = 1'b1;
+      1: lnk_tx_ready = ($urandom_range(99) < tx_ready_percent);
+      default: lnk_tx_ready = 1'b0;
+    endcase
+  end
+
+  // FABRIC MODEL
+
+  typedef struct packed {
+    logic [6:0]  tag;
+    logic [31:0] address;
+    logic [63:0] due_ps;
+    logic        late;                       // read dropped at a reset, returned anyway
+    logic        injected;                   // tag with no read behind it
+  } fabric_return_t;
+
+  typedef struct packed {
+    logic         sop;
+    logic         last;
+    logic         spaced;                    // wait for the send-list spacing
+    logic         list_data;                 // first data beat of a send-list packet
+    logic [15:0]  hold;                      // idle fabric cycles before this beat
+    logic [511:0] data;
+  } config_beat_t;
+
+  fabric_return_t pending_returns [$];
+  config_beat_t   config_queue [$];
+
+  int          fab_latency_ns;
+  int          fab_extra_ns;                 // random extra latency for out-of-order returns
+  int          fab_out_ready_percent;
+  int          fab_in_gap_percent;
+  bit          fab_out_hold_low;
+  bit          outstanding [0:127];
+  logic [31:0] outstanding_address [0:127];
+  int          outstanding_count;
+  int          max_outstanding;
+  int          reads_taken;
+  int          returns_taken;
+  int          stale_expected;
+  int          stale_slack;
+  int          dropped_slack;
+  int          dropped_at_reset;
+  realtime     config_last_taken_time;
+  realtime     list_start_times [$];
+  realtime     drain_until;
+  realtime     last_list_data_time;
+  int          config_pushed;
+  int          config_taken;
+  bit          config_in_packet;
+  int          config_hold;
+  int          fab_in_source;                // 0 idle, 1 return, 2 configuration
+  fabric_return_t fab_in_return;
+  bit          fab_out_prev_valid;
+  bit          fab_out_prev_taken;
+  logic [72:0] fab_out_prev_beat;
+  bit          fab_out_reset_seen;
+  int          status_beat_index;
+  logic [319:0] status_bits;
+  logic [319:0] status_queue [$];
+  bit          prefer_config;
+
+  function automatic logic [63:0] now_ps();
+    return 64'(longint'(now_ns() * 1000.0));
+  endfunction
+
+  task automatic fabric_request(input logic [6:0] tag, input logic [63:0] data, input logic last);
+    fabric_return_t read;
+    logic [31:0] node;
+    if (!last) fail("fab_out read request without last");
+    if (status_beat_index != 0) fail("fab_out read request inside a status packet");
+    if (tag >= GATHER_ENTRIES) fail($sformatf("fab_out tag %0d above the tracker size", tag));
+    if (outstanding[tag]) fail($sformatf("fab_out tag %0d reused while its read is outstanding", tag));
+    if (data[63:32] != '0) fail("fab_out request data above bit 31 not zero");
+    node = data[31:0] - row_base;
+    if (node >= NODES) fail($sformatf("fab_out row address %08h is not ROW_BASE plus a node index", data[31:0]));
+    if (now_ns() < drain_until) fail($sformatf("read issued %0.1f ns before the drain time ends", drain_until - now_ns()));
+    read.tag = tag;
+    read.address = data[31:0];
+    read.due_ps = now_ps() + 64'(fab_latency_ns * 1000) + 64'(fab_extra_ns == 0 ? 0 : $urandom_range(fab_extra_ns) * 1000);
+    read.injected = 1'b0;
+    reads_taken++;
+
+    // A read taken while its reset has not yet acted is dropped by the engine.
+    if (reset_pin_low[CORE] || reset_pin_low[FAB]) begin
+      read.late = 1'b1;
+      dropped_slack++;
+      pending_returns.push_back(read);
+      return;
+    end
+    outstanding[tag] = 1'b1;
+    outstanding_address[tag] = data[31:0];
+    outstanding_count++;
+    if (outstanding_count > max_outstanding) max_outstanding = outstanding_count;
+    read.late = 1'b0;
+    pending_returns.push_back(read);
+  endtask
+
+  task automatic fabric_status(input logic [6:0] tag, input logic [63:0] data, input logic last);
+    if (tag != '0) fail("fab_out status beat with a nonzero tag");
+    status_bits[64*status_beat_index +: 64] = data;
+    if (last != (status_beat_index == 4)) fail($sformatf("fab_out status beat %0d with last %0d", status_beat_index, last));
+    if (last || status_beat_index == 4) begin
+      status_queue.push_back(status_bits);
+      status_beat_index = 0;
+    end else begin
+      status_beat_index++;
+    end
+  endtask
+
+  task automatic fabric_return_taken(input fabric_return_t read);
+    logic [31:0] node;
+    // A return taken between a reset pin and its effect may be used or dropped.
+    if (read.late && (reset_pin_low[CORE] || reset_pin_low[FAB])) begin
+      stale_slack++;
+      dropped_slack++;
+      ret_node[ret_total % 16384] = int'(read.address - row_base);
+      ret_total++;
+      return;
+    end
+    if (read.late || read.injected) begin
+      stale_expected++;
+      return;
+    end
+    outstanding[read.tag] = 1'b0;
+    outstanding_count--;
+    returns_taken++;
+    node = read.address - row_base;
+    ret_node[ret_total % 16384] = int'(node);
+    ret_total++;
+  endtask
+
+  // Reads in flight at a core or fabric reset are forgotten by the engine, but the
+  // memory system still returns them, so they become late returns.
+  task automatic forget_outstanding();
+    dropped_at_reset = outstanding_count;
+    for (int index = 0; index < pending_returns.size(); index++) begin
+      pending_returns[index].late = 1'b1;
+    end
+    if (fab_in_source == 1) begin
+      fab_in_return.late = 1'b1;
+    end
+    for (int tag = 0; tag < 128; tag++) begin
+      outstanding[tag] = 1'b0;
+    end
+    outstanding_count = 0;
+  endtask
+
+  function automatic int due_return();
+    int chosen;
+    logic [63:0] now;
+    chosen = -1;
+    now = now_ps();
+    for (int index = 0; index < pending_returns.size(); index++) begin
+      if (pending_returns[index].due_ps <= now && (chosen < 0 || pending_returns[index].due_ps < pending_returns[chosen].due_ps)) begin
+        chosen = index;
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic bit config_available();
+    if (config_queue.size() == 0 || config_hold > 0) return 1'b0;
+    if (config_queue[0].spaced && now_ns() < last_list_data_time + 30.0 * core_period) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic present_config();
+    config_beat_t beat;
+    beat = config_queue[0];
+    fab_in_source = 2;
+    fab_in_valid = 1'b1;
+    fab_in_type = 1'b1;
+    fab_in_sop = beat.sop;
+    fab_in_last = beat.last;
+    fab_in_tag = '0;
+    fab_in_data = beat.data;
+  endtask
+
+  task automatic present_return(input int index);
+    fab_in_return = pending_returns[index];
+    pending_returns.delete(index);
+    fab_in_source = 1;
+    fab_in_valid = 1'b1;
+    fab_in_type = 1'b0;
+    fab_in_sop = 1'b1;
+    fab_in_last = 1'b1;
+    fab_in_tag = fab_in_return.tag;
+    fab_in_data = row_data(fab_in_return.injected ? ~fab_in_return.address : fab_in_return.address);
+  endtask
+
+  task automatic fab_in_idle();
+    fab_in_source = 0;
+    fab_in_valid = 1'b0;
+    fab_in_type = 1'b0;
+    fab_in_sop = 1'b0;
+    fab_in_last = 1'b0;
+    fab_in_tag = '0;
+    fab_in_data = '0;
+  endtask
+
+  always @(posedge clk_fab) begin
+    bit out_taken;
+    bit in_taken;
+    int chosen;
+    config_beat_t beat;
+    out_taken = fab_out_valid && fab_out_ready;
+    in_taken = fab_in_valid && fab_in_ready;
+    if (judge) begin
+      if ((in_reset(CORE) || in_reset(FAB)) && fab_in_ready) fail("fab_in_ready high during a core or fabric reset");
+      if ((in_reset(CORE) || in_reset(FAB)) && fab_out_valid) fail("fab_out_valid high during a core or fabric reset");
+      if (fab_out_prev_valid && !fab_out_prev_taken && !fab_out_reset_seen && !reset_pin_low[CORE] && !reset_pin_low[FAB]) begin
+        if (!fab_out_valid || {fab_out_type, fab_out_tag, fab_out_last, fab_out_data} != fab_out_prev_beat) begin
+          fail("fab_out beat changed or withdrawn before it was taken");
+        end
+      end
+      if (out_taken) begin
+        if (fab_out_type == 1'b0) begin
+          fabric_request(fab_out_tag, fab_out_data, fab_out_last);
+        end else begin
+          fabric_status(fab_out_tag, fab_out_data, fab_out_last);
+        end
+      end
+      if (in_taken) begin
+        if (fab_in_source == 1) begin
+          fabric_return_taken(fab_in_return);
+        end else if (fab_in_source == 2) begin
+          beat = config_queue.pop_front();
+          config_taken++;
+          config_in_packet = !beat.last;
+          if (beat.list_data) last_list_data_time = now_ns();
+          if (beat.spaced) list_start_times.push_back(now_ns());
+          config_last_taken_time = now_ns();
+        end
+        fab_in_source = 0;
+      end
+    end
+    fab_out_prev_valid = fab_out_valid;
+    fab_out_prev_taken = out_taken;
+    fab_out_prev_beat = {fab_out_type, fab_out_tag, fab_out_last, fab_out_data};
+    fab_out_reset_seen = reset_pin_low[CORE] || reset_pin_low[FAB];
+    #(drive_fab);
+
+    // Router port, reset together with rst_fab_n
+    if (reset_pin_low[FAB] || !judge) begin
+      if (fab_in_source == 1) begin
+        pending_returns.push_front(fab_in_return);
+      end
+      fab_in_idle();
+      fab_out_ready = 1'b0;
+    end else begin
+      fab_out_ready = !fab_out_hold_low && ($urandom_range(99) < fab_out_ready_percent);
+      if (fab_in_source != 0 && !in_taken) begin
+        // beat held until taken
+      end else begin
+        fab_in_idle();
+        if (config_hold > 0) begin
+          config_hold--;
+        end else if (config_queue.size() > 0 && config_queue[0].hold != 0) begin
+          config_hold = int'(config_queue[0].hold);
+          config_queue[0].hold = '0;
+        end
+        if (fab_in_gap_percent != 0 && $urandom_range(99) < fab_in_gap_percent) begin
+          // idle cycle
+        end else if (config_in_packet) begin
+          if (config_available()) present_config();
+        end else begin
+          chosen = due_return();
+          if (config_available() && (chosen < 0 || prefer_config)) begin
+            present_config();
+          end else if (chosen >= 0) begin
+            present_return(chosen);
+          end
+          prefer_config = !prefer_config;
+        end
+      end
+    end
+  end
+
+  // CONFIGURATION AND STATUS
+
+  function automatic logic [63:0] command(input logic [7:0] opcode, input logic [7:0] argument_a,
+                                          input logic [15:0] argument_b, input logic [31:0] value);
+    return {value, argument_b, argument_a, opcode};
+  endfunction
+
+  task automatic push_beat(input logic sop, input logic last, input logic [511:0] data,
+                           input bit spaced = 1'b0, input bit list_data = 1'b0, input int hold = 0);
+    config_beat_t beat;
+    beat.sop = sop;
+    beat.last = last;
+    beat.spaced = spaced;
+    beat.list_data = list_data;
+    beat.hold = 16'(hold);
+    beat.data = data;
+    config_queue.push_back(beat);
+    config_pushed++;
+  endtask
+
+  task automatic wait_config_taken(input real timeout_ns = 20000.0);
+    realtime limit;
+    limit = now_ns() + timeout_ns;
+    while (config_taken < config_pushed) begin
+      if (now_ns() > limit) begin
+        fail($sformatf("configuration beats not taken, %0d of %0d", config_taken, config_pushed));
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic send_command(input logic [7:0] opcode, input logic [7:0] argument_a = 8'h00,
+                              input logic [15:0] argument_b = 16'h0000, input logic [31:0] value = 32'h0);
+    push_beat(1'b1, 1'b1, 512'(command(opcode, argument_a, argument_b, value)));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    send_command(OP_WRITE_REG, address, 16'h0, value);
+    case (address)
+      REG_CHIP_ID: chip_id = value[2:0];
+      REG_NODE_BASE: node_base = value;
+      REG_ROW_BASE: row_base = value;
+      REG_CONTROL: begin
+        rx_enable = value[0];
+        rx_enable_changed = now_ns();
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Loads a list image from entry 0, in packets of up to four data beats.
+  task automatic load_list(input int list, input int buffer);
+    logic [511:0] data;
+    int beats;
+    beats = list_length[list] / 16;
+    for (int first = 0; first < beats; first += 4) begin
+      push_beat(1'b1, 1'b0, 512'(command(OP_SEND_LIST, 8'(buffer), 16'(first), 32'h0)), 1'b1);
+      for (int beat = first; beat < first + 4 && beat < beats; beat++) begin
+        for (int slot = 0; slot < 16; slot++) begin
+          data[32*slot +: 32] = list_words[list_start[list] + 16 * beat + slot];
+        end
+        push_beat(1'b0, beat == first + 3 || beat == beats - 1, data, 1'b0, beat == first);
+      end
+    end
+  endtask
+
+  task automatic load_map();
+    logic [511:0] data;
+    for (int first = 0; first < 128; first += 4) begin
+      push_beat(1'b1, 1'b0, 512'(command(OP_MAPPING, 8'h00, 16'(first), 32'h0)), 1'b1);
+      for (int beat = first; beat < first + 4; beat++) begin
+        for (int way = 0; way < 8; way++) begin
+          data[64*way +: 64] = map_words[8 * beat + way];
+        end
+        push_beat(1'b0, beat == first + 3, data);
+      end
+    end
+  endtask
+
+  function automatic int status_reason(input logic [319:0] status);
+    return int'(status[7:0]);
+  endfunction
+
+  task automatic wait_status(input int reason, input int opcode, output logic [319:0] status,
+                             input real timeout_ns = 20000.0);
+    realtime limit;
+    limit = now_ns() + timeout_ns;
+    forever begin
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (int'(status_queue[index][7:0]) == reason && int'(status_queue[index][15:8]) == opcode) begin
+          status = status_queue[index];
+          status_queue.delete(index);
+          return;
+        end
+      end
+      if (now_ns() > limit) begin
+        fail($sformatf("no status packet with reason %0d and opcode %02h", reason, opcode));
+        status = '0;
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic request_status(output logic [319:0] status);
+    send_command(OP_STATUS);
+    wait_status(REASON_REQUEST, 0, status);
+  endtask
+
+  task automatic expect_refusal(input logic [7:0] opcode, input int walker_busy = -1, input real timeout_ns = 20000.0);
+    logic [319:0] status;
+    wait_status(REASON_REFUSED, int'(opcode), status, timeout_ns);
+    refused_expected++;
+    if (walker_busy >= 0 && status != '0 && status[16] != 1'(walker_busy)) begin
+      fail($sformatf("refusal of opcode %02h reports walker busy %0d", opcode, status[16]));
+    end
+  endtask
+
+  task automatic check_no_stray_status();
+    for (int index = 0; index < status_queue.size(); index++) begin
+      fail($sformatf("status packet nobody asked for: reason %0d opcode %02h",
+                     status_queue[index][7:0], status_queue[index][15:8]));
+    end
+    status_queue.delete();
+  endtask
+
+  // COUNTERS
+
+  int refused_expected;
+  int config_errors_expected;
+
+  task automatic check_field(input string name, input longint value, input longint low, input longint high);
+    if (value < low || value > high) begin
+      if (low == high) begin
+        fail($sformatf("status %s is %0d, expected %0d", name, value, low));
+      end else begin
+        fail($sformatf("status %s is %0d, expected %0d to %0d", name, value, low, high));
+      end
+    end
+  endtask
+
+  // BATCHES
+
+  task automatic start_batch(input int buffer, input int batch);
+    send_command(OP_START, 8'(buffer));
+    expect_batch(batch);
+    batches_expected++;
+  endtask
+
+  task automatic wait_batch_complete(input int buffer, input real timeout_ns = 30000.0);
+    logic [319:0] status;
+    wait_status(REASON_COMPLETE, 0, status, timeout_ns);
+    if (status == '0) return;
+    if (status[19] != 1'(buffer)) fail($sformatf("batch-complete status names buffer %0d", status[19]));
+    if (status[16]) fail("batch-complete status with the walker busy");
+    if (exact_epoch && rows_sent_exact) begin
+      check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
+      check_field("ROWS_SENT at batch end", longint'(status[95:64]), rows_expected, rows_expected);
+    end
+  endtask
+
+  // Waits until the link has taken no flit for a while and no packet is open.
+  task automatic wait_tx_idle(input int quiet_cycles = 200, input real timeout_ns = 40000.0);
+    realtime limit;
+    limit = now_ns() + timeout_ns;
+    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet) begin
+      if (now_ns() > limit) begin
+        fail("transmit link did not go idle");
+        return;
+      end
+      @(posedge clk_lnk);
+    end
+  endtask
+
+  task automatic check_sends(input string where);
+    check_epoch_complete(where);
+    if (reads_taken != reads_expected) fail($sformatf("%s: %0d fabric reads, expected %0d", where, reads_taken, reads_expected));
+    if (tx_packets_since_reset != packets_expected) begin
+      fail($sformatf("%s: %0d packets sent, expected %0d", where, tx_packets_since_reset, packets_expected));
+    end
+    for (int peer = 0; peer < 8; peer++) begin
+      if (tx_peer_packets[peer] != expect_peer_packets[peer]) begin
+        fail($sformatf("%s: peer %0d got %0d packets, expected %0d", where, peer, tx_peer_packets[peer], expect_peer_packets[peer]));
+      end
+    end
+  endtask
+
+  task automatic new_epoch(input bit wait_clear = 1'b1);
+    send_command(OP_NEW_EPOCH);
+    wait_config_taken();
+    clear_epoch();
+    if (wait_clear) begin
+      repeat (300) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic reset_send_counts();
+    reads_taken = 0;
+    reads_expected = 0;
+    packets_expected = 0;
+    rows_expected = 0;
+    batches_expected = 0;
+    tx_packets_since_reset = 0;
+    tx_rows_since_reset = 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      tx_peer_packets[peer] = 0;
+      tx_peer_rows[peer] = 0;
+      expect_peer_packets[peer] = 0;
+    end
+  endtask
+
+  // LINK RECEIVE DRIVER
+
+  typedef struct packed {
+    logic         sop;
+    logic         last;
+    logic [15:0]  packet;
+    logic [15:0]  gap;                       // idle link cycles before this flit
+    logic [255:0] data;
+  } rx_flit_t;
+
+  rx_flit_t rx_queue [$];
+  int       rx_source;                       // 0 idle, 1 presenting
+  rx_flit_t rx_current;
+  int       rx_gap;
+  int       rx_gap_percent;
+  int       rx_flits_taken;
+  realtime  rx_packet_first [0:255];
+  logic [343:0] rx_packet_line [0:255];
+  int       rx_packets_queued;
+  int       rx_packets_landed;
+
+  task automatic queue_packet(input int index, input int gap);
+    logic [343:0] line;
+    logic [255:0] header;
+    logic [511:0] row;
+    int flits;
+    rx_flit_t flit;
+    line = rx_lines[index];
+    header = line[255:0];
+    flits = int'(line[333:326]);
+    rx_packet_line[rx_packets_queued % 256] = line;
+    for (int position = 0; position < flits; position++) begin
+      flit.sop = (position == 0);
+      flit.last = (position == flits - 1);
+      flit.packet = 16'(rx_packets_queued % 256);
+      flit.gap = position == 0 ? 16'(gap) : 16'h0;
+      if (position == 0) begin
+        flit.data = header;
+      end else begin
+        row = row_data((position - 1) / 2 < 7 ? header[32 * ((position - 1) / 2) + 32 +: 32] : 32'h0);
+        flit.data = row[256 * ((position - 1) % 2) +: 256];
+      end
+      rx_queue.push_back(flit);
+    end
+    rx_packets_queued++;
+  endtask
+
+  task automatic queue_stream(input int first, input int count, input int gap);
+    for (int index = first; index < first + count && index < rx_packet_count; index++) begin
+      queue_packet(index, gap);
+    end
+  endtask
+
+  task automatic wait_rx_idle(input real timeout_ns = 40000.0);
+    realtime limit;
+    limit = now_ns() + timeout_ns;
+    while (rx_queue.size() != 0 || rx_source != 0) begin
+      if (now_ns() > limit) begin
+        fail("receive stream was not taken");
+        return;
+      end
+      @(posedge clk_lnk);
+    end
+  endtask
+
+  always @(posedge clk_lnk) begin
+    bit taken;
+    taken = lnk_rx_valid && lnk_rx_ready;
+    if (judge) begin
+      if ((in_reset(LNK) || in_reset(CORE)) && lnk_rx_ready) fail("lnk_rx_ready high during a link or core reset");
+      if (taken && rx_source == 1) begin
+        rx_flits_taken++;
+        if (rx_current.sop) rx_packet_first[rx_current.packet] = now_ns();
+        if (rx_current.last) rx_packet_taken(int'(rx_current.packet), now_ns());
+        rx_source = 0;
+      end
+    end
+    #(drive_lnk);
+    if (!judge) begin
+      lnk_rx_valid = 1'b0;
+    end else if (rx_source == 1) begin
+      // flit held until taken
+    end else if (rx_gap > 0) begin
+      rx_gap--;
+      lnk_rx_valid = 1'b0;
+    end else if (rx_queue.size() != 0 && rx_queue[0].gap != 0) begin
+      rx_gap = int'(rx_queue[0].gap) - 1;
+      rx_queue[0].gap = '0;
+      lnk_rx_valid = 1'b0;
+    end else if (rx_queue.size() != 0 && !(rx_gap_percent != 0 && $urandom_range(99) < rx_gap_percent)) begin
+      rx_current = rx_queue.pop_front();
+      rx_source = 1;
+      lnk_rx_valid = 1'b1;
+      lnk_rx_sop = rx_current.sop;
+      lnk_rx_data = rx_current.data;
+    end else begin
+      lnk_rx_valid = 1'b0;
+    end
+  end
+
+  // HALO SCOREBOARD
+
+  localparam int HALF_UNKNOWN = 0;
+  localparam int HALF_KNOWN = 1;
+  localparam int HALF_PENDING = 2;
+
+  int          half_state [0:HALF_ROWS-1];
+  logic [31:0] half_id [0:HALF_ROWS-1];      // known ID, or the old one while pending
+  bit          half_old_known [0:HALF_ROWS-1];
+  logic [31:0] half_new_id [0:HALF_ROWS-1];
+  realtime     half_time [0:HALF_ROWS-1];
+  realtime     bank_last_request [0:3];
+
+  int rows_received_low;
+  int rows_received_high;
+  int packets_received_low;
+  int packets_received_high;
+  int map_misses_low;
+  int map_misses_high;
+  int rx_errors_low;
+  int rx_errors_high;
+  int rx_dropped_low;
+  int rx_dropped_high;
+
+  task automatic clear_halo();
+    for (int half = 0; half < HALF_ROWS; half++) begin
+      half_state[half] = HALF_UNKNOWN;
+      half_id[half] = '0;
+      half_old_known[half] = 1'b0;
+      half_new_id[half] = '0;
+      half_time[half] = -1.0e9;
+    end
+  endtask
+
+  task automatic clear_rx_counts();
+    rows_received_low = 0;
+    rows_received_high = 0;
+    packets_received_low = 0;
+    packets_received_high = 0;
+    map_misses_low = 0;
+    map_misses_high = 0;
+    rx_errors_low = 0;
+    rx_errors_high = 0;
+    rx_dropped_low = 0;
+    rx_dropped_high = 0;
+  endtask
+
+  task automatic half_written(input int half, input logic [31:0] global_id, input realtime taken, input bit certain);
+    if (!certain) begin
+      half_state[half] = HALF_UNKNOWN;
+      return;
+    end
+    if (half_state[half] == HALF_PENDING) begin
+      half_old_known[half] = (taken - half_time[half] >= LANDED_CYCLES * core_period);
+      half_id[half] = half_new_id[half];
+    end else begin
+      half_old_known[half] = (half_state[half] == HALF_KNOWN);
+    end
+    half_state[half] = HALF_PENDING;
+    half_new_id[half] = global_id;
+    half_time[half] = taken;
+  endtask
+
+  int check_queue_half [$];
+  realtime check_queue_due [$];
+  bit stream_checks;
+  int strict_checks;
+
+  // A packet counts once its last flit has been taken at lnk_rx.
+  task automatic rx_packet_taken(input int packet, input realtime taken);
+    logic [343:0] line;
+    logic [255:0] header;
+    int kind;
+    int count;
+    bit certain;
+    bit write;
+    int row;
+    int half;
+    bit scheduled;
+    line = rx_packet_line[packet];
+    header = line[255:0];
+    kind = int'(line[335:334]);
+    count = int'(header[11:8]);
+    rx_packets_landed++;
+    certain = !reset_since(CORE, rx_packet_first[packet] - 1.0) && !reset_since(LNK, rx_packet_first[packet] - 1.0)
+              && taken - rx_enable_changed > 30.0 * core_period;
+    if (kind != 0) begin
+      if (certain) begin
+        rx_errors_low++;
+      end
+      rx_errors_high++;
+    end else begin
+      if (certain) packets_received_low++;
+      packets_received_high++;
+    end
+    for (int index = 0; index < 7; index++) begin
+      write = line[256 + 10 * index + 9];
+      row = int'(line[256 + 10 * index +: 9]);
+      if (kind == 0 && index < count) begin
+        if (!rx_enable) begin
+          if (certain) rx_dropped_low++;
+          rx_dropped_high++;
+        end else if (!write) begin
+          if (certain) map_misses_low++;
+          map_misses_high++;
+        end
+        if (!certain) begin
+          rx_dropped_high++;
+          map_misses_high++;
+        end
+      end
+      if (write && (rx_enable || !certain) && kind != 1) begin
+        if (kind == 0 && certain) rows_received_low++;
+        rows_received_high++;
+        half_written(2 * row, header[32 * index + 32 +: 32], taken, certain && kind == 0);
+        half_written(2 * row + 1, header[32 * index + 32 +: 32], taken, certain && kind == 0);
+        if (stream_checks && certain && kind == 0) begin
+          half = 2 * row + int'(packet % 2);
+          scheduled = 1'b0;
+          for (int position = 0; position < check_queue_half.size(); position++) begin
+            if (check_queue_half[position][2:1] == half[2:1]) scheduled = 1'b1;
+          end
+          if (!scheduled && bank_last_request[half[2:1]] < taken) begin
+            check_queue_half.push_back(half);
+            check_queue_due.push_back(taken + 2.0 * lnk_period + 12.0 * core_period);
+          end
+        end
+      end
+    end
+  endtask
+
+  // AGGREGATION READER
+
+  localparam int AGG_IDLE = 0;
+  localparam int AGG_RANDOM = 1;
+  localparam int AGG_STREAM = 2;
+  localparam int AGG_SCAN = 3;
+
+  typedef struct packed {
+    logic        valid;
+    logic [9:0]  half;
+    logic [1:0]  rule;                       // 0 any, 1 exactly id_a, 2 id_a or id_b, 3 id_a or anything
+    logic        strict;
+    logic [31:0] id_a;
+    logic [31:0] id_b;
+    logic [63:0] made_ps;
+  } agg_expect_t;
+
+  agg_expect_t agg_slots [0:7];
+  int          agg_mode;
+  int          agg_percent;
+  int          agg_filler;
+  int          agg_scan_position;
+  int          agg_scan_end;
+  int          agg_responses;
+  int          agg_checked;
+  bit          agg_req_prev_valid;
+  logic [9:0]  agg_req_prev_addr;
+  agg_expect_t agg_pending_expect;
+
+  function automatic agg_expect_t expectation(input int half, input realtime made);
+    agg_expect_t entry;
+    realtime deadline;
+    entry = '0;
+    entry.valid = 1'b1;
+    entry.half = 10'(half);
+    entry.made_ps = 64'(longint'(made * 1000.0));
+    case (half_state[half])
+      HALF_KNOWN: begin
+        entry.rule = 2'd1;
+        entry.id_a = half_id[half];
+      end
+      HALF_PENDING: begin
+        deadline = half_time[half] + 2.0 * lnk_period + 12.0 * core_period;
+        entry.id_a = half_new_id[half];
+        entry.id_b = half_id[half];
+        if ((made >= deadline && bank_last_request[half[2:1]] < half_time[half])
+            || made >= half_time[half] + LANDED_CYCLES * core_period) begin
+          entry.rule = 2'd1;
+          entry.strict = 1'b1;
+        end else if (half_old_known[half]) begin
+          entry.rule = 2'd2;
+        end else begin
+          entry.rule = 2'd3;
+        end
+      end
+      default: entry.rule = 2'd0;
+    endcase
+    return entry;
+  endfunction
+
+  task automatic agg_check(input agg_expect_t entry, input logic [255:0] data);
+    logic [511:0] row_a;
+    logic [511:0] row_b;
+    logic [511:0] row_new;
+    bit match_a;
+    bit match_b;
+    bit match_new;
+    int half;
+    half = int'(entry.half);
+    row_a = row_data(entry.id_a);
+    row_b = row_data(entry.id_b);
+    row_new = row_data(half_new_id[half]);
+    match_a = (data == row_a[256 * half[0] +: 256]);
+    match_b = (data == row_b[256 * half[0] +: 256]);
+    match_new = half_state[half] == HALF_PENDING && half_time[half] * 1000.0 > real'(entry.made_ps)
+                && data == row_new[256 * half[0] +: 256];
+    agg_responses++;
+    case (entry.rule)
+      2'd1: begin
+        agg_checked++;
+        if (!match_a && !match_new) begin
+          fail($sformatf("agg_rsp_data of row %0d half %0d is not the row of ID %08h%s", half / 2, half % 2, entry.id_a,
+                         entry.strict ? " written 12 core cycles and 2 link cycles before the request" : ""));
+        end else if (entry.strict && match_a && half_state[half] == HALF_PENDING && half_new_id[half] == entry.id_a) begin
+          half_state[half] = HALF_KNOWN;
+          half_id[half] = entry.id_a;
+          strict_checks++;
+        end
+      end
+      2'd2: begin
+        agg_checked++;
+        if (!match_a && !match_b && !match_new) begin
+          fail($sformatf("agg_rsp_data of row %0d half %0d is neither the old nor the new row", half / 2, half % 2));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic int next_request();
+    int half;
+    realtime made;
+    made = now_ns();
+    case (agg_mode)
+      AGG_RANDOM: begin
+        if ($urandom_range(99) >= agg_percent) return -1;
+        return int'($urandom_range(HALF_ROWS - 1));
+      end
+      AGG_STREAM: begin
+        if (check_queue_half.size() != 0 && check_queue_due[0] <= made) begin
+          half = check_queue_half.pop_front();
+          void'(check_queue_due.pop_front());
+          return half;
+        end
+        agg_filler = (agg_filler + 1) % 256;
+        return 2 * (4 * (agg_filler / 2) + 3) + agg_filler % 2;
+      end
+      AGG_SCAN: begin
+        if (agg_scan_position >= agg_scan_end) return -1;
+        agg_scan_position++;
+        return agg_scan_position - 1;
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    agg_expect_t entry;
+    int half;
+    int slot;
+    slot = int'(core_cycle % 8);
+    entry = agg_slots[slot];
+    agg_slots[slot] = '0;
+    if (judge) begin
+      if (in_reset(CORE) && agg_ready) fail("agg_ready high during a core reset");
+      if (in_reset(CORE) && agg_rsp_valid) fail("agg_rsp_valid high during a core reset");
+      if (!reset_near(CORE, 20.0 * core_period)) begin
+        if (entry.valid && !agg_rsp_valid) begin
+          fail($sformatf("no agg_rsp_valid 4 cycles after the request for row %0d", entry.half / 2));
+        end else if (!entry.valid && agg_rsp_valid) begin
+          fail("agg_rsp_valid without a request 4 cycles before");
+        end else if (entry.valid) begin
+          agg_check(entry, agg_rsp_data);
+        end
+      end
+      if (agg_req_prev_valid && agg_ready) begin
+        agg_slots[int'((core_cycle + 4) % 8)] = agg_pending_expect;
+      end
+    end
+    #(drive_core);
+    half = judge ? next_request() : -1;
+    agg_req_prev_valid = (half >= 0);
+    if (half >= 0) begin
+      agg_pending_expect = expectation(half, now_ns() - drive_core);
+      bank_last_request[half[2:1]] = now_ns() - drive_core;
+      agg_req_valid = 1'b1;
+      agg_req_addr = 10'(half);
+    end else begin
+      agg_req_valid = 1'b0;
+      agg_req_addr = 10'($urandom_range(1023));
+    end
+  end
+
+  task automatic reset_asserted_hook(input int domain);
+    if (domain == CORE || domain == FAB) begin
+      forget_outstanding();
+    end
+    if (domain == CORE) begin
+      clear_halo();
+      check_queue_half.delete();
+      check_queue_due.delete();
+      refused_expected = 0;
+      config_errors_expected = 0;
+      batches_expected = 0;
+      rows_sent_exact = 1'b0;
+      rx_enable = 1'b0;
+      rx_enable_changed = now_ns();
+    end
+    if (domain == LNK) begin
+      tx_in_packet = 1'b0;
+    end
+  endtask
+
+  task automatic reset_released_hook(input int domain);
+    if (domain == CORE || domain == FAB) begin
+      drain_until = now_ns() + DRAIN_CYCLES * core_period;
+    end
+    if (domain == CORE) begin
+      stale_expected = 0;
+      stale_slack = 0;
+      clear_rx_counts();
+    end
+  endtask
+
+  task automatic scan_halo(input int first, input int count);
+    agg_scan_position = first;
+    agg_scan_end = first + count;
+    agg_mode = AGG_SCAN;
+    while (agg_scan_position < agg_scan_end) @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+    agg_mode = AGG_IDLE;
+  endtask
+
+  task automatic check_rx_counters(input logic [319:0] status, input int rows_extra = 0);
+    check_field("ROWS_RECEIVED", longint'(status[159:128]), rows_received_low, rows_received_high + rows_extra);
+    check_field("PACKETS_RECEIVED", longint'(status[191:160]), packets_received_low, packets_received_high);
+    check_field("MAP_MISSES", longint'(status[255:240]), map_misses_low, map_misses_high);
+    check_field("RX_ERRORS", longint'(status[271:256]), rx_errors_low, rx_errors_high);
+    check_field("RX_DROPPED", longint'(status[287:272]), rx_dropped_low, rx_dropped_high);
+  endtask
+
+  // BRING-UP
+
+  task automatic init_bench();
+    errors = 0;
+    first_error = "";
+    judge = 1'b0;
+    core_cycle = 0;
+    fab_cycle = 0;
+    lnk_cycle = 0;
+    clk_core = 1'b0;
+    clk_fab = 1'b0;
+    clk_lnk = 1'b0;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    for (int domain = 0; domain < 3; domain++) begin
+      reset_assert_time[domain] = 0.0;
+      reset_release_time[domain] = -1.0e9;
+      reset_pin_low[domain] = 1'b1;
+      reset_count[domain] = 0;
+    end
+    lnk_tx_ready = 1'b0;
+    lnk_rx_data = '0;
+    lnk_rx_sop = 1'b0;
+    lnk_rx_valid = 1'b0;
+    fab_in_idle();
+    fab_out_ready = 1'b0;
+    agg_req_valid = 1'b0;
+    agg_req_addr = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    chip_id = '0;
+    node_base = '0;
+    row_base = '0;
+    rx_enable = 1'b0;
+    rx_enable_changed = 0.0;
+    clear_epoch();
+    reset_send_counts();
+    ret_total = 0;
+    for (int peer = 0; peer < 8; peer++) peer_last_return[peer] = -1;
+    tx_rows = 0;
+    tx_packets = 0;
+    tx_last_flit_cycle = 0;
+    tx_ready_mode = 0;
+    tx_ready_percent = 100;
+    tx_in_packet = 1'b0;
+    tx_flit_index = 0;
+    tx_row_count = 0;
+    tx_peer = 0;
+    tx_prev_valid = 1'b0;
+    tx_prev_taken = 1'b0;
+    tx_prev_flit = '0;
+    tx_reset_seen = 1'b1;
+    tx_first_sop_time = -1.0;
+    fab_latency_ns = 96;
+    fab_extra_ns = 0;
+    fab_out_ready_percent = 100;
+    fab_in_gap_percent = 0;
+    fab_out_hold_low = 1'b0;
+    for (int tag = 0; tag < 128; tag++) begin
+      outstanding[tag] = 1'b0;
+      outstanding_address[tag] = '0;
+    end
+    outstanding_count = 0;
+    max_outstanding = 0;
+    stale_expected = 0;
+    stale_slack = 0;
+    dropped_slack = 0;
+    dropped_at_reset = 0;
+    config_last_taken_time = 0.0;
+    rows_sent_exact = 1'b1;
+    drain_until = 0.0;
+    last_list_data_time = -1.0e9;
+    config_pushed = 0;
+    config_taken = 0;
+    config_in_packet = 1'b0;
+    config_hold = 0;
+    fab_in_source = 0;
+    fab_in_return = '0;
+    fab_out_prev_valid = 1'b0;
+    fab_out_prev_taken = 1'b0;
+    fab_out_prev_beat = '0;
+    fab_out_reset_seen = 1'b1;
+    status_beat_index = 0;
+    status_bits = '0;
+    prefer_config = 1'b0;
+    refused_expected = 0;
+    config_errors_expected = 0;
+    rx_source = 0;
+    rx_current = '0;
+    rx_gap = 0;
+    rx_gap_percent = 0;
+    rx_flits_taken = 0;
+    rx_packets_queued = 0;
+    rx_packets_landed = 0;
+    clear_halo();
+    clear_rx_counts();
+    for (int bank = 0; bank < 4; bank++) bank_last_request[bank] = -1.0e9;
+    stream_checks = 1'b0;
+    strict_checks = 0;
+    for (int slot = 0; slot < 8; slot++) agg_slots[slot] = '0;
+    agg_mode = AGG_IDLE;
+    agg_percent = 0;
+    agg_filler = 0;
+    agg_scan_position = 0;
+    agg_scan_end = 0;
+    agg_responses = 0;
+    agg_checked = 0;
+    agg_req_prev_valid = 1'b0;
+    agg_req_prev_addr = '0;
+    agg_pending_expect = '0;
+    for (int packet = 0; packet < 256; packet++) begin
+      rx_packet_first[packet] = 0.0;
+      rx_packet_line[packet] = '0;
+    end
+  endtask
+
+  // Power-on: all resets low from a random state, then released one by one.
+  task automatic power_on();
+    #(1.5 * core_period);
+    #(12.0);
+    judge = 1'b1;
+    #(30.0);
+    release_reset(CORE);
+    #(3.3);
+    release_reset(FAB);
+    #(2.1);
+    release_reset(LNK);
+    fork
+      check_ready_after(0);
+      check_ready_after(1);
+      check_ready_after(2);
+    join_none
+    repeat (30) @(posedge clk_core);
+  endtask
+
+  task automatic configure(input logic [31:0] base, input bit receive_on);
+    write_register(REG_CHIP_ID, 32'(DEFAULT_CHIP_ID));
+    write_register(REG_NODE_BASE, base);
+    write_register(REG_ROW_BASE, DEFAULT_ROW_BASE);
+    write_register(REG_CONTROL, 32'(receive_on));
+    wait_config_taken();
+  endtask
+
+  task automatic final_status_check(input bit exact_receive);
+    logic [319:0] status;
+    request_status(status);
+    check_field("REFUSED", longint'(status[207:192]), refused_expected, refused_expected);
+    check_field("CFG_ERRORS", longint'(status[223:208]), config_errors_expected, config_errors_expected);
+    check_field("STALE_RETURNS", longint'(status[239:224]), stale_expected, stale_expected + stale_slack);
+    if (exact_receive) check_rx_counters(status);
+    check_no_stray_status();
+  endtask
+
+  // RUNS
+
+  task automatic report_rate(input string figure, input int first_batch, input int batches);
+    longint cycles;
+    longint rows;
+    int first_row;
+    int length;
+    cycles = 0;
+    rows = 0;
+    for (int batch = first_batch; batch < first_batch + batches; batch++) begin
+      first_row = batch_first_row[batch];
+      length = batch_rows(batch);
+      cycles += tx_row_cycle[(first_row + length - 64) % 16384] - tx_row_cycle[(first_row + 64) % 16384];
+      rows += length - 128;
+    end
+    if (cycles <= 0) begin
+      fail($sformatf("%s: no steady window", figure));
+      return;
+    end
+    $display("FIGURE %s %0d", figure, rows * 1000 / cycles);
+    if (rows * 1000 / cycles < 443) begin
+      fail($sformatf("%s is %0d rows per 1,000 link cycles, below 443", figure, rows * 1000 / cycles));
+    end
+  endtask
+
+  int batch_first_row [0:15];
+
+  task automatic run_batch(input int buffer, input int batch);
+    batch_first_row[batch] = tx_rows;
+    start_batch(buffer, batch);
+  endtask
+
+  task automatic test_workload();
+    read_lists("workload");
+    read_stream("workload");
+    read_map();
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    new_epoch();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+    queue_stream(0, rx_packet_count, 40);
+    agg_percent = 50;
+    agg_mode = AGG_RANDOM;
+    run_batch(0, 0);
+    wait_batch_complete(0);
+    run_batch(1, 1);
+    load_list(2, 0);
+    wait_batch_complete(1);
+    run_batch(0, 2);
+    load_list(3, 1);
+    wait_batch_complete(0);
+    run_batch(1, 3);
+    wait_batch_complete(1);
+    wait_tx_idle();
+    wait_rx_idle();
+    check_sends("workload");
+    report_rate("tx_rows_per_kcycle", 0, 4);
+    $display("INFO most reads outstanding %0d", max_outstanding);
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    agg_mode = AGG_IDLE;
+    scan_halo(0, HALF_ROWS);
+    final_status_check(1'b1);
+  endtask
+
+  task automatic test_single_peer();
+    read_lists("single_peer");
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b0);
+    new_epoch();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+    run_batch(0, 0);
+    wait_batch_complete(0);
+    run_batch(1, 1);
+    wait_batch_complete(1);
+    wait_tx_idle();
+    check_sends("single peer");
+    report_rate("tx_single_peer_rows_per_kcycle", 0, 2);
+    final_status_check(1'b0);
+  endtask
+
+  task automatic test_dedup();
+    read_lists("dedup");
+    power_on();
+    configure(DEDUP_NODE_BASE, 1'b0);
+    new_epoch();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+    run_batch(0, 0);
+    wait_batch_complete(0);
+    run_batch(1, 1);
+    wait_batch_complete(1);
+    load_list(2, 0);
+    wait_config_taken();
+    run_batch(0, 2);
+    wait_batch_complete(0);
+    wait_tx_idle();
+    check_sends("dedup, one epoch");
+    new_epoch(1'b0);
+    run_batch(1, 3);
+    wait_batch_complete(1);
+    wait_tx_idle();
+    check_sends("dedup, new epoch");
+    final_status_check(1'b0);
+  endtask
+
+  task automatic inject_stale(input int tag);
+    fabric_return_t read;
+    read.tag = 7'(tag);
+    read.address = 32'h5A5A_0000 + 32'(tag);
+    read.due_ps = now_ps();
+    read.late = 1'b0;
+    read.injected = 1'b1;
+    pending_returns.push_back(read);
+  endtask
+
+  task automatic test_tracker();
+    read_lists("tracker");
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b0);
+    new_epoch();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+
+    // tracker full behind a slow fabric
+    fab_latency_ns = 700;
+    run_batch(0, 0);
+    repeat (1500) @(posedge clk_core);
+    if (max_outstanding != GATHER_ENTRIES) begin
+      fail($sformatf("tracker held %0d reads behind a slow fabric, expected %0d", max_outstanding, GATHER_ENTRIES));
+    end
+    for (int tag = GATHER_ENTRIES; tag < 128; tag += 9) inject_stale(tag);
+    wait_batch_complete(0, 60000.0);
+
+    // out-of-order returns, stale tags while idle
+    wait_tx_idle();
+    for (int tag = 0; tag < GATHER_ENTRIES; tag += 7) inject_stale(tag);
+    repeat (100) @(posedge clk_core);
+    fab_latency_ns = 96;
+    fab_extra_ns = 900;
+    run_batch(1, 1);
+    wait_batch_complete(1, 60000.0);
+    wait_tx_idle();
+    check_sends("tracker");
+    final_status_check(1'b0);
+  endtask
+
+  task automatic test_flush();
+    read_lists("flush");
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b0);
+    new_epoch();
+    for (int batch = 0; batch < 4; batch++) begin
+      load_list(batch, batch % 2);
+      wait_config_taken();
+      run_batch(batch % 2, batch);
+      wait_batch_complete(batch % 2);
+    end
+    wait_tx_idle();
+    check_sends("flush");
+    final_status_check(1'b0);
+  endtask
+
+  task automatic test_config();
+    logic [319:0] status;
+    read_lists("config");
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b0);
+    new_epoch();
+
+    // send-list packets at the minimum spacing
+    list_start_times.delete();
+    load_list(0, 0);
+    wait_config_taken();
+    for (int index = 1; index < list_start_times.size(); index++) begin
+      if (list_start_times[index] - list_start_times[index - 1] > 32.5 * core_period) begin
+        fail("bench did not load the send list at the minimum spacing");
+      end
+    end
+
+    // malformed configuration packets
+    push_beat(1'b1, 1'b1, 512'(command(8'h00, 8'h00, 16'h0, 32'h0)));
+    push_beat(1'b1, 1'b1, 512'(command(8'h07, 8'h00, 16'h0, 32'h0)));
+    push_beat(1'b1, 1'b0, 512'(command(OP_WRITE_REG, REG_CONTROL, 16'h0, 32'h1)));
+    push_beat(1'b0, 1'b1, '0);
+    push_beat(1'b1, 1'b0, 512'(command(OP_START, 8'h01, 16'h0, 32'h0)));
+    push_beat(1'b0, 1'b1, '0);
+    push_beat(1'b1, 1'b1, 512'(command(OP_SEND_LIST, 8'h01, 16'h0, 32'h0)));
+    push_beat(1'b0, 1'b1, 512'(command(OP_WRITE_REG, REG_CONTROL, 16'h0, 32'h1)));
+    push_beat(1'b1, 1'b1, 512'(command(OP_WRITE_REG, 8'h04, 16'h0, 32'h7)));
+    config_errors_expected += 7;
+    request_status(status);
+    check_field("CFG_ERRORS after malformed packets", longint'(status[223:208]), 7, 7);
+    if (status[20]) fail("malformed packets set RX_ENABLE");
+    if (status[16]) fail("malformed start batch left the walker busy");
+
+    // configuration under pack-slot backpressure
+    tx_ready_mode = 2;
+    run_batch(0, 0);
+    repeat (400) @(posedge clk_core);
+    load_list(1, 0);
+    load_list(2, 1);
+    send_command(OP_START, 8'h01);
+    send_command(OP_NEW_EPOCH);
+    write_register(REG_CONTROL, 32'h1);
+    send_command(OP_STATUS);
+    repeat (2500) @(posedge clk_core);
+    tx_ready_mode = 0;
+    expect_refusal(OP_SEND_LIST, 1);
+    expect_refusal(OP_START, 1);
+    expect_refusal(OP_NEW_EPOCH, 1);
+    wait_status(REASON_REQUEST, 0, status);
+    if (!status[20]) fail("RX_ENABLE written behind returns is not set");
+    wait_batch_complete(0);
+    wait_tx_idle();
+    check_sends("config, first batch");
+
+    // the refused new epoch left the sent bits alone
+    run_batch(1, 1);
+    wait_batch_complete(1);
+    wait_tx_idle();
+    check_sends("config, same epoch");
+
+    // new epoch followed at once by a start batch
+    new_epoch(1'b0);
+    run_batch(0, 2);
+    wait_batch_complete(0);
+    wait_tx_idle();
+    check_sends("config, new epoch");
+    final_status_check(1'b0);
+  endtask
+
+  function automatic int stream_segment(input int index);
+    return int'(rx_lines[index][343:336]);
+  endfunction
+
+  task automatic queue_segment(input int segment, input int gap);
+    for (int index = 0; index < rx_packet_count; index++) begin
+      if (stream_segment(index) == segment) queue_packet(index, gap);
+    end
+  endtask
+
+  task automatic test_receive();
+    logic [319:0] status;
+    longint first_cycle;
+    int first_flits;
+    int rows_low;
+    int rows_high;
+    read_stream("receive");
+    read_map();
+    for (int row = 0; row < 512; row++) halo_words[row] = '0;
+    for (int index = 0; index < 8; index++) count_words[index] = '0;
+    $readmemh("tests/cases/receive_halo.hex", halo_words);
+    $readmemh("tests/cases/receive_counts.hex", count_words);
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    wait_config_taken();
+    repeat (40) @(posedge clk_core);
+
+    // bank 3 rows and special sets at a slow pace
+    queue_segment(0, 12);
+    wait_rx_idle();
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+
+    // link rate under aggregation reads every cycle
+    stream_checks = 1'b1;
+    agg_mode = AGG_STREAM;
+    first_cycle = lnk_cycle;
+    first_flits = rx_flits_taken;
+    queue_segment(1, 0);
+    wait_rx_idle();
+    $display("FIGURE rx_flits_per_kcycle %0d", longint'(rx_flits_taken - first_flits) * 1000 / (lnk_cycle - first_cycle));
+    repeat (40) @(posedge clk_core);
+    stream_checks = 1'b0;
+    while (check_queue_half.size() != 0) @(posedge clk_core);
+    $display("INFO %0d half-rows read back at the receive latency bound", strict_checks);
+    if (strict_checks < 40) fail($sformatf("only %0d half-rows checked at the receive latency bound", strict_checks));
+
+    // misses and malformed packets
+    agg_mode = AGG_RANDOM;
+    agg_percent = 30;
+    queue_segment(2, 4);
+    wait_rx_idle();
+
+    // RX_ENABLE clear
+    write_register(REG_CONTROL, 32'h0);
+    wait_config_taken();
+    repeat (40) @(posedge clk_core);
+    queue_segment(3, 2);
+    wait_rx_idle();
+    agg_mode = AGG_IDLE;
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+
+    // halo contents against the model
+    for (int row = 0; row < 512; row++) begin
+      for (int half = 2 * row; half < 2 * row + 2; half++) begin
+        if (halo_words[row][35:32] == 4'h1) begin
+          if (!(half_state[half] == HALF_KNOWN && half_id[half] == halo_words[row][31:0])
+              && !(half_state[half] == HALF_PENDING && half_new_id[half] == halo_words[row][31:0])) begin
+            fail($sformatf("bench and model disagree on halo row %0d", row));
+          end
+          half_state[half] = HALF_KNOWN;
+          half_id[half] = halo_words[row][31:0];
+        end else begin
+          half_state[half] = HALF_UNKNOWN;
+        end
+      end
+    end
+    scan_halo(0, HALF_ROWS);
+
+    request_status(status);
+    rows_low = int'(count_words[0]);
+    rows_high = int'(count_words[1]);
+    check_field("ROWS_RECEIVED", longint'(status[159:128]), rows_low, rows_high);
+    check_field("PACKETS_RECEIVED", longint'(status[191:160]), count_words[2], count_words[2]);
+    check_field("MAP_MISSES", longint'(status[255:240]), count_words[3], count_words[3]);
+    check_field("RX_ERRORS", longint'(status[271:256]), count_words[4], count_words[4]);
+    check_field("RX_DROPPED", longint'(status[287:272]), count_words[5], count_words[5]);
+    check_rx_counters(status);
+    final_status_check(1'b0);
+  endtask
+
+  task automatic vary_link_ready(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      case ($urandom_range(4))
+        0: tx_ready_mode = 2;
+        1: begin
+          tx_ready_mode = 1;
+          tx_ready_percent = 20;
+        end
+        2: begin
+          tx_ready_mode = 1;
+          tx_ready_percent = 60;
+        end
+        3: begin
+          tx_ready_mode = 1;
+          tx_ready_percent = 90;
+        end
+        default: tx_ready_mode = 0;
+      endcase
+      fab_out_ready_percent = 40 + $urandom_range(60);
+      fab_in_gap_percent = $urandom_range(50);
+      rx_gap_percent = $urandom_range(60);
+      repeat (100 + $urandom_range(300)) @(posedge clk_core);
+    end
+    tx_ready_mode = 0;
+    fab_out_ready_percent = 100;
+    fab_in_gap_percent = 0;
+    rx_gap_percent = 0;
+  endtask
+
+  task automatic test_backpressure();
+    read_lists("backpressure");
+    read_stream("backpressure");
+    read_map();
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    new_epoch();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+    fab_extra_ns = 300;
+    agg_mode = AGG_RANDOM;
+    agg_percent = 60;
+    queue_stream(0, rx_packet_count, 3);
+    run_batch(0, 0);
+    vary_link_ready(12);
+    wait_batch_complete(0, 60000.0);
+    run_batch(1, 1);
+    vary_link_ready(8);
+    wait_batch_complete(1, 60000.0);
+    wait_tx_idle();
+    wait_rx_idle();
+    check_sends("backpressure");
+    agg_mode = AGG_IDLE;
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    scan_halo(0, HALF_ROWS);
+    final_status_check(1'b1);
+  endtask
+
+  // A send-list packet whose data, decoded as a command, would write a register.
+  task automatic push_cut_packet(input logic [7:0] register, input logic [31:0] value);
+    logic [511:0] data;
+    data = '0;
+    data[63:0] = command(OP_WRITE_REG, register, 16'h0, value);
+    push_beat(1'b1, 1'b0, 512'(command(OP_SEND_LIST, 8'h01, 16'h0, 32'h0)), 1'b1);
+    push_beat(1'b0, 1'b0, data, 1'b0, 1'b1);
+    push_beat(1'b0, 1'b0, data, 1'b0, 1'b0, 60);
+    push_beat(1'b0, 1'b0, data);
+    push_beat(1'b0, 1'b1, data);
+  endtask
+
+  task automatic wait_mid_packets(input real timeout_ns = 20000.0);
+    realtime limit;
+    limit = now_ns() + timeout_ns;
+    while (!(tx_in_packet && tx_flit_index >= 3 && rx_source == 1 && !rx_current.sop)) begin
+      if (now_ns() > limit) begin
+        fail("traffic never stood mid-packet on both link directions");
+        return;
+      end
+      @(posedge clk_lnk);
+    end
+  endtask
+
+  task automatic check_broken(input string where);
+    logic [319:0] status;
+    request_status(status);
+    if (!status[17]) fail($sformatf("%s: epoch not marked broken", where));
+    send_command(OP_START, 8'h00);
+    expect_refusal(OP_START, 0);
+  endtask
+
+  task automatic replay(input int batch, input string where);
+    new_epoch();
+    run_batch(0, batch);
+    wait_batch_complete(0, 60000.0);
+    wait_tx_idle();
+    check_epoch_complete(where);
+  endtask
+
+  task automatic begin_reset_run(input string name);
+    read_lists(name);
+    read_stream("reset");
+    read_map();
+    power_on();
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    new_epoch();
+    load_list(0, 0);
+    wait_config_taken();
+    exact_epoch = 1'b0;
+    rows_sent_exact = 1'b0;
+    agg_mode = AGG_RANDOM;
+    agg_percent = 60;
+    queue_stream(0, 40, 2);
+    run_batch(0, 0);
+    while (tx_rows < 60) @(posedge clk_lnk);
+  endtask
+
+  task automatic end_reset_run(input int rows_extra);
+    logic [319:0] status;
+    queue_stream(40, 40, 2);
+    wait_rx_idle();
+    agg_mode = AGG_IDLE;
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    scan_halo(0, HALF_ROWS);
+    request_status(status);
+    check_rx_counters(status, rows_extra);
+    final_status_check(1'b0);
+  endtask
+
+  task automatic test_reset_lnk();
+    logic [319:0] status;
+    bit flits_waiting;
+    begin_reset_run("reset_lnk");
+
+    // transmit FIFO full, then the link reset cuts both directions mid-packet
+    tx_ready_mode = 2;
+    repeat (300) @(posedge clk_core);
+    tx_ready_mode = 0;
+    wait_mid_packets();
+    flits_waiting = lnk_tx_valid;
+    pulse_resets(3'b100, 20.0);
+    fork
+      check_ready_after(1);
+    join_none
+    wait_batch_complete(0, 60000.0);
+    wait_tx_idle();
+    request_status(status);
+    check_field("TX_FLUSHED", longint'(status[303:288]), flits_waiting ? 1 : 0, 1);
+    check_field("FAB_DROPPED", longint'(status[319:304]), 0, 0);
+    check_broken("link reset");
+    replay(1, "link reset replay");
+    end_reset_run(0);
+  endtask
+
+  task automatic test_reset_fab();
+    logic [319:0] status;
+    realtime ended;
+    int dropped;
+    begin_reset_run("reset_fab");
+    fab_extra_ns = 700;
+    write_register(REG_CONTROL, 32'h1);
+    push_cut_packet(REG_NODE_BASE, 32'h0);
+    while (config_taken < config_pushed - 3) @(posedge clk_fab);
+    pulse_resets(3'b010, 20.0);
+    dropped = dropped_at_reset;
+    ended = now_ns();
+    fork
+      check_ready_after(0);
+    join_none
+
+    // fab_in_ready stays high through the drain time
+    while (now_ns() < ended + (DRAIN_CYCLES - 8) * core_period) begin
+      @(posedge clk_fab);
+      if (now_ns() > ended + 17 * core_period && !fab_in_ready) begin
+        fail("fab_in_ready low during the drain time after a fabric reset");
+        break;
+      end
+    end
+    wait_batch_complete(0, 80000.0);
+    wait_tx_idle();
+    request_status(status);
+    check_field("FAB_DROPPED", longint'(status[319:304]), dropped - dropped_slack, dropped + 3);
+    check_field("STALE_RETURNS", longint'(status[239:224]), stale_expected, stale_expected + stale_slack);
+    if (stale_expected == 0) fail("no late return reached the engine after the fabric reset");
+    check_broken("fabric reset");
+    replay(1, "fabric reset replay");
+    end_reset_run(0);
+  endtask
+
+  task automatic test_reset_core();
+    logic [319:0] status;
+    begin_reset_run("reset_core");
+    write_register(REG_CONTROL, 32'h1);
+    push_cut_packet(REG_CONTROL, 32'h1);
+    while (config_taken < config_pushed - 3) @(posedge clk_fab);
+    wait_mid_packets();
+    pulse_resets(3'b001, 24.0);
+    fork
+      check_ready_after(0);
+      check_ready_after(1);
+      check_ready_after(2);
+    join_none
+    repeat (300) @(posedge clk_core);
+    request_status(status);
+    if (status[20]) fail("configuration beats cut by the core reset were decoded");
+    if (!status[17]) fail("epoch not marked broken after a core reset");
+    check_field("CFG_ERRORS after core reset", longint'(status[223:208]), 0, 0);
+    check_field("batches completed after core reset", longint'(status[63:32]), 0, 0);
+    send_command(OP_START, 8'h00);
+    expect_refusal(OP_START, 0);
+
+    // software reloads what the reset lost
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    load_list(0, 0);
+    wait_config_taken();
+    repeat (40) @(posedge clk_core);
+    replay(1, "core reset replay");
+    if (stale_expected == 0) fail("no late return reached the engine after the core reset");
+    end_reset_run(0);
+  endtask
+
+  task automatic test_reset_all();
+    logic [319:0] status;
+    realtime command_time;
+    realtime delay;
+    realtime first_flit;
+    int packet;
+    begin_reset_run("reset_all");
+    load_list(1, 1);
+    wait_config_taken();
+
+    // all resets together at minimum length from a random point
+    repeat ($urandom_range(1500)) @(posedge clk_core);
+    #(0.001 * $urandom_range(999));
+    pulse_resets(3'b111, MIN_RESET_NS);
+    fork
+      check_ready_after(0);
+      check_ready_after(1);
+      check_ready_after(2);
+    join_none
+    repeat (100) @(posedge clk_core);
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    load_list(0, 0);
+    load_list(1, 1);
+    wait_config_taken();
+    replay(1, "replay after all resets");
+    queue_stream(40, 10, 2);
+    wait_rx_idle();
+
+    // transmit crossing: measure, then sweep a link reset over it
+    new_epoch();
+    run_batch(1, 2);
+    wait_config_taken();
+    command_time = config_last_taken_time;
+    tx_first_sop_time = -1.0;
+    wait_batch_complete(1);
+    wait_tx_idle();
+    check_epoch_complete("transmit crossing reference");
+    delay = tx_first_sop_time - command_time;
+    for (int offset = 0; offset < 16; offset++) begin
+      new_epoch(1'b0);
+      while (now_ns() < drain_until) @(posedge clk_core);
+      run_batch(1, 2);
+      wait_config_taken();
+      #(config_last_taken_time + delay - 12.0 + offset - now_ns());
+      pulse_resets(3'b100, MIN_RESET_NS);
+      wait_batch_complete(1);
+      wait_tx_idle();
+    end
+
+    // the same with a core reset, which lets a started packet finish
+    for (int offset = 0; offset < 12; offset += 2) begin
+      configure(DEFAULT_NODE_BASE, 1'b1);
+      load_list(1, 1);
+      wait_config_taken();
+      new_epoch(1'b0);
+      while (now_ns() < drain_until) @(posedge clk_core);
+      run_batch(1, 2);
+      wait_config_taken();
+      #(config_last_taken_time + delay - 8.0 + offset - now_ns());
+      pulse_resets(3'b001, MIN_RESET_NS);
+      repeat (200) @(posedge clk_core);
+      wait_tx_idle();
+      status_queue.delete();
+    end
+
+    // receive crossing: a link reset, then a core reset, in each cycle of a packet's transfer
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    wait_config_taken();
+    repeat (40) @(posedge clk_core);
+    for (int offset = 0; offset < 24; offset++) begin
+      packet = 50 + offset % 30;
+      queue_packet(packet, 0);
+      while (rx_source == 0) @(posedge clk_lnk);
+      first_flit = now_ns();
+      #(first_flit + 10.0 + offset - now_ns());
+      pulse_resets(offset < 16 ? 3'b100 : 3'b001, MIN_RESET_NS);
+      wait_rx_idle();
+      if (offset >= 16) begin
+        configure(DEFAULT_NODE_BASE, 1'b1);
+        load_map();
+        wait_config_taken();
+        repeat (40) @(posedge clk_core);
+      end
+      queue_packet(packet, 0);
+      wait_rx_idle();
+    end
+    status_queue.delete();
+    load_list(1, 1);
+    wait_config_taken();
+    replay(2, "replay after the sweeps");
+    agg_mode = AGG_IDLE;
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    scan_halo(0, HALF_ROWS);
+    check_no_stray_status();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "single_peer": test_single_peer();
+      "dedup": test_dedup();
+      "tracker": test_tracker();
+      "flush": test_flush();
+      "config": test_config();
+      "receive": test_receive();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_lnk": test_reset_lnk();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    if (!$value$plusargs("lnk_period_ns=%f", lnk_period)) lnk_period = core_period * 1.004;
+    drive_core = 0.2 * core_period;
+    drive_fab = 0.2 * core_period;
+    drive_lnk = 0.2 * lnk_period;
+    void'($urandom(seed));
+    $display("INFO test %s seed %0d clk_core %0.3f ns clk_lnk %0.3f ns", test_name, seed, core_period, lnk_period);
+    fork
+      run_core_clocks();
+      run_link_clock();
+    join_none
+    fork
+      begin
+        #(400000.0 * core_period);
+        fail("watchdog: run did not finish");
+        finish_run();
+      end
+    join_none
+    run_test();
+    finish_run();
+  end
+
+endmodule
