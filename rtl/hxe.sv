@@ -1,6 +1,6 @@
 // Bentbill-HXE halo exchange engine.
 module hxe #(
-  parameter int GATHER_ENTRIES = 64
+  parameter int GATHER_ENTRIES = 56
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,
@@ -319,7 +319,6 @@ module hxe #(
   logic [6:0]   tx_space;
   logic         tx_flush;
   logic         tx_wr_valid;
-  logic         tx_wr_sop;
   logic         tx_wr_eop;
   logic [255:0] tx_wr_data;
 
@@ -338,7 +337,7 @@ module hxe #(
     .tx_space    (tx_space),
     .tx_flush    (tx_flush),
     .tx_wr_valid (tx_wr_valid),
-    .tx_wr_sop   (tx_wr_sop),
+    .tx_wr_sop   (),
     .tx_wr_eop   (tx_wr_eop),
     .tx_wr_data  (tx_wr_data),
     .packer_idle (packer_idle),

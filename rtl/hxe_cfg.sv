@@ -91,8 +91,8 @@ module hxe_cfg (
   assign value = beat_data[63:32];
 
   // DECODER
-  // After a core or fabric reset the stream may resume inside a packet, so
-  // beats are dropped without count until a first beat.
+  // After a core or fabric reset the stream may resume inside a packet.
+  // Beats are then dropped without count until a first beat.
   logic       hunting;
   body_t      body;
   logic [2:0] body_beats;
@@ -116,9 +116,20 @@ module hxe_cfg (
   logic register_error;
   logic queue_full;
   logic queue_push;
+  logic units_idle;
   logic engine_idle;
 
-  assign engine_idle = !batch_running && dedup_idle && tracker_idle && packer_idle;
+  // The units hold work only while a batch runs, so the idle flag can be a
+  // cycle old here. It keeps the unit idle logic out of the decoder's paths.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      units_idle <= 1'b1;
+    end else begin
+      units_idle <= dedup_idle && tracker_idle && packer_idle;
+    end
+  end
+
+  assign engine_idle = !batch_running && units_idle;
 
   assign header_beat = config_valid && beat_sop;
   assign data_beat = config_valid && !beat_sop && !hunting && ((body == BODY_LIST) || (body == BODY_MAPPING));
@@ -389,8 +400,27 @@ module hxe_cfg (
   logic [15:0] tx_flushed_count;
   logic [15:0] fab_dropped_count;
   logic        cfg_error;
+  logic        complete_event;
+  logic        refused_event;
+  logic        cfg_error_event;
+  logic        tx_dropped_event;
 
   assign cfg_error = command_error || cut_error || stray_beat || count_error || overrun_error || register_error;
+
+  // Counter events are registered, so each increment starts from a flop
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      complete_event <= 1'b0;
+      refused_event <= 1'b0;
+      cfg_error_event <= 1'b0;
+      tx_dropped_event <= 1'b0;
+    end else begin
+      complete_event <= batch_complete;
+      refused_event <= refuse;
+      cfg_error_event <= cfg_error;
+      tx_dropped_event <= tx_dropped;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -408,25 +438,27 @@ module hxe_cfg (
       tx_flushed_count <= 16'd0;
       fab_dropped_count <= 16'd0;
     end else begin
-      batches_completed <= batches_completed + {31'd0, batch_complete};
+      batches_completed <= batches_completed + {31'd0, complete_event};
       rows_sent_count <= rows_sent_count + {29'd0, rows_sent};
       packets_sent_count <= packets_sent_count + {31'd0, packet_sent};
       rows_received_count <= rows_received_count + {31'd0, rx_row_written};
       packets_received_count <= packets_received_count + {31'd0, rx_packet_done};
-      refused_count <= refused_count + {15'd0, refuse};
-      cfg_errors_count <= cfg_errors_count + {15'd0, cfg_error};
+      refused_count <= refused_count + {15'd0, refused_event};
+      cfg_errors_count <= cfg_errors_count + {15'd0, cfg_error_event};
       stale_returns_count <= stale_returns_count + {15'd0, stale_return};
       map_misses_count <= map_misses_count + {15'd0, rx_map_miss};
       rx_errors_count <= rx_errors_count + {15'd0, rx_error};
       rx_dropped_count <= rx_dropped_count + {15'd0, rx_row_dropped};
-      tx_flushed_count <= tx_flushed_count + {15'd0, tx_dropped};
+      tx_flushed_count <= tx_flushed_count + {15'd0, tx_dropped_event};
       fab_dropped_count <= fab_dropped_count + {15'd0, fab_dropped};
     end
   end
 
   // STATUS PACKETS
-  // Requests and refusals queue up to four deep; a batch completion has a flag
-  // of its own. A status packet cut by a fabric reset is sent again whole.
+  // Requests and refusals queue up to four deep, and a batch completion has a
+  // flag of its own. A status packet cut by a fabric reset is sent again whole.
+  // The completion flag follows the registered event, so that its packet
+  // already carries the new batch count.
   localparam int REPORT_DEPTH = 4;
 
   logic [9:0] report_entry [REPORT_DEPTH];  // {reason, opcode}
@@ -475,7 +507,7 @@ module hxe_cfg (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       complete_pending <= 1'b0;
-    end else if (batch_complete) begin
+    end else if (complete_event) begin
       complete_pending <= 1'b1;
     end else if (complete_pop) begin
       complete_pending <= 1'b0;

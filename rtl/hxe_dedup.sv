@@ -72,7 +72,7 @@ module hxe_dedup (
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid;
   assign in_flight = queue_count + {3'd0, s1_valid} + {3'd0, s2_valid} + {3'd0, s3_valid};
 
-  // A write owns its macro for the cycle, so a read of the same macro waits
+  // A write owns its macro for the cycle and a read of that macro waits
   assign s1_go = s1_valid && !(s1_read && write_valid && (write_index[0] == s1_node[4]));
 
   assign entry_ready = !clearing && (!s1_valid || s1_go) && (in_flight < 4'(QUEUE_DEPTH));
@@ -149,6 +149,10 @@ module hxe_dedup (
   logic         use_written;
   logic [127:0] current_bits;
   logic [7:0]   current_byte;
+  logic [7:0]   pending_byte;
+  logic [7:0]   write_byte;
+  logic [7:0]   written_byte;
+  logic [7:0]   read_byte;
   logic [7:0]   surviving;
   logic [127:0] merged_bits;
   logic [127:0] mask_bits;
@@ -170,7 +174,25 @@ module hxe_dedup (
     end
   end
 
-  assign current_byte = current_bits[{s3_node[3:0], 3'b000} +: 8];
+  // The node's byte is picked from each copy alongside the compares, which
+  // keeps the 128-bit select off the surviving mask and the queue push.
+  assign pending_byte = pending_bits[{s3_node[3:0], 3'b000} +: 8];
+  assign write_byte = write_bits[{s3_node[3:0], 3'b000} +: 8];
+  assign written_byte = written_bits[{s3_node[3:0], 3'b000} +: 8];
+  assign read_byte = read_word[{s3_node[3:0], 3'b000} +: 8];
+
+  always_comb begin
+    if (use_pending) begin
+      current_byte = pending_byte;
+    end else if (use_write) begin
+      current_byte = write_byte;
+    end else if (use_written) begin
+      current_byte = written_byte;
+    end else begin
+      current_byte = read_byte;
+    end
+  end
+
   assign surviving = s3_mask & ~current_byte;
   assign mask_bits = {120'd0, s3_mask} << {s3_node[3:0], 3'b000};
   assign merged_bits = current_bits | mask_bits;
@@ -314,7 +336,10 @@ module hxe_dedup (
     logic        entry_clock;
     logic [20:0] stored;
 
-    assign load = queue_push && (queue_tail == 3'(i));
+    // Entries are accepted only with room for every one in flight, which
+    // leaves the tail entry free whenever an entry merges. It is written
+    // before the surviving mask is known.
+    assign load = s3_valid && (queue_tail == 3'(i));
 
     hxe_clock_gate u_gate (
       .clk       (clk),

@@ -95,9 +95,9 @@ module hxe_fab_if (
   end
 
   // Inbound ready
-  // A ready set at one fab edge lets a return in at the next, and every return
-  // accepted before it may still be on its way into the skid queue, so the
-  // queue must hold all of them. Pops are not counted.
+  // A ready set at one fab edge admits a return at the next. The skid queue
+  // must hold that return and every earlier one still on its way into it.
+  // Pops are not counted.
   logic [3:0] returns_held;
   logic       room_for_one;
   logic       room_for_two;
@@ -138,6 +138,18 @@ module hxe_fab_if (
     end
   end
 
+  always_ff @(posedge clk_fab) begin
+    if (fab_side_rst) begin
+      fab_out_type <= 1'b0;
+      fab_out_tag <= 7'd0;
+      fab_out_last <= 1'b0;
+    end else if (out_take) begin
+      fab_out_type <= offer_type;
+      fab_out_tag <= offer_tag;
+      fab_out_last <= offer_last;
+    end
+  end
+
   hxe_clock_gate u_out_gate (
     .clk       (clk_fab),
     .enable    (out_take),
@@ -146,9 +158,6 @@ module hxe_fab_if (
   );
 
   always_ff @(posedge out_clock) begin
-    fab_out_type <= offer_type;
-    fab_out_tag <= offer_tag;
-    fab_out_last <= offer_last;
     fab_out_data <= offer_data;
   end
 
@@ -232,7 +241,7 @@ module hxe_fab_if (
     .gated_clk (offer_clock)
   );
 
-  // Status packets win, so a started one stays whole
+  // Status beats win, which keeps a started status packet whole
   always_ff @(posedge offer_clock) begin
     if (status_valid) begin
       offer_type <= 1'b1;
@@ -248,7 +257,8 @@ module hxe_fab_if (
   end
 
   // PHASE CHECK
-  assert property (@(posedge clk_core) disable iff (core_rst) fab_edge_next |=> !fab_edge_next);
-  assert property (@(posedge clk_core) disable iff (core_rst) (!fab_edge_next && $past(fab_edge_next)) |=> fab_edge_next);
+  // Once the toggle runs, clk_fab edges fall on every second clk_core edge
+  assert property (@(posedge clk_core) disable iff (core_rst) !(fab_edge_next && $past(fab_edge_next)));
+  assert property (@(posedge clk_core) disable iff (core_rst) !(!fab_edge_next && !$past(fab_edge_next) && $past(fab_edge_next, 2)));
 
 endmodule

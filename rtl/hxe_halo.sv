@@ -1,5 +1,7 @@
 // Halo cache of 512 rows in four banks, with a fixed-latency read port and a write queue per bank.
-module hxe_halo (
+module hxe_halo #(
+  parameter int QUEUE_DEPTH = 3
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -22,70 +24,88 @@ module hxe_halo (
 );
 
   // REQUEST STAGE
-  logic       request_valid;
-  logic [9:0] request_addr;
-  logic [1:0] request_bank;
+  // The bank is decoded at the pins, so each bank's macro enable and address
+  // come from one flop of its own in the next cycle.
+  logic [3:0] request_read;
   logic [7:0] request_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      agg_ready     <= 1'b0;
-      request_valid <= 1'b0;
+      agg_ready    <= 1'b0;
+      request_read <= '0;
     end else begin
-      agg_ready     <= 1'b1;
-      request_valid <= agg_req_valid & agg_ready;
+      agg_ready <= 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        request_read[b] <= agg_req_valid & agg_ready & (agg_req_addr[2:1] == 2'(b));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    request_addr <= agg_req_addr;
+    request_index <= {agg_req_addr[9:3], agg_req_addr[0]};
   end
 
-  assign request_bank  = request_addr[2:1];
-  assign request_index = {request_addr[9:3], request_addr[0]};
-
   // MACRO STAGE
-  logic         macro_valid;
-  logic [1:0]   macro_bank;
+  logic [3:0]   macro_read;
   logic [255:0] bank_rdata [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      macro_valid <= 1'b0;
+      macro_read <= '0;
     end else begin
-      macro_valid <= request_valid;
+      macro_read <= request_read;
     end
   end
 
-  always_ff @(posedge clk) begin
-    macro_bank <= request_bank;
-  end
-
-  // DATA AND RESPONSE STAGES
+  // DATA STAGE
+  // Every bank registers its own macro output, and only the bank that was read
+  // is clocked. The bank mux moves behind these registers, where its select
+  // has a whole cycle to reach 256 bits.
   logic         data_valid;
-  logic [255:0] data;
-  logic         data_clk;
-  logic         response_clk;
+  logic [3:0]   data_select;
+  wire  [255:0] bank_data [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid    <= 1'b0;
       agg_rsp_valid <= 1'b0;
     end else begin
-      data_valid    <= macro_valid;
+      data_valid    <= |macro_read;
       agg_rsp_valid <= data_valid;
     end
   end
 
-  hxe_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (macro_valid),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
+  always_ff @(posedge clk) begin
+    data_select <= macro_read;
+  end
 
-  always_ff @(posedge data_clk) begin
-    data <= bank_rdata[macro_bank];
+  for (genvar b = 0; b < 4; b++) begin : g_data
+    logic         data_clk;
+    logic [255:0] word;
+
+    hxe_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (macro_read[b]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      word <= bank_rdata[b];
+    end
+
+    assign bank_data[b] = word;
+  end
+
+  // RESPONSE STAGE
+  logic         response_clk;
+  logic [255:0] response;
+
+  always_comb begin
+    response = '0;
+    for (int b = 0; b < 4; b++) begin
+      response = response | (bank_data[b] & {256{data_select[b]}});
+    end
   end
 
   hxe_clock_gate u_response_gate (
@@ -96,103 +116,123 @@ module hxe_halo (
   );
 
   always_ff @(posedge response_clk) begin
-    agg_rsp_data <= data;
+    agg_rsp_data <= response;
   end
 
   // BANKS
   for (genvar b = 0; b < 4; b++) begin : g_bank
 
     // WRITE QUEUE
-    // Two places, the head in place 0. A half 0 waits uncommitted until its half 1
-    // arrives, so a packet cut between the two halves leaves the row unchanged.
-    logic         read;
-    logic         write;
-    logic         push;
-    logic         cancel;
-    logic         head_valid;
-    logic         head_commit;
-    logic [7:0]   head_index;
-    logic [255:0] head_data;
-    logic         tail_valid;
-    logic         tail_commit;
-    logic [7:0]   tail_index;
-    logic [255:0] tail_data;
-    logic         shift;
-    logic         head_load;
-    logic         tail_load;
-    logic         kept_head_valid;
-    logic         kept_tail_valid;
-    logic         head_clk;
-    logic         tail_clk;
+    // The head is place 0 and the queue moves up on each write. A half 0 waits
+    // uncommitted until its half 1 arrives, so a packet cut between the two halves
+    // leaves the row unchanged.
+    logic                       read;
+    logic                       write;
+    logic                       push;
+    logic                       cancel;
+    logic [QUEUE_DEPTH-1:0]     slot_valid;
+    logic [QUEUE_DEPTH-1:0]     slot_commit;
+    logic [7:0]                 slot_index [QUEUE_DEPTH];
+    wire  [255:0]               slot_data  [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0]     kept_valid;
+    logic [QUEUE_DEPTH-1:0]     kept_commit;
+    logic [QUEUE_DEPTH-1:0]     kept_tail;
+    logic [QUEUE_DEPTH-1:0]     push_slot;
+    logic [QUEUE_DEPTH-1:0]     slot_load;
+    logic [QUEUE_DEPTH-1:0]     shift;
+    logic [7:0]                 head_index;
+    logic [255:0]               head_data;
 
-    assign read   = request_valid & (request_bank == b);
-    assign write  = head_valid & head_commit & ~read;
+    assign read   = request_read[b];
+    assign write  = slot_valid[0] & slot_commit[0] & ~read;
     assign push   = wr_valid & (wr_row[1:0] == b);
     assign cancel = wr_cancel & (wr_cancel_bank == b);
 
-    assign wr_room[b] = ~tail_valid | write;
+    assign wr_room[b] = ~slot_valid[QUEUE_DEPTH-1] | write;
 
-    assign shift           = write & tail_valid;
-    assign kept_head_valid = write ? tail_valid : head_valid;
-    assign kept_tail_valid = tail_valid & ~write;
-    assign head_load       = shift | (push & ~kept_head_valid);
-    assign tail_load       = push & kept_head_valid;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_valid <= 1'b0;
-        tail_valid <= 1'b0;
-      end else if (cancel) begin
-        head_valid <= kept_head_valid & kept_tail_valid;
-        tail_valid <= 1'b0;
-      end else begin
-        head_valid <= kept_head_valid | push;
-        tail_valid <= kept_tail_valid | tail_load;
+    always_comb begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (i == QUEUE_DEPTH - 1) begin
+          kept_valid[i]  = slot_valid[i] & ~write;
+          kept_commit[i] = slot_commit[i];
+        end else begin
+          kept_valid[i]  = write ? slot_valid[i+1] : slot_valid[i];
+          kept_commit[i] = write ? slot_commit[i+1] : slot_commit[i];
+        end
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (i == QUEUE_DEPTH - 1) begin
+          kept_tail[i] = kept_valid[i];
+        end else begin
+          kept_tail[i] = kept_valid[i] & ~kept_valid[i+1];
+        end
+        if (i == 0) begin
+          push_slot[i] = push & ~kept_valid[i];
+        end else begin
+          push_slot[i] = push & kept_valid[i-1] & ~kept_valid[i];
+        end
+        if (i == QUEUE_DEPTH - 1) begin
+          shift[i] = 1'b0;
+        end else begin
+          shift[i] = write & slot_valid[i+1];
+        end
+        slot_load[i] = push_slot[i] | shift[i];
       end
     end
 
     // A half 1 commits the entry ahead of it, which is its own half 0.
     always_ff @(posedge clk) begin
-      if (head_load) begin
-        head_commit <= shift ? (tail_commit | (push & wr_half)) : wr_half;
-      end else if (push & wr_half) begin
-        head_commit <= 1'b1;
-      end
-      if (tail_load) begin
-        tail_commit <= wr_half;
+      if (rst) begin
+        slot_valid <= '0;
+      end else if (cancel) begin
+        slot_valid <= kept_valid & ~kept_tail;
+      end else begin
+        slot_valid <= kept_valid | push_slot;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (head_load) begin
-        head_index <= shift ? tail_index : {wr_row[8:2], wr_half};
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (push_slot[i]) begin
+          slot_commit[i] <= wr_half;
+          slot_index[i]  <= {wr_row[8:2], wr_half};
+        end else begin
+          slot_commit[i] <= kept_commit[i] | (push & wr_half & kept_tail[i]);
+          if (i < QUEUE_DEPTH - 1 && write) begin
+            slot_index[i] <= slot_index[i+1];
+          end
+        end
       end
-      if (tail_load) begin
-        tail_index <= {wr_row[8:2], wr_half};
+    end
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+      logic         slot_clk;
+      logic [255:0] word;
+
+      hxe_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (slot_load[i]),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      if (i == QUEUE_DEPTH - 1) begin : g_last
+        always_ff @(posedge slot_clk) begin
+          word <= wr_data;
+        end
+      end else begin : g_inner
+        // The shift selects the source, so the push from the unpacker reaches
+        // only the clock gate and not the select of 256 bits.
+        always_ff @(posedge slot_clk) begin
+          word <= shift[i] ? slot_data[i+1] : wr_data;
+        end
       end
+
+      assign slot_data[i] = word;
     end
 
-    hxe_clock_gate u_head_gate (
-      .clk       (clk),
-      .enable    (head_load),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_data <= shift ? tail_data : wr_data;
-    end
-
-    hxe_clock_gate u_tail_gate (
-      .clk       (clk),
-      .enable    (tail_load),
-      .scan_en   (scan_en),
-      .gated_clk (tail_clk)
-    );
-
-    always_ff @(posedge tail_clk) begin
-      tail_data <= wr_data;
-    end
+    assign head_index = slot_index[0];
+    assign head_data  = slot_data[0];
 
     // MACROS
     // A read wins the bank, and the write waits in the queue.

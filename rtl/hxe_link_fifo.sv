@@ -41,7 +41,9 @@ module hxe_link_fifo #(
   // A side that is reset raises its request and keeps it until the other side has
   // acknowledged and two more cycles have passed. Its published pointer is cleared
   // before the request falls, so the other side never sees a stale pointer when it
-  // leaves its own flush.
+  // leaves its own flush. The request and acknowledge synchronizers keep running
+  // through the own reset, so that the handshake completes inside the minimum
+  // reset length and a side never leaves its flush on a stale view of the other.
   logic wr_request;
   logic wr_acked;
   logic wr_done;
@@ -64,14 +66,14 @@ module hxe_link_fifo #(
 
   hxe_sync u_rd_request_sync (
     .clk (wr_clk),
-    .rst (wr_rst),
+    .rst (1'b0),
     .d   (rd_request),
     .q   (rd_request_seen)
   );
 
   hxe_sync u_rd_ack_sync (
     .clk (wr_clk),
-    .rst (wr_rst),
+    .rst (1'b0),
     .d   (rd_ack),
     .q   (rd_ack_seen)
   );
@@ -79,15 +81,16 @@ module hxe_link_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_request <= 1'b1;
-      wr_acked   <= 1'b0;
-      wr_done    <= 1'b0;
       wr_ack     <= 1'b0;
     end else begin
       wr_request <= wr_request & ~wr_done;
-      wr_acked   <= wr_request & rd_ack_seen;
-      wr_done    <= wr_acked;
       wr_ack     <= rd_request_seen;
     end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_acked <= wr_request & rd_ack_seen;
+    wr_done  <= wr_acked;
   end
 
   assign wr_active = ~wr_rst & ~wr_request & ~rd_request_seen;
@@ -96,14 +99,14 @@ module hxe_link_fifo #(
 
   hxe_sync u_wr_request_sync (
     .clk (rd_clk),
-    .rst (rd_rst),
+    .rst (1'b0),
     .d   (wr_request),
     .q   (wr_request_seen)
   );
 
   hxe_sync u_wr_ack_sync (
     .clk (rd_clk),
-    .rst (rd_rst),
+    .rst (1'b0),
     .d   (wr_ack),
     .q   (wr_ack_seen)
   );
@@ -111,15 +114,16 @@ module hxe_link_fifo #(
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       rd_request <= 1'b1;
-      rd_acked   <= 1'b0;
-      rd_done    <= 1'b0;
       rd_ack     <= 1'b0;
     end else begin
       rd_request <= rd_request & ~rd_done;
-      rd_acked   <= rd_request & wr_ack_seen;
-      rd_done    <= rd_acked;
       rd_ack     <= wr_request_seen & rd_finished;
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_acked <= rd_request & wr_ack_seen;
+    rd_done  <= rd_acked;
   end
 
   assign rd_run    = ~rd_rst & ~rd_request;
@@ -128,11 +132,11 @@ module hxe_link_fifo #(
   assign rd_hold   = ~rd_active;
 
   // STORAGE
+  logic         read_enable;
+  logic [5:0]   read_address;
+  logic [255:0] read_data;
   logic         write;
   logic [6:0]   wr_pointer;
-  logic         read_enable;
-  logic [6:0]   head_next;
-  logic [255:0] read_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_regfile
     hxe_regfile_64x64 u_regfile (
@@ -142,7 +146,7 @@ module hxe_link_fifo #(
       .wdata (wr_data[64*i +: 64]),
       .rclk  (rd_clk),
       .ren   (read_enable),
-      .raddr (head_next[5:0]),
+      .raddr (read_address),
       .rdata (read_data[64*i +: 64])
     );
   end
@@ -183,63 +187,136 @@ module hxe_link_fifo #(
     end
   end
 
-  // READ POINTER
-  logic [6:0] head;
-  logic       accept;
-  logic       readable;
-  logic       prefetched;      // the macro output holds the flit at head
+  // MACRO READ
+  // The read is decided from registers alone, so rd_ready never reaches the
+  // macro pins. A flit read in one cycle is caught in the next by the output
+  // register or by the spare register, and when both are full and may stay
+  // full the macro reads the same place again.
+  logic [6:0] head;              // next place to read
+  logic [5:0] last_read;         // place shown at the macro output
+  logic       can_read;
+  logic       repeat_read;
+  logic       new_read;
+  logic       macro_valid;       // the macro output holds a flit not yet caught
+  logic       macro_sop;
   logic       out_flush;
-  logic       next_sop;
-  logic [6:0] released;
-  logic [6:0] released_next;
+  logic [3:0] spare_valid;       // one copy per 64-bit lane
+  logic       take;
 
-  assign head_next   = head + {6'd0, accept};
-  assign read_enable = readable;
+  assign repeat_read  = macro_valid & spare_valid[0];
+  assign new_read     = ~repeat_read & can_read;
+  assign read_enable  = repeat_read | new_read;
+  assign read_address = repeat_read ? last_read : head[5:0];
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst | rd_clear) begin
       head <= '0;
-    end else begin
-      head <= head_next;
+    end else if (new_read) begin
+      head <= head + 7'd1;
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
-      prefetched <= 1'b0;
-    end else begin
-      prefetched <= readable;
+    if (new_read) begin
+      last_read <= head[5:0];
     end
   end
 
-  // OUTPUT REGISTER
-  // The macro is read again every cycle until this register takes the flit, so
-  // backpressure needs no skid buffer behind the macro.
-  logic out_clk;
+  // A repeated read shows a flit that is caught in that same cycle if the
+  // output register is taken, so the flit is then marked as gone.
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst | rd_clear | out_flush) begin
+      macro_valid <= 1'b0;
+    end else if (repeat_read) begin
+      macro_valid <= ~take;
+    end else begin
+      macro_valid <= new_read;
+    end
+  end
+
+  // OUTPUT AND SPARE REGISTERS
+  // Each lane has its own copy of the spare flag to keep the output mux select
+  // after the macro at 64 loads. The copies always agree.
+  logic         out_load;
+  logic         out_clk;
+  logic         spare_load;
+  logic         spare_clk;
+  logic [255:0] spare_data;
+  logic         spare_sop;
+  logic         spare_hit;
+
+  assign take       = rd_valid & rd_ready;
+  assign out_load   = (spare_valid[0] | macro_valid) & (~rd_valid | rd_ready);
+  assign spare_hit  = spare_valid[0] ? take : rd_valid & ~rd_ready;
+  assign spare_load = macro_valid & spare_hit;
 
   hxe_clock_gate u_out_gate (
     .clk       (rd_clk),
-    .enable    (accept),
+    .enable    (out_load),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    always_ff @(posedge out_clk) begin
+      if (spare_valid[i]) begin
+        rd_data[64*i +: 64] <= spare_data[64*i +: 64];
+      end else begin
+        rd_data[64*i +: 64] <= read_data[64*i +: 64];
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (out_flush) begin
+        spare_valid[i] <= 1'b0;
+      end else if (spare_valid[i]) begin
+        spare_valid[i] <= ~take | macro_valid;
+      end else begin
+        spare_valid[i] <= macro_valid & rd_valid & ~rd_ready;
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    rd_data <= read_data;
-    rd_sop  <= next_sop;
+    rd_sop <= spare_valid[0] ? spare_sop : macro_sop;
   end
 
   always_ff @(posedge rd_clk) begin
     if (out_flush) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= accept | (rd_valid & ~rd_ready);
+      rd_valid <= (rd_valid & ~rd_ready) | spare_valid[0] | macro_valid;
     end
   end
 
+  hxe_clock_gate u_spare_gate (
+    .clk       (rd_clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= read_data;
+    spare_sop  <= macro_sop;
+  end
+
   // RELEASED POINTER
-  // A place is free again once its flit has left the output register.
-  assign released_next = released + {6'd0, rd_valid & rd_ready};
+  // A place is free again once its flit has left the output register. The
+  // take is registered first to keep rd_ready off the counter.
+  logic       taken;
+  logic [6:0] released;
+  logic [6:0] released_next;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst | rd_clear) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  assign released_next = released + {6'd0, taken};
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -284,17 +361,16 @@ module hxe_link_fifo #(
     end
 
     // PACKET FRAMING, LINK SIDE
-    // The length of a packet is taken from its header one cycle after the header
-    // enters the output register. The two flits read meanwhile are always part of
-    // the packet, because a packet carries at least one row.
+    // The length of a packet is taken from its header at the macro output in
+    // the cycle after the header is read. The two flits read meanwhile are
+    // always part of the packet, because a packet carries at least one row.
     logic [5:0] packet_gray_seen;
     logic [5:0] packets_published;
     logic [5:0] packets_started;
-    logic [5:0] packets_started_next;
     logic [6:0] packet_end;
     logic       header_pending;
     logic       at_header;
-    logic       header_accept;
+    logic       header_read;
 
     hxe_sync #(
       .WIDTH (6)
@@ -309,12 +385,9 @@ module hxe_link_fifo #(
       assign packets_published[i] = ^packet_gray_seen[5:i];
     end
 
-    assign at_header            = ~header_pending & (head == packet_end);
-    assign accept               = prefetched & (~rd_valid | rd_ready) & rd_run & (~at_header | rd_active);
-    assign header_accept        = accept & at_header;
-    assign packets_started_next = packets_started + {5'd0, header_accept};
-
-    assign readable = rd_run & ~rd_clear & ((head_next != packet_end) | (rd_active & (packets_published != packets_started_next)));
+    assign at_header   = ~header_pending & (head == packet_end);
+    assign can_read    = rd_run & ~rd_clear & (~at_header | (rd_active & (packets_published != packets_started)));
+    assign header_read = new_read & at_header;
 
     always_ff @(posedge rd_clk) begin
       if (rd_rst | rd_clear) begin
@@ -322,18 +395,23 @@ module hxe_link_fifo #(
         packet_end      <= '0;
         header_pending  <= 1'b0;
       end else begin
-        packets_started <= packets_started_next;
-        header_pending  <= header_accept;
+        packets_started <= packets_started + {5'd0, header_read};
+        header_pending  <= header_read;
         if (header_pending) begin
-          packet_end <= packet_end + 7'd1 + {2'd0, rd_data[11:8], 1'b0};
+          packet_end <= packet_end + 7'd1 + {2'd0, read_data[11:8], 1'b0};
         end
       end
     end
 
+    always_ff @(posedge rd_clk) begin
+      if (new_read) begin
+        macro_sop <= at_header;
+      end
+    end
+
     // A started packet goes out completely before a flush asked by the core side.
-    assign rd_finished = ~header_pending & (head == packet_end) & ~rd_valid;
+    assign rd_finished = ~header_pending & (head == packet_end) & ~macro_valid & ~spare_valid[0] & ~rd_valid;
     assign out_flush   = rd_rst;
-    assign next_sop    = at_header;
 
   end else begin : g_receive
 
@@ -374,16 +452,15 @@ module hxe_link_fifo #(
     );
 
     assign wr_seen  = from_gray(wr_gray_seen);
-    assign accept   = prefetched & (~rd_valid | rd_ready) & rd_active;
-    assign readable = rd_active & (head_next != wr_seen);
+    assign can_read = rd_active & (head != wr_seen);
 
     always_ff @(posedge rd_clk) begin
-      sop_prefetched <= sop_column[head_next[5:0]];
+      sop_prefetched <= sop_column[read_address];
     end
 
+    assign macro_sop   = sop_prefetched;
     assign rd_finished = 1'b1;
     assign out_flush   = ~rd_active;
-    assign next_sop    = sop_prefetched;
 
   end
 

@@ -36,8 +36,8 @@ module hxe_link_if (
   end
 
   // READY
-  // Ready is registered, so it must leave room for the flit in the input register,
-  // the flit that can be taken while ready is high, and the one taken as it falls.
+  // Ready and the space both lag by a cycle, so three free places are needed: one
+  // for the flit in the input register and two for flits taken before ready falls.
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_valid     <= 1'b0;

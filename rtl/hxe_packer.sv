@@ -64,20 +64,31 @@ module hxe_packer (
   assign read_now = launch || ((flit_kind == FLIT_LOW) && (rows_remaining != 3'd0));
 
   // FREE SLOT FIFO
+  // The front slot is kept in a register of its own, which keeps the 64-way
+  // select away from the macro address and the slot clock gates.
   logic [5:0] free_slot [SLOTS];
-  logic [5:0] free_head;
+  logic [5:0] free_second;            // index behind the front slot
   logic [5:0] free_tail;
   logic [6:0] free_count;
   logic [5:0] free_front;
   logic       free_pop;
   logic       free_push;
 
-  assign free_front = free_slot[free_head];
   assign free_push = read_now;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      free_head <= 6'd0;
+      free_front <= 6'd0;
+    end else if (free_pop && (free_count != 7'd1)) begin
+      free_front <= free_slot[free_second];
+    end else if (free_push && (free_count == {6'd0, free_pop})) begin
+      free_front <= send_slot[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      free_second <= 6'd1;
       free_tail <= 6'd0;
       free_count <= 7'(SLOTS);
       for (int i = 0; i < SLOTS; i++) begin
@@ -85,7 +96,7 @@ module hxe_packer (
       end
     end else begin
       if (free_pop) begin
-        free_head <= free_head + 6'd1;
+        free_second <= free_second + 6'd1;
       end
       if (free_push) begin
         free_tail <= free_tail + 6'd1;
@@ -268,8 +279,22 @@ module hxe_packer (
   logic        id_last;
   logic        launch_ok;
 
-  for (genvar p = 0; p < PEERS; p++) begin : g_eligible
-    assign eligible[p] = (peer_count[p] >= 7'(PACKET_ROWS)) || (send_flush && (peer_count[p] != 7'd0));
+  // Eligibility is registered. Only this stage pops rows, and it returns to
+  // idle at least two cycles after its last pop, so a registered flag never
+  // points at an empty peer. A peer below seven rows that is marked not full
+  // can have gained one row since, which the row count below picks up.
+  logic [7:0] peer_full;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      eligible <= 8'd0;
+      peer_full <= 8'd0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        peer_full[p] <= (peer_count[p] >= 7'(PACKET_ROWS));
+        eligible[p] <= (peer_count[p] >= 7'(PACKET_ROWS)) || (send_flush && (peer_count[p] != 7'd0));
+      end
+    end
   end
 
   // Round robin from the peer after the last one chosen
@@ -324,7 +349,7 @@ module hxe_packer (
       prep_peer <= chosen_peer;
       prep_cursor <= peer_head[chosen_peer];
       prep_index <= 3'd0;
-      if (peer_count[chosen_peer] >= 7'(PACKET_ROWS)) begin
+      if (peer_full[chosen_peer]) begin
         prep_rows <= 3'(PACKET_ROWS);
       end else begin
         prep_rows <= peer_count[chosen_peer][2:0];
@@ -450,7 +475,11 @@ module hxe_packer (
       case (flit_kind)
         FLIT_HEADER: next_kind = FLIT_LOW;
         FLIT_LOW: next_kind = FLIT_HIGH;
-        FLIT_HIGH: next_kind = (rows_remaining != 3'd0) ? FLIT_LOW : FLIT_NONE;
+        FLIT_HIGH: begin
+          if (rows_remaining != 3'd0) begin
+            next_kind = FLIT_LOW;
+          end
+        end
         default: next_kind = FLIT_NONE;
       endcase
     end
@@ -533,5 +562,8 @@ module hxe_packer (
   end
 
   assign packer_idle = !claim_valid && !rows_waiting && (prep_state == PREP_IDLE) && !launch && !flit_active;
+
+  // A chosen peer always has a row
+  assert property (@(posedge clk) disable iff (core_rst) !((prep_state == PREP_IDLE) && any_eligible && (peer_count[chosen_peer] == 7'd0)));
 
 endmodule

@@ -48,14 +48,20 @@ module hxe_tracker #(
   // ALLOCATION
   logic       free_ok;
   logic [6:0] free_tag;
-  logic       request_free;
+  logic       issue_valid;
+  logic [6:0] issue_tag;
+  logic [12:0] issue_node;
+  logic       issue_move;
   logic       allocate;
 
-  assign request_free = !request_valid || request_ready;
-  assign fetch_ready = free_ok && !drain && request_free;
+  assign issue_move = issue_valid && (!request_valid || request_ready);
+  assign fetch_ready = free_ok && !drain && (!issue_valid || issue_move);
   assign allocate = fetch_valid && fetch_ready;
 
-  // Two-level find-first-free over groups of eight entries, registered
+  // Two-level find-first-free over groups of eight entries, registered.
+  // The offered tag is left out of the next search whether or not it is taken,
+  // which keeps the allocate decision out of this path. With one entry free
+  // the tag is then offered every second cycle.
   logic [GROUPS*8-1:0] candidate;
   logic [GROUPS-1:0]   group_any;
   logic [2:0]          group_first [GROUPS];
@@ -66,7 +72,7 @@ module hxe_tracker #(
   always_comb begin
     candidate = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      candidate[i] = !live[i] && !(allocate && (free_tag == 7'(i)));
+      candidate[i] = !live[i] && !(free_ok && (free_tag == 7'(i)));
     end
   end
 
@@ -133,13 +139,39 @@ module hxe_tracker #(
     assign entry_fields[i] = stored;
   end
 
+  // ISSUE STAGE
+  // The row address is added from registers here, one stage ahead of the request
+  always_ff @(posedge clk) begin
+    if (core_rst || fab_rst_c) begin
+      issue_valid <= 1'b0;
+    end else if (allocate) begin
+      issue_valid <= 1'b1;
+    end else if (issue_move) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  logic issue_clock;
+
+  hxe_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (allocate),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_tag <= free_tag;
+    issue_node <= fetch_node;
+  end
+
   // REQUEST REGISTER
   logic request_clock;
 
   always_ff @(posedge clk) begin
     if (core_rst || fab_rst_c) begin
       request_valid <= 1'b0;
-    end else if (allocate) begin
+    end else if (issue_move) begin
       request_valid <= 1'b1;
     end else if (request_ready) begin
       request_valid <= 1'b0;
@@ -148,14 +180,14 @@ module hxe_tracker #(
 
   hxe_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (allocate),
+    .enable    (issue_move),
     .scan_en   (scan_en),
     .gated_clk (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    request_tag <= free_tag;
-    request_address <= row_base + {19'd0, fetch_node};
+    request_tag <= issue_tag;
+    request_address <= row_base + {19'd0, issue_node};
   end
 
   // DRAIN AFTER RESET
@@ -227,6 +259,12 @@ module hxe_tracker #(
 
   assign return_hit = return_valid && tag_live && !drain && !fab_rst_c;
 
+  // Clearing a tag that is not live changes nothing, so the live bits skip
+  // the 64-way tag_live reduction.
+  logic return_clear;
+
+  assign return_clear = return_valid && !drain && !fab_rst_c;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       match_valid <= 1'b0;
@@ -251,7 +289,7 @@ module hxe_tracker #(
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate && (free_tag == 7'(i))) begin
           live[i] <= 1'b1;
-        end else if (return_hit && (beat_tag == 7'(i))) begin
+        end else if (return_clear && (beat_tag == 7'(i))) begin
           live[i] <= 1'b0;
         end else if (scanning && !fab_rst_c && (scan_index == 7'(i))) begin
           live[i] <= 1'b0;
@@ -318,7 +356,7 @@ module hxe_tracker #(
 
   assign tracker_idle = (live == '0) && !queue_push && (queue_count == 3'd0);
 
-  // The fabric-side ready accounts for every return in flight, so the queue never overflows
-  assert property (@(posedge clk) disable iff (core_rst) queue_push |-> (queue_count != 3'(QUEUE_DEPTH)) || queue_pop);
+  // The fabric-side ready counts every return in flight and the queue never overflows
+  assert property (@(posedge clk) disable iff (core_rst) !(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))));
 
 endmodule

@@ -281,8 +281,8 @@ module hxe_unpacker (
   assign head_row = results[result_read][8:0];
 
   // ROW QUEUE
-  logic [255:0] row_data [ROW_SLOTS];
-  logic [3:0]   row_half;
+  wire  [255:0] row_data [ROW_SLOTS];
+  wire  [3:0]   row_half;
   logic [1:0]   row_write;
   logic [1:0]   row_read;
   logic         row_pop;
@@ -302,14 +302,17 @@ module hxe_unpacker (
     end
   end
 
-  for (genvar i = 0; i < ROW_SLOTS; i++) begin : g_row_slot
+  for (genvar slot = 0; slot < ROW_SLOTS; slot++) begin : g_row_slot
+    logic         slot_load;
     logic         slot_clk;
     logic [255:0] slot_data;
     logic         slot_half;
 
+    assign slot_load = row_take & (row_write == 2'(slot));
+
     hxe_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (row_take & (row_write == i)),
+      .enable    (slot_load),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -319,8 +322,8 @@ module hxe_unpacker (
       slot_half <= flits_left[0];
     end
 
-    assign row_data[i] = slot_data;
-    assign row_half[i] = slot_half;
+    assign row_data[slot] = slot_data;
+    assign row_half[slot] = slot_half;
   end
 
   assign row_valid   = row_count != 3'd0;
