@@ -7,29 +7,32 @@ SIGNOFF_OUT := build/signoff-runs
 
 include flow/Makefile
 
-.PHONY: all test ci cases check-cases bench-signoff early floorplan-check signoff
+.PHONY: all test ci cases check-cases function early signoff
 
 all: place
 
 # TEST CASES
+# The committed cases must be what the generator writes now.
 cases:
 	$(PYTHON) model/make_cases.py
 
 check-cases:
-	$(PYTHON) model/make_cases.py --check
+	rm -rf build/cases-check
+	$(PYTHON) model/make_cases.py --out build/cases-check
+	for file in build/cases-check/*; do cmp "$$file" tests/cases/$$(basename "$$file") || exit 1; done
 
-# FUNCTION
-bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+# FUNCTION: bench, coverage and mutants on the RTL
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
 
-# EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
+# EARLY CONSTRAINT CHECK ON THE GLOBALLY PLACED DATABASE
 early: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases bench-signoff ci-flow early
+ci: check-cases function ci-flow check-floorplan-global check-floorplan-bad early
 
 # FULL SIGN-OFF
 signoff: place

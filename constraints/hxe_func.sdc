@@ -136,5 +136,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $link_first_stages
 
 set start_column [get_cells {u_rx_fifo.g_receive.sop_column*}]
 set start_sample [get_pins {u_rx_fifo.g_receive.sop_prefetched*/D}]
+# The start column is written on clk_lnk and read on clk_core behind the
+# synchronized write pointer, so it gets the same bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $start_column -to $start_sample
+# Asynchronous capture, as above.
 set_false_path -hold -from $start_column -to $start_sample

@@ -33,10 +33,8 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2 [get_ports {lnk_tx_data[*] lnk_tx_sop lnk_tx_valid lnk_rx_ready}]
+set_load 4 [all_outputs]
 set_load 6 [get_ports {fab_in_ready fab_out_valid fab_out_type fab_out_tag[*] fab_out_last fab_out_data[*]}]
-set_load 4 [get_ports {agg_rsp_valid agg_rsp_data[*] agg_ready}]
-set_load 4 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 

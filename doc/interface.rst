@@ -263,8 +263,9 @@ half. A way holds the global node ID in ``[31:0]``, the halo row (0 to 511) in
 
 Send-list and mapping packets carry at most four data beats, and a data beat
 must be full. The decoder writes one 64-bit send-list word per core cycle
-from a four-beat queue, so software must start send-list packets at least 32
-core cycles (16 fabric cycles) apart. A data beat that finds the queue full is
+from a four-beat queue that mapping data shares, so software must start each
+send-list or mapping packet at least 32 core cycles (16 fabric cycles) after
+the first data beat of the previous send-list packet. A data beat that finds the queue full is
 dropped and counted in ``CFG_ERRORS``.
 
 Registers
@@ -297,7 +298,9 @@ Registers
      - ``CONTROL``
      - 1
      - 0
-     - bit 0 ``RX_ENABLE``: received rows are written to the halo cache
+     - bit 0 ``RX_ENABLE``: received rows are written to the halo cache;
+       it applies to rows that leave the receive FIFO 16 core cycles or more
+       after the write's beat is taken
 
 Writes to other addresses are ignored and counted in ``CFG_ERRORS``. All
 registers lose their values at a core reset only.
@@ -393,7 +396,8 @@ Counters are 16 bits wide, wrap around, and are cleared only by a core reset.
        dropped flits), ``FAB_DROPPED`` (reads lost at a reset)
 
 ``ROWS_SENT``, ``PACKETS_SENT``, ``ROWS_RECEIVED`` and ``PACKETS_RECEIVED`` are
-32 bits and wrap.
+32 bits and wrap. ``PACKETS_RECEIVED`` counts every well-formed packet taken
+whole, whatever became of its rows.
 
 Aggregation read port (``clk_core``)
 ------------------------------------
@@ -429,7 +433,9 @@ ignored and get no response. ``agg_rsp_data`` is undefined while
 A half-row of a received row can be read, with its new data, by a request
 made 12 core cycles or more after the row's last flit has been taken at
 ``lnk_rx``, plus 2 ``clk_lnk`` cycles, unless requests to the same bank
-(``row[1:0]``) were made in the cycles between. A request made earlier returns
+(``row[1:0]``) were made in the cycles between. This holds while the receive
+FIFO holds no earlier flits, which is always the case when ``clk_lnk`` is no
+faster than ``clk_core``. A request made earlier returns
 either the old or the new data. A request for a row that no received row has
 written since the last core reset returns undefined data.
 
@@ -544,8 +550,8 @@ Resets
        undefined until software writes them and starts a new epoch. Both link
        FIFOs are flushed: the link side of the transmit FIFO first finishes a
        packet that it has started. After the reset, no read is issued for
-       2,048 core cycles and every read return in that time is dropped and
-       counted as stale.
+       2,048 core cycles, ``fab_in_ready`` stays high, and every read return
+       in that time is dropped and counted as stale.
    * - ``rst_fab_n``
      - Clears the fabric port registers. Every outstanding read is dropped,
        counted in ``FAB_DROPPED`` and marks the epoch broken. From the end of

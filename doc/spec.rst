@@ -444,7 +444,7 @@ New epoch clears the 512 words in 256 cycles, both macros at once.
 tracker
 ~~~~~~~
 
-``GATHER_ENTRIES`` entries (default 64, 32 to 96). An entry holds the node, its
+``GATHER_ENTRIES`` entries (56, legal 32 to 96). An entry holds the node, its
 surviving mask and a live bit, and its index is the tag. Allocation is a
 registered two-level find-first-free over groups of eight. The request
 address is ``ROW_BASE`` + node. A return reads its entry by tag in one stage,
@@ -577,8 +577,8 @@ cycles or 239 Gb/s of payload. The locked goal is 443 rows per 1,000 cycles,
      - 7%
    * - tracker entries
      - 0.467 x 104 = 49
-     - ``GATHER_ENTRIES`` (64)
-     - 31%
+     - ``GATHER_ENTRIES`` (56)
+     - 14%
    * - pack-buffer claim writes
      - 0.467 per cycle (one per row copy)
      - 8 free cycles per 15-flit packet = 0.533
@@ -600,11 +600,17 @@ fabric latency plus about 4 core cycles on the way out (request register,
 offer at a mid edge, fabric register) and about 4 back (fabric register, mid
 edge capture, match, push), so about 104 cycles. At one peer per node the
 link needs 0.467 rows a cycle, so 0.467 x 104 = 49 entries must be
-outstanding. With 64 entries the fabric's 0.5 beats a cycle is the limit
-rather than the tracker. We expect the workload to miss 443 below about 47
-entries (0.443 x 104). At 32 entries we expect 32 / 104 = 0.31 rows a
-cycle, about 300 per 1,000. ``GATHER_ENTRIES`` is finally set within 32 to 96
-from the cell count at the first synthesis.
+outstanding. We expect the workload to miss 443 below about 47 entries
+(0.443 x 104), and at 32 entries to reach 32 / 104 = 0.31 rows a cycle,
+about 300 per 1,000.
+
+The first synthesis counted 48,282 cells at 64 entries, and placement about
+60,000, so every legal setting is above the planned 48,000. We therefore
+take the smallest setting that keeps the link rate. The workload run gave
+303 rows per 1,000 link cycles at 32 entries, 368 at 40, 445 at 48 and 466
+at 56 and 64. At 48 the goal of 443 would hold by 0.5%, so
+``GATHER_ENTRIES`` is 56. From 56 entries up the fabric's 0.5 beats a cycle
+is the limit rather than the tracker.
 
 Skid queue
 ~~~~~~~~~~
@@ -949,7 +955,7 @@ Scripts of our own cover what ``signoff`` does not measure:
 - skew with macro clock pins, insertion and the core-to-fabric match, and the
   hold-buffer share, on the routed design.
 
-The run records keep the workload figure at ``GATHER_ENTRIES`` = 32. At the
-time of writing none of these scripts has run, the 32-entry figure has not
-been taken and no design has been routed. The figures in `Floorplan`_ and
+The run records keep the workload figure at ``GATHER_ENTRIES`` = 32 (see
+`Tracker depth`_). No design has been routed yet, so the scripts that need a
+routed design have not run. The figures in `Floorplan`_ and
 `Clock tree and hold`_ stay estimates until they are measured.

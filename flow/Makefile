@@ -1,5 +1,3 @@
-# Included from the repository root, so every path counts from there.
-
 include flow/config.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -12,10 +10,10 @@ PYTHON       ?= python3
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-export DESIGN_TOP TOP_PARAMETERS MACROS SDC_FUNC SDC_SHIFT
+export DESIGN_TOP TOP_PARAMETERS MACROS SDC_FUNC
 export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL PIN_LAYERS_HOR PIN_LAYERS_VER
-export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 SCAN_CHAINS PLACE_DENSITY THREADS REPAIR_VT
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
+export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT
 export CTS_BUFFERS CTS_CLOCK_GATE CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
@@ -27,7 +25,7 @@ OPENROAD_PY  = $(OPENROAD) -python -exit -threads $(THREADS)
 
 SETTINGS = $(foreach name,$(1),$(name)="$($(name))")
 
-.PHONY: synth floorplan taps pdn scan gplace resize place ci-flow flow-clean FORCE
+.PHONY: synth floorplan taps pdn scan gplace resize place cts ci-flow flow-clean FORCE
 FORCE:
 
 synth:     $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v
@@ -38,9 +36,9 @@ scan:      $(FLOW_DIR)/scan/$(DESIGN_TOP).odb
 gplace:    $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
 resize:    $(FLOW_DIR)/resize/$(DESIGN_TOP).odb
 place:     $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+cts:       $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
 
 # RUN-TIME LIBERTY
-# Yosys hands these to ABC, which reads no compressed files.
 $(RUN_LIB_DIR)/.done:
 	mkdir -p $(RUN_LIB_DIR)
 	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do \
@@ -59,7 +57,7 @@ $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v: $(FLOW_DIR)/synth/inputs.sha256 $(RUN_L
 # PHYSICAL STAGES
 # Each stage reads the database of the one before it and the settings that it
 # names, and runs again only when the content of one of them has changed.
-FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL PIN_LAYERS_HOR PIN_LAYERS_VER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 COMMON_FILES = flow/load.tcl $(SDC_FUNC) flow/stamp.py
 
 $(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v FORCE
@@ -82,7 +80,7 @@ $(FLOW_DIR)/pdn/$(DESIGN_TOP).odb: $(FLOW_DIR)/pdn/inputs.sha256
 	$(call STAGE_RUN,pdn) INPUT_DB=$(FLOW_DIR)/taps/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/pdn/pdn.log flow/pdn.tcl
 
 $(FLOW_DIR)/scan/inputs.sha256: $(FLOW_DIR)/pdn/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $< flow/scan.py flow/stamp.py -- $(call SETTINGS,SCAN_CHAINS)
+	@$(STAMP) $@ $< flow/scan.py flow/stamp.py
 
 $(FLOW_DIR)/scan/$(DESIGN_TOP).odb: $(FLOW_DIR)/scan/inputs.sha256
 	mkdir -p $(FLOW_DIR)/scan
@@ -101,17 +99,48 @@ $(FLOW_DIR)/resize/$(DESIGN_TOP).odb: $(FLOW_DIR)/resize/inputs.sha256
 	$(call STAGE_RUN,resize) INPUT_DB=$(FLOW_DIR)/gplace/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/resize/resize.log flow/resize.tcl
 
 $(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/resize/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $< $(COMMON_FILES) flow/place.tcl -- $(call SETTINGS,THREADS)
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/place.tcl flow/report.tcl -- $(call SETTINGS,THREADS)
 
 $(FLOW_DIR)/place/$(DESIGN_TOP).odb: $(FLOW_DIR)/place/inputs.sha256
 	$(call STAGE_RUN,place) INPUT_DB=$(FLOW_DIR)/resize/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/place/place.log flow/place.tcl
+
+$(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/cts.tcl flow/report.tcl -- $(call SETTINGS,CTS_BUFFERS CTS_CLOCK_GATE CTS_WIRE_LAYER REPAIR_VT THREADS)
+
+$(FLOW_DIR)/cts/$(DESIGN_TOP).odb: $(FLOW_DIR)/cts/inputs.sha256
+	$(call STAGE_RUN,cts) INPUT_DB=$(FLOW_DIR)/place/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement, then its own checks on that database.
 ci-flow: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
 	mkdir -p $(FLOW_DIR)/ci
 	STAGE_DIR=$(FLOW_DIR)/ci INPUT_DB=$< $(OPENROAD_RUN) -log $(FLOW_DIR)/ci/ci.log flow/ci_checks.tcl
+	@if grep -E "\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_DIR)/ci/ci.log; then \
+	  echo "ci-flow: FAIL the SDC names objects that do not exist"; exit 1; fi
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
-	  $(FLOW_DIR)/gplace $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/gplace $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/ci
+
+# FLOORPLAN AND SCAN TARGETS
+PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py \
+  --floorplan $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb --placed $(PLACED_DB)
+
+.PHONY: check-floorplan check-floorplan-global check-floorplan-bad image
+image: $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+	$(OPENROAD) -python -exit flow/layout_image.py $< build/$(DESIGN_TOP)_placed.png
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --settings flow/config.mk
+
+check-floorplan-global: PLACED_DB = $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+check-floorplan-global:
+	$(CHECK_FLOORPLAN) --settings flow/config.mk --global-placement
+
+# The check must fail on a settings file that breaks the targets.
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_bad_settings.mk > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad input"; exit 1; fi
+	@grep -q "FAIL routing layers M2 to M9" $(FLOW_DIR)/check_floorplan_bad.log
+	@grep "check_floorplan: FAIL" $(FLOW_DIR)/check_floorplan_bad.log

@@ -58,11 +58,19 @@ placed = []
 def place(inst, x, y, orient):
     """Place a macro with its lower-left corner at (x, y) in core coordinates."""
     name = inst.getName()
-    design.evalTclString(
-        f"place_macro -macro_name {{{name}}} -location {{{core_x + x:.3f} {core_y + y:.3f}}} -orientation {orient}")
+    # place_macro puts the pins on their tracks, which can push an edge-aligned
+    # macro just past the core: step it back inside.
+    for attempt in range(4):
+        inst.setPlacementStatus("PLACED")
+        design.evalTclString(
+            f"place_macro -macro_name {{{name}}} -location {{{core_x + x:.3f} {core_y + y:.3f}}} -orientation {orient}")
+        box = inst.getBBox()
+        rect = [box.xMin() / dbu - core_x, box.yMin() / dbu - core_y, box.xMax() / dbu - core_x, box.yMax() / dbu - core_y]
+        if rect[2] <= width + 1e-6 and rect[3] <= height + 1e-6:
+            break
+        x -= max(0.0, rect[2] - width) + 0.048 * (rect[2] > width + 1e-6)
+        y -= max(0.0, rect[3] - height) + 0.048 * (rect[3] > height + 1e-6)
     inst.setPlacementStatus("FIRM")
-    box = inst.getBBox()
-    rect = [box.xMin() / dbu - core_x, box.yMin() / dbu - core_y, box.xMax() / dbu - core_x, box.yMax() / dbu - core_y]
     pin_side = "west" if orient == "R0" else "east"
     placed.append((name, rect, pin_side))
 

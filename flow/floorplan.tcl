@@ -1,9 +1,10 @@
 source flow/load.tcl
 
 # CORE SIZE
-# Standard cells and macros fill CORE_UTILIZATION percent of the core. The
-# outline (die) is ASPECT_RATIO times as wide as tall, and every edge of the
-# core lies on a 2.16 um grid, which holds whole rows, sites and M4 tracks.
+# Standard cells and macros fill CORE_UTILIZATION percent of the core, and the
+# outline (die) is ASPECT_RATIO times as wide as tall. The core height is a
+# multiple of 2.16 um (whole rows and M4 tracks) and its width a multiple of
+# 0.432 um (whole sites and M5 tracks).
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -23,7 +24,7 @@ set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATIO
 set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set core_height [expr {round($core_height / $grid) * $grid}]
-set core_width [expr {round(($core_area / $core_height) / $grid) * $grid}]
+set core_width [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / 0.432) * 0.432}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 

@@ -53,3 +53,21 @@ foreach {vt suffix} {R _R L _L SL _SL} {
     set_dont_use [get_lib_cells */*_ASAP7_75t$suffix]
   }
 }
+
+# SUPPLY CONNECTIONS
+# Cells added by any stage join the supply nets here.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# FLOW CONSTRAINTS
+# The functional SDC with scan_en left free, so that the enable tree is
+# buffered and shift paths get their hold repair. Its setup belongs to the
+# shift mode, where it has 10 ns, so it is not chased at 1 GHz here.
+proc read_flow_constraints {} {
+  set ::flow_scan_enable_free 1
+  read_sdc $::env(SDC_FUNC)
+  set_false_path -setup -from [get_ports scan_en]
+}

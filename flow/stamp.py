@@ -1,5 +1,3 @@
-"""Write a stage's input hash, touching the file only when the hash changes."""
-
 import hashlib
 import pathlib
 import sys

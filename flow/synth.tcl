@@ -32,18 +32,24 @@ set parameters {}
 foreach {name value} $::env(TOP_PARAMETERS) {
   lappend parameters -G $name=$value
 }
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$parameters {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$parameters {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -flatten -noabc -top $top
+# Ports of the flattened modules lose their names, so that a register keeps
+# its own name rather than that of a port that it drives.
+setattr -set hxe_inner_port 1 x:*
+setattr -unset hxe_inner_port $top/x:*
+synth -flatten -noabc -top $top -run :fine
+yosys rename -hide a:hxe_inner_port
+synth -top $top -noabc -run fine:
 opt_clean -purge
 
 # Registers take the names of the nets that they drive, so that reports,
 # exceptions and equivalence points read like the RTL.
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire -move-to-cell t:*DFF*
 
 # MAPPING
 dfflibmap -liberty $seq_lib {*}$dont_use

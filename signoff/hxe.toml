@@ -29,3 +29,36 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain registers after floorplan, and the chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_lnk_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a three-stage reset synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n", "rst_lnk_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses every reset synchronizer, so the tester drives each reset as a synchronous input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.wr_request", "u_tx_fifo.wr_ack", "u_tx_fifo.g_transmit.packet_gray", "u_tx_fifo.rd_request", "u_tx_fifo.rd_ack", "u_tx_fifo.released_gray"]
+reason = "transmit FIFO: flush request and acknowledge levels, Gray packet count (core to link) and Gray released pointer (link to core), each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_request", "u_rx_fifo.wr_ack", "u_rx_fifo.g_receive.wr_gray", "u_rx_fifo.rd_request", "u_rx_fifo.rd_ack", "u_rx_fifo.released_gray"]
+reason = "receive FIFO: flush request and acknowledge levels, Gray write pointer (link to core) and Gray released pointer (core to link), each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_receive.sop_column"]
+reason = "start-of-packet column, read on the core side only at places that the synchronized write pointer has passed"
