@@ -5,11 +5,12 @@ JOBS        ?= 8
 CONFIG      := signoff/hxe.toml
 SIGNOFF_OUT := build/signoff-runs
 
+all: place
+
 include flow/Makefile
+include tests/fourstate/Makefile
 
 .PHONY: all test ci cases check-cases function early signoff
-
-all: place
 
 # TEST CASES
 # The committed cases must be what the generator writes now.
@@ -32,8 +33,8 @@ early: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function ci-flow check-floorplan-global check-floorplan-bad early
+ci: check-cases fourstate fourstate-fault function ci-flow check-floorplan-global check-floorplan-bad early
 
 # FULL SIGN-OFF
-signoff: place
+signoff: place fourstate fourstate-fault
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full

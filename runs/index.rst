@@ -1,0 +1,56 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at SS in ``func``
+with ideal clocks, placement parasitics, 30 ps (core, link) and 50 ps
+(fabric) setup uncertainty and 5% derates (10% on the macros). Cells are
+placed standard cells without taps. Hold is at FF before the clock tree.
+Stages past placement have not been run, so overflow and DRC are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS core / fab / link (ps)
+     - TNS core (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place-1
+     - 2bff4e1 drafts
+     - detailed placement
+     - -2,304 / -2,151 / -2,095 as the flow read it; -303 / +189 / -164 with scan_en held low
+     - -19,043 as the flow read it
+     - not read
+     -
+     -
+     - not read
+     - 33,607
+     - `Trial netlist <trial-netlist.rst>`_
+   * - place-2
+     - 67fe94b
+     - detailed placement
+     - -167 / +242 / +154
+     - -10.8
+     - not read
+     -
+     -
+     - 61,944
+     - 34,723
+     - `Trial netlist <trial-netlist.rst>`_
+   * - place-3
+     - 67fe94b, setup repair at placement
+     - detailed placement
+     - +0.6 / +242 / +154
+     - 0
+     - -8.3
+     -
+     -
+     - 61,949
+     - 34,724
+     - `Trial netlist <trial-netlist.rst>`_
