@@ -1,5 +1,3 @@
-"""Reference model of the Bentbill-HXE send and receive paths at the level of its ports."""
-
 MASK32 = 0xFFFFFFFF
 
 NODES = 8192
@@ -10,21 +8,6 @@ MAP_WAYS = 4
 HALO_ROWS = 512
 MAX_ROWS_PER_PACKET = 7
 PACKET_TYPE = 0x01
-
-# Configuration opcodes
-OP_WRITE_REG = 0x01
-OP_SEND_LIST = 0x02
-OP_MAPPING = 0x03
-OP_START = 0x04
-OP_NEW_EPOCH = 0x05
-OP_STATUS = 0x06
-
-# Register addresses
-REG_CHIP_ID = 0x00
-REG_NODE_BASE = 0x01
-REG_ROW_BASE = 0x02
-REG_CONTROL = 0x03
-
 
 # ROW CONTENTS
 
@@ -92,10 +75,6 @@ class SendModel:
         return walked
 
     @staticmethod
-    def reads(walked):
-        return [node for node, mask in walked if mask]
-
-    @staticmethod
     def rows_per_peer(walked):
         rows = [[] for _ in range(PEERS)]
         for node, mask in walked:
@@ -103,11 +82,6 @@ class SendModel:
                 if mask >> peer & 1:
                     rows[peer].append(node)
         return rows
-
-    @staticmethod
-    def packet_count(walked):
-        return sum((len(rows) + MAX_ROWS_PER_PACKET - 1) // MAX_ROWS_PER_PACKET
-                   for rows in SendModel.rows_per_peer(walked))
 
     def packets(self, walked):
         """Packets of one batch with returns taken in read order."""
@@ -208,39 +182,3 @@ class ReceiveModel:
                 self.rows_received_min += 1
                 self.halo[row] = (self.EXACT, ids[index])
         return rows
-
-
-# CONFIGURATION PACKETS
-
-def command(opcode, argument_a=0, argument_b=0, value=0):
-    return (opcode & 0xFF) | ((argument_a & 0xFF) << 8) | ((argument_b & 0xFFFF) << 16) | ((value & MASK32) << 32)
-
-
-def send_list_packets(buffer, entries):
-    """Configuration packets (lists of 512-bit beats) that load entries from entry 0."""
-    assert len(entries) % 16 == 0
-    beats = []
-    for index in range(0, len(entries), 16):
-        data = 0
-        for slot, word in enumerate(entries[index:index + 16]):
-            data |= word << (32 * slot)
-        beats.append(data)
-    packets = []
-    for first in range(0, len(beats), 4):
-        head = command(OP_SEND_LIST, buffer, first)
-        packets.append([head] + beats[first:first + 4])
-    return packets
-
-
-def mapping_packets(ways):
-    beats = []
-    for pair in range(0, MAP_SETS, 2):
-        data = 0
-        for half in range(2):
-            for way in range(MAP_WAYS):
-                data |= ways[pair + half][way] << (256 * half + 64 * way)
-        beats.append(data)
-    packets = []
-    for first in range(0, len(beats), 4):
-        packets.append([command(OP_MAPPING, 0, first)] + beats[first:first + 4])
-    return packets

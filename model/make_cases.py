@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected results into tests/cases/."""
-
 import argparse
 import os
 import random
@@ -38,14 +36,16 @@ class ListFile:
         self.name = name
         self.lists = []
         self.batches = []
+        self.packets = []
 
     def add_list(self, entries):
         padded = list(entries) + [0] * (-len(entries) % 16)
         self.lists.append(padded)
         return padded
 
-    def add_batch(self, walked):
+    def add_batch(self, walked, packets):
         self.batches.append(walked)
+        self.packets.append(packets)
 
     def write(self, folder):
         words = []
@@ -60,6 +60,11 @@ class ListFile:
             words.extend(node | (mask << 16) for node, mask in walked)
         words.append(END_MARK)
         write_words(os.path.join(folder, self.name + "_expect.hex"), words, 8)
+        words = []
+        for packets in self.packets:
+            for peer in range(hm.PEERS):
+                words.append(sum(1 for flits in packets if (flits[0] >> 12) & 7 == peer))
+        write_words(os.path.join(folder, self.name + "_packets.hex"), words, 8)
 
 
 def rx_line(packet):
@@ -104,7 +109,7 @@ def random_masks_list(rng, nodes, max_peers):
 
 def run_batch(model, listing, buffer):
     walked = model.walk(buffer)
-    listing.add_batch(walked)
+    listing.add_batch(walked, model.packets(walked))
     return walked
 
 
@@ -266,6 +271,23 @@ def make_reset_all(rng):
     return listing
 
 
+def slot_bound_tail():
+    """Many rows, then a last row for every peer that completes each peer's final packet."""
+    entries = [hm.entry(6400 + index, 0x0F << (index % 5)) for index in range(150)]
+    counts = [0] * hm.PEERS
+    for word in entries:
+        _, mask, _ = hm.entry_fields(word)
+        for peer in range(hm.PEERS):
+            counts[peer] += mask >> peer & 1
+    node = 6550
+    for peer in range(hm.PEERS):
+        for _ in range((6 - counts[peer]) % 7):
+            entries.append(hm.entry(node, 1 << peer))
+            node += 1
+    entries.append(hm.entry(node, 0xFF, True))
+    return entries
+
+
 def make_flush(rng):
     model = hm.SendModel()
     listing = ListFile("flush")
@@ -281,6 +303,7 @@ def make_flush(rng):
         [hm.entry(6100, 0xFF, True)],
         [hm.entry(6101, 0x10, True)],
         random_masks_list(rng, range(6200, 6300), 3),
+        slot_bound_tail(),
     ]
     for index, entries in enumerate(lists):
         load(model, listing, index % 2, entries)
@@ -393,6 +416,10 @@ def make_receive(rng, plan, folder):
     for ids in chunks(plan.stream, rng):
         packets.append(packet_of(model, ids, 1, rng=rng))
 
+    # segment 4: one row per packet, sent while the mapping table is written again
+    for global_id in plan.stream[:120]:
+        packets.append(packet_of(model, [global_id], 4, rng=rng))
+
     # segment 2: misses and malformed packets
     misses = plan.misses[:]
     hits = plan.stream[:]
@@ -438,7 +465,7 @@ def make_background(rng, plan, folder, name, packet_count, sizes=(7,)):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench stimulus and expected results.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--seed", type=int, default=20261222)
     args = parser.parse_args()

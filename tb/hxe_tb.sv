@@ -45,7 +45,7 @@ module hxe_tb;
 
   // CONSTANTS
 
-  localparam int GATHER_ENTRIES = 64;
+  localparam int MAX_GATHER_ENTRIES = 96;    // the top parameter may be set from 32 to 96
   localparam int NODES = 8192;
   localparam int HALF_ROWS = 1024;
   localparam int CORE = 0;
@@ -98,7 +98,13 @@ module hxe_tb;
     return $realtime;
   endfunction
 
+  bit finished;
+
   task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("INFO %0d reads, %0d returns, %0d rows and %0d packets sent, %0d flits received, %0d aggregation responses checked",
+             reads_taken, returns_taken, tx_rows, tx_packets, rx_flits_taken, agg_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -154,7 +160,8 @@ module hxe_tb;
 
   logic [31:0]  list_words [0:4095];
   logic [31:0]  expect_words [0:4095];
-  logic [343:0] rx_lines [0:255];
+  logic [31:0]  packet_words [0:127];        // packets of each peer in each batch
+  logic [343:0] rx_lines [0:511];
   logic [63:0]  map_words [0:1023];
   logic [35:0]  halo_words [0:511];
   logic [31:0]  count_words [0:7];
@@ -175,6 +182,10 @@ module hxe_tb;
     end
     $readmemh({"tests/cases/", name, "_lists.hex"}, list_words);
     $readmemh({"tests/cases/", name, "_expect.hex"}, expect_words);
+    for (int index = 0; index < 128; index++) begin
+      packet_words[index] = 32'hFFFF_FFFF;
+    end
+    $readmemh({"tests/cases/", name, "_packets.hex"}, packet_words);
     position = 0;
     list_count = 0;
     while (list_words[position] != 32'hFFFF_FFFF && list_words[position][31]) begin
@@ -191,19 +202,19 @@ module hxe_tb;
       position += 1 + batch_length[batch_count];
       batch_count++;
     end
-    if (list_count == 0 || batch_count == 0) begin
+    if (list_count == 0 || batch_count == 0 || packet_words[8 * batch_count - 1] == 32'hFFFF_FFFF) begin
       fail($sformatf("case files of %s missing or empty", name));
     end
   endtask
 
   task automatic read_stream(input string name);
-    logic [343:0] lines [0:255];
-    for (int index = 0; index < 256; index++) begin
+    logic [343:0] lines [0:511];
+    for (int index = 0; index < 512; index++) begin
       lines[index] = '0;
     end
     $readmemh({"tests/cases/", name, "_rx.hex"}, lines);
     rx_packet_count = int'(lines[0][15:0]);
-    for (int index = 0; index < 255; index++) begin
+    for (int index = 0; index < 511; index++) begin
       rx_lines[index] = lines[index + 1];
     end
     if (rx_packet_count == 0) begin
@@ -226,7 +237,6 @@ module hxe_tb;
   realtime reset_assert_time [0:2];
   realtime reset_release_time [0:2];
   bit      reset_pin_low [0:2];
-  int      reset_count [0:2];
 
   function automatic bit in_reset(input int domain);
     return reset_pin_low[domain] && now_ns() >= reset_assert_time[domain] + RESET_SETTLE_NS;
@@ -251,7 +261,6 @@ module hxe_tb;
   task automatic assert_reset(input int domain);
     reset_assert_time[domain] = now_ns();
     reset_pin_low[domain] = 1'b1;
-    reset_count[domain]++;
     drive_reset_pin(domain, 1'b0);
     reset_asserted_hook(domain);
   endtask
@@ -385,7 +394,6 @@ module hxe_tb;
   int         tx_packets_since_reset;
   longint     tx_row_cycle [0:16383];
   longint     tx_last_flit_cycle;
-  int         tx_peer_rows [0:7];
   int         tx_peer_packets [0:7];
   int         expect_peer_packets [0:7];
 
@@ -420,8 +428,8 @@ module hxe_tb;
     end
     reads_expected += reads;
     for (int peer = 0; peer < 8; peer++) begin
-      packets_expected += (peer_rows[peer] + 6) / 7;
-      expect_peer_packets[peer] += (peer_rows[peer] + 6) / 7;
+      packets_expected += int'(packet_words[8 * batch + peer]);
+      expect_peer_packets[peer] += int'(packet_words[8 * batch + peer]);
       rows_expected += peer_rows[peer];
     end
   endtask
@@ -491,7 +499,6 @@ module hxe_tb;
   bit          tx_prev_taken;
   logic [256:0] tx_prev_flit;
   bit          tx_reset_seen;
-  longint      tx_first_sop_cycle;
   realtime     tx_first_sop_time;
 
   task automatic tx_flit(input logic sop, input logic [255:0] data);
@@ -499,6 +506,10 @@ module hxe_tb;
     logic [31:0] node;
     logic [511:0] row;
     int row_index;
+    if (tx_in_packet && sop) begin
+      fail("lnk_tx packet cut short by a new sop");
+      tx_in_packet = 1'b0;
+    end
     if (!tx_in_packet) begin
       if (!sop) begin
         fail("lnk_tx flit outside a packet without sop");
@@ -533,12 +544,6 @@ module hxe_tb;
       tx_flit_index = 1;
       return;
     end
-    if (sop) begin
-      fail("lnk_tx packet cut short by a new sop");
-      tx_in_packet = 1'b0;
-      tx_flit(sop, data);
-      return;
-    end
     row_index = (tx_flit_index - 1) / 2;
     row = row_data(row_base + 32'(tx_nodes[row_index]));
     if (data != row[256*((tx_flit_index - 1) % 2) +: 256]) begin
@@ -552,20 +557,22 @@ module hxe_tb;
     tx_flit_index++;
     if (tx_flit_index == 1 + 2 * tx_row_count) begin
       tx_in_packet = 1'b0;
+      if ($test$plusargs("trace_packets")) begin
+        $display("%0.3f PACKET peer %0d rows %0d first %0d last %0d", now_ns(), tx_peer, tx_row_count, tx_nodes[0], tx_nodes[tx_row_count - 1]);
+      end
       tx_packets++;
       tx_packets_since_reset++;
       tx_peer_packets[tx_peer]++;
       for (int index = 0; index < tx_row_count; index++) begin
         record_pair(tx_peer, tx_nodes[index]);
         tx_rows_since_reset++;
-        tx_peer_rows[tx_peer]++;
       end
     end
   endtask
 
   always @(posedge clk_lnk) begin
     bit taken;
-    taken = lnk_tx_valid && lnk_tx_ready;
+    taken = lnk_tx_valid && lnk_tx_ready && !reset_pin_low[LNK];
     if (judge) begin
       if (in_reset(LNK) && lnk_tx_valid) fail("lnk_tx_valid high during link reset");
       if (tx_prev_valid && !tx_prev_taken && !tx_reset_seen && !reset_pin_low[LNK]) begin
@@ -583,7 +590,11 @@ module hxe_tb;
     tx_prev_flit = {lnk_tx_sop, lnk_tx_data};
     tx_reset_seen = reset_pin_low[LNK];
     #(drive_lnk);
-    case (tx_ready_mode)
+
+    // The link controller is reset together with rst_lnk_n.
+    if (reset_pin_low[LNK]) begin
+      lnk_tx_ready = 1'b0;
+    end else case (tx_ready_mode)
       0: lnk_tx_ready = 1'b1;
       1: lnk_tx_ready = ($urandom_range(99) < tx_ready_percent);
       default: lnk_tx_ready = 1'b0;
@@ -613,17 +624,21 @@ module hxe_tb;
   config_beat_t   config_queue [$];
 
   int          fab_latency_ns;
-  int          fab_extra_ns;                 // random extra latency for out-of-order returns
+  int          fab_extra_ns;                 // extra latency for out-of-order returns
+  logic [31:0] latency_salt;
   int          fab_out_ready_percent;
   int          fab_in_gap_percent;
   bit          fab_out_hold_low;
   bit          outstanding [0:127];
-  logic [31:0] outstanding_address [0:127];
   int          outstanding_count;
   int          max_outstanding;
+  int          highest_tag;
+  int          tracker_size;                 // learned from a full tracker, 0 until then
   int          reads_taken;
   int          returns_taken;
   int          stale_expected;
+  int          config_stalled;               // cycles a configuration beat waited behind a return
+  int          returns_stalled;
   int          stale_slack;
   int          dropped_slack;
   int          dropped_at_reset;
@@ -650,12 +665,21 @@ module hxe_tb;
     return 64'(longint'(now_ns() * 1000.0));
   endfunction
 
+  // Extra latency comes from the address and the read count rather than from $urandom, so a run
+  // returns in the same order whatever the random seed of the simulator.
+  function automatic int extra_latency(input logic [31:0] address);
+    if (fab_extra_ns == 0) return 0;
+    return int'(hash32(address ^ hash32(32'(reads_taken) ^ latency_salt)) % 32'(fab_extra_ns + 1));
+  endfunction
+
   task automatic fabric_request(input logic [6:0] tag, input logic [63:0] data, input logic last);
     fabric_return_t read;
     logic [31:0] node;
     if (!last) fail("fab_out read request without last");
     if (status_beat_index != 0) fail("fab_out read request inside a status packet");
-    if (tag >= GATHER_ENTRIES) fail($sformatf("fab_out tag %0d above the tracker size", tag));
+    if (tag >= MAX_GATHER_ENTRIES) fail($sformatf("fab_out tag %0d above the largest tracker size", tag));
+    if (tracker_size != 0 && tag >= tracker_size) fail($sformatf("fab_out tag %0d above the tracker size %0d", tag, tracker_size));
+    if (int'(tag) > highest_tag) highest_tag = int'(tag);
     if (outstanding[tag]) fail($sformatf("fab_out tag %0d reused while its read is outstanding", tag));
     if (data[63:32] != '0) fail("fab_out request data above bit 31 not zero");
     node = data[31:0] - row_base;
@@ -663,7 +687,7 @@ module hxe_tb;
     if (now_ns() < drain_until) fail($sformatf("read issued %0.1f ns before the drain time ends", drain_until - now_ns()));
     read.tag = tag;
     read.address = data[31:0];
-    read.due_ps = now_ps() + 64'(fab_latency_ns * 1000) + 64'(fab_extra_ns == 0 ? 0 : $urandom_range(fab_extra_ns) * 1000);
+    read.due_ps = now_ps() + 64'(fab_latency_ns * 1000) + 64'(extra_latency(data[31:0]) * 1000);
     read.injected = 1'b0;
     reads_taken++;
 
@@ -674,8 +698,8 @@ module hxe_tb;
       pending_returns.push_back(read);
       return;
     end
+    if ($test$plusargs("trace_packets")) $display("%0.3f REQUEST node %0d tag %0d", now_ns(), node, tag);
     outstanding[tag] = 1'b1;
-    outstanding_address[tag] = data[31:0];
     outstanding_count++;
     if (outstanding_count > max_outstanding) max_outstanding = outstanding_count;
     read.late = 1'b0;
@@ -687,6 +711,9 @@ module hxe_tb;
     status_bits[64*status_beat_index +: 64] = data;
     if (last != (status_beat_index == 4)) fail($sformatf("fab_out status beat %0d with last %0d", status_beat_index, last));
     if (last || status_beat_index == 4) begin
+      if ($test$plusargs("trace_packets")) begin
+        $display("%0.3f STATUS reason %0d opcode %02h busy %0d rows sent %0d", now_ns(), status_bits[7:0], status_bits[15:8], status_bits[16], status_bits[95:64]);
+      end
       status_queue.push_back(status_bits);
       status_beat_index = 0;
     end else begin
@@ -712,6 +739,7 @@ module hxe_tb;
     outstanding_count--;
     returns_taken++;
     node = read.address - row_base;
+    if ($test$plusargs("trace_packets")) $display("%0.3f RETURN node %0d tag %0d", now_ns(), node, read.tag);
     ret_node[ret_total % 16384] = int'(node);
     ret_total++;
   endtask
@@ -747,7 +775,7 @@ module hxe_tb;
 
   function automatic bit config_available();
     if (config_queue.size() == 0 || config_hold > 0) return 1'b0;
-    if (config_queue[0].spaced && now_ns() < last_list_data_time + 30.0 * core_period) return 1'b0;
+    if (config_queue[0].spaced && now_ns() < last_list_data_time + 28.0 * core_period) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -806,6 +834,12 @@ module hxe_tb;
         end else begin
           fabric_status(fab_out_tag, fab_out_data, fab_out_last);
         end
+      end
+      if (fab_in_valid && !fab_in_ready && config_queue.size() != 0) begin
+        config_stalled++;
+      end
+      if (fab_in_valid && !fab_in_ready && fab_in_source == 1) begin
+        returns_stalled++;
       end
       if (in_taken) begin
         if (fab_in_source == 1) begin
@@ -919,9 +953,12 @@ module hxe_tb;
     logic [511:0] data;
     int beats;
     beats = list_length[list] / 16;
+    /* verilator unroll_disable */
     for (int first = 0; first < beats; first += 4) begin
       push_beat(1'b1, 1'b0, 512'(command(OP_SEND_LIST, 8'(buffer), 16'(first), 32'h0)), 1'b1);
+      /* verilator unroll_disable */
       for (int beat = first; beat < first + 4 && beat < beats; beat++) begin
+        /* verilator unroll_disable */
         for (int slot = 0; slot < 16; slot++) begin
           data[32*slot +: 32] = list_words[list_start[list] + 16 * beat + slot];
         end
@@ -932,9 +969,12 @@ module hxe_tb;
 
   task automatic load_map();
     logic [511:0] data;
+    /* verilator unroll_disable */
     for (int first = 0; first < 128; first += 4) begin
       push_beat(1'b1, 1'b0, 512'(command(OP_MAPPING, 8'h00, 16'(first), 32'h0)), 1'b1);
+      /* verilator unroll_disable */
       for (int beat = first; beat < first + 4; beat++) begin
+        /* verilator unroll_disable */
         for (int way = 0; way < 8; way++) begin
           data[64*way +: 64] = map_words[8 * beat + way];
         end
@@ -942,10 +982,6 @@ module hxe_tb;
       end
     end
   endtask
-
-  function automatic int status_reason(input logic [319:0] status);
-    return int'(status[7:0]);
-  endfunction
 
   task automatic wait_status(input int reason, input int opcode, output logic [319:0] status,
                              input real timeout_ns = 20000.0);
@@ -1070,7 +1106,6 @@ module hxe_tb;
     tx_rows_since_reset = 0;
     for (int peer = 0; peer < 8; peer++) begin
       tx_peer_packets[peer] = 0;
-      tx_peer_rows[peer] = 0;
       expect_peer_packets[peer] = 0;
     end
   endtask
@@ -1091,10 +1126,12 @@ module hxe_tb;
   int       rx_gap;
   int       rx_gap_percent;
   int       rx_flits_taken;
+  int       stalled_flits;
   realtime  rx_packet_first [0:255];
+  realtime  rx_row_last [0:255][0:6];        // when each row's second flit was taken
+  int       rx_position;
   logic [343:0] rx_packet_line [0:255];
   int       rx_packets_queued;
-  int       rx_packets_landed;
 
   task automatic queue_packet(input int index, input int gap);
     logic [343:0] line;
@@ -1106,6 +1143,7 @@ module hxe_tb;
     header = line[255:0];
     flits = int'(line[333:326]);
     rx_packet_line[rx_packets_queued % 256] = line;
+    /* verilator unroll_disable */
     for (int position = 0; position < flits; position++) begin
       flit.sop = (position == 0);
       flit.last = (position == flits - 1);
@@ -1123,6 +1161,7 @@ module hxe_tb;
   endtask
 
   task automatic queue_stream(input int first, input int count, input int gap);
+    /* verilator unroll_disable */
     for (int index = first; index < first + count && index < rx_packet_count; index++) begin
       queue_packet(index, gap);
     end
@@ -1145,9 +1184,18 @@ module hxe_tb;
     taken = lnk_rx_valid && lnk_rx_ready;
     if (judge) begin
       if ((in_reset(LNK) || in_reset(CORE)) && lnk_rx_ready) fail("lnk_rx_ready high during a link or core reset");
+      if (lnk_rx_valid && !lnk_rx_ready) stalled_flits++;
       if (taken && rx_source == 1) begin
         rx_flits_taken++;
-        if (rx_current.sop) rx_packet_first[rx_current.packet] = now_ns();
+        if (rx_current.sop) begin
+          rx_packet_first[rx_current.packet] = now_ns();
+          rx_position = 0;
+        end else begin
+          rx_position++;
+        end
+        if (!rx_current.sop && rx_position % 2 == 0 && rx_position <= 14) begin
+          rx_row_last[rx_current.packet][rx_position / 2 - 1] = now_ns();
+        end
         if (rx_current.last) rx_packet_taken(int'(rx_current.packet), now_ns());
         rx_source = 0;
       end
@@ -1254,11 +1302,11 @@ module hxe_tb;
     int row;
     int half;
     bit scheduled;
+    realtime row_taken;
     line = rx_packet_line[packet];
     header = line[255:0];
     kind = int'(line[335:334]);
     count = int'(header[11:8]);
-    rx_packets_landed++;
     certain = !reset_since(CORE, rx_packet_first[packet] - 1.0) && !reset_since(LNK, rx_packet_first[packet] - 1.0)
               && taken - rx_enable_changed > 30.0 * core_period;
     if (kind != 0) begin
@@ -1287,19 +1335,21 @@ module hxe_tb;
         end
       end
       if (write && (rx_enable || !certain) && kind != 1) begin
+        // The latency bound runs from the row's own last flit, not from the end of its packet.
+        row_taken = kind == 0 ? rx_row_last[packet][index] : taken;
         if (kind == 0 && certain) rows_received_low++;
         rows_received_high++;
-        half_written(2 * row, header[32 * index + 32 +: 32], taken, certain && kind == 0);
-        half_written(2 * row + 1, header[32 * index + 32 +: 32], taken, certain && kind == 0);
+        half_written(2 * row, header[32 * index + 32 +: 32], row_taken, certain && kind == 0);
+        half_written(2 * row + 1, header[32 * index + 32 +: 32], row_taken, certain && kind == 0);
         if (stream_checks && certain && kind == 0) begin
           half = 2 * row + int'(packet % 2);
           scheduled = 1'b0;
           for (int position = 0; position < check_queue_half.size(); position++) begin
             if (check_queue_half[position][2:1] == half[2:1]) scheduled = 1'b1;
           end
-          if (!scheduled && bank_last_request[half[2:1]] < taken) begin
+          if (!scheduled && bank_last_request[half[2:1]] < row_taken) begin
             check_queue_half.push_back(half);
-            check_queue_due.push_back(taken + 2.0 * lnk_period + 12.0 * core_period);
+            check_queue_due.push_back(row_taken + 2.0 * lnk_period + 12.0 * core_period);
           end
         end
       end
@@ -1312,6 +1362,7 @@ module hxe_tb;
   localparam int AGG_RANDOM = 1;
   localparam int AGG_STREAM = 2;
   localparam int AGG_SCAN = 3;
+  localparam int AGG_BANK = 4;
 
   typedef struct packed {
     logic        valid;
@@ -1327,12 +1378,11 @@ module hxe_tb;
   int          agg_mode;
   int          agg_percent;
   int          agg_filler;
+  int          agg_bank;
   int          agg_scan_position;
   int          agg_scan_end;
-  int          agg_responses;
   int          agg_checked;
   bit          agg_req_prev_valid;
-  logic [9:0]  agg_req_prev_addr;
   agg_expect_t agg_pending_expect;
 
   function automatic agg_expect_t expectation(input int half, input realtime made);
@@ -1382,7 +1432,6 @@ module hxe_tb;
     match_b = (data == row_b[256 * half[0] +: 256]);
     match_new = half_state[half] == HALF_PENDING && half_time[half] * 1000.0 > real'(entry.made_ps)
                 && data == row_new[256 * half[0] +: 256];
-    agg_responses++;
     case (entry.rule)
       2'd1: begin
         agg_checked++;
@@ -1411,6 +1460,9 @@ module hxe_tb;
     made = now_ns();
     case (agg_mode)
       AGG_RANDOM: begin
+        if (!reset_pin_low[CORE] && made - reset_release_time[CORE] < core_period) begin
+          return int'($urandom_range(HALF_ROWS - 1));
+        end
         if ($urandom_range(99) >= agg_percent) return -1;
         return int'($urandom_range(HALF_ROWS - 1));
       end
@@ -1422,6 +1474,10 @@ module hxe_tb;
         end
         agg_filler = (agg_filler + 1) % 256;
         return 2 * (4 * (agg_filler / 2) + 3) + agg_filler % 2;
+      end
+      AGG_BANK: begin
+        agg_filler = (agg_filler + 1) % 256;
+        return 8 * (agg_filler / 2) + 2 * agg_bank + agg_filler % 2;
       end
       AGG_SCAN: begin
         if (agg_scan_position >= agg_scan_end) return -1;
@@ -1472,6 +1528,7 @@ module hxe_tb;
   task automatic reset_asserted_hook(input int domain);
     if (domain == CORE || domain == FAB) begin
       forget_outstanding();
+      status_beat_index = 0;
     end
     if (domain == CORE) begin
       clear_halo();
@@ -1483,6 +1540,7 @@ module hxe_tb;
       rows_sent_exact = 1'b0;
       rx_enable = 1'b0;
       rx_enable_changed = now_ns();
+      status_queue.delete();
     end
     if (domain == LNK) begin
       tx_in_packet = 1'b0;
@@ -1492,6 +1550,9 @@ module hxe_tb;
   task automatic reset_released_hook(input int domain);
     if (domain == CORE || domain == FAB) begin
       drain_until = now_ns() + DRAIN_CYCLES * core_period;
+    end
+    if (domain == CORE || domain == FAB) begin
+      status_beat_index = 0;
     end
     if (domain == CORE) begin
       stale_expected = 0;
@@ -1521,6 +1582,8 @@ module hxe_tb;
 
   task automatic init_bench();
     errors = 0;
+    finished = 1'b0;
+    run_known = 1'b0;
     first_error = "";
     judge = 1'b0;
     core_cycle = 0;
@@ -1536,7 +1599,6 @@ module hxe_tb;
       reset_assert_time[domain] = 0.0;
       reset_release_time[domain] = -1.0e9;
       reset_pin_low[domain] = 1'b1;
-      reset_count[domain] = 0;
     end
     lnk_tx_ready = 1'b0;
     lnk_rx_data = '0;
@@ -1574,16 +1636,20 @@ module hxe_tb;
     tx_first_sop_time = -1.0;
     fab_latency_ns = 96;
     fab_extra_ns = 0;
+    latency_salt = 32'h0;
     fab_out_ready_percent = 100;
     fab_in_gap_percent = 0;
     fab_out_hold_low = 1'b0;
     for (int tag = 0; tag < 128; tag++) begin
       outstanding[tag] = 1'b0;
-      outstanding_address[tag] = '0;
     end
     outstanding_count = 0;
     max_outstanding = 0;
+    highest_tag = -1;
+    tracker_size = 0;
     stale_expected = 0;
+    config_stalled = 0;
+    returns_stalled = 0;
     stale_slack = 0;
     dropped_slack = 0;
     dropped_at_reset = 0;
@@ -1611,8 +1677,9 @@ module hxe_tb;
     rx_gap = 0;
     rx_gap_percent = 0;
     rx_flits_taken = 0;
+    stalled_flits = 0;
     rx_packets_queued = 0;
-    rx_packets_landed = 0;
+    rx_position = 0;
     clear_halo();
     clear_rx_counts();
     for (int bank = 0; bank < 4; bank++) bank_last_request[bank] = -1.0e9;
@@ -1622,15 +1689,15 @@ module hxe_tb;
     agg_mode = AGG_IDLE;
     agg_percent = 0;
     agg_filler = 0;
+    agg_bank = 0;
     agg_scan_position = 0;
     agg_scan_end = 0;
-    agg_responses = 0;
     agg_checked = 0;
     agg_req_prev_valid = 1'b0;
-    agg_req_prev_addr = '0;
     agg_pending_expect = '0;
     for (int packet = 0; packet < 256; packet++) begin
       rx_packet_first[packet] = 0.0;
+      for (int row = 0; row < 7; row++) rx_row_last[packet][row] = 0.0;
       rx_packet_line[packet] = '0;
     end
   endtask
@@ -1673,6 +1740,9 @@ module hxe_tb;
   endtask
 
   // RUNS
+
+  // Loops in the run sequences carry unroll_disable, because unrolled task calls make the
+  // generated C++ too large to compile in reasonable time.
 
   task automatic report_rate(input string figure, input int first_batch, input int batches);
     longint cycles;
@@ -1806,18 +1876,24 @@ module hxe_tb;
     fab_latency_ns = 700;
     run_batch(0, 0);
     repeat (1500) @(posedge clk_core);
-    if (max_outstanding != GATHER_ENTRIES) begin
-      fail($sformatf("tracker held %0d reads behind a slow fabric, expected %0d", max_outstanding, GATHER_ENTRIES));
+    // The tags of a full tracker are its entries 0 to GATHER_ENTRIES - 1.
+    tracker_size = max_outstanding;
+    $display("INFO tracker holds %0d reads", tracker_size);
+    if (tracker_size < 32 || tracker_size > MAX_GATHER_ENTRIES || highest_tag != tracker_size - 1) begin
+      fail($sformatf("tracker held %0d reads behind a slow fabric with tags up to %0d", tracker_size, highest_tag));
     end
-    for (int tag = GATHER_ENTRIES; tag < 128; tag += 9) inject_stale(tag);
+    for (int tag = MAX_GATHER_ENTRIES; tag < 128; tag += 9) inject_stale(tag);
     wait_batch_complete(0, 60000.0);
 
     // out-of-order returns, stale tags while idle
     wait_tx_idle();
-    for (int tag = 0; tag < GATHER_ENTRIES; tag += 7) inject_stale(tag);
+    /* verilator unroll_disable */
+    for (int tag = 0; tag < tracker_size; tag += 7) inject_stale(tag);
     repeat (100) @(posedge clk_core);
+    // This return order ends the batch with its last row still waiting to join its peers' packets.
     fab_latency_ns = 96;
     fab_extra_ns = 900;
+    latency_salt = 32'h2;
     run_batch(1, 1);
     wait_batch_complete(1, 60000.0);
     wait_tx_idle();
@@ -1830,12 +1906,26 @@ module hxe_tb;
     power_on();
     configure(DEFAULT_NODE_BASE, 1'b0);
     new_epoch();
+    /* verilator unroll_disable */
     for (int batch = 0; batch < 4; batch++) begin
       load_list(batch, batch % 2);
       wait_config_taken();
       run_batch(batch % 2, batch);
       wait_batch_complete(batch % 2);
     end
+
+    // the last returns of a batch wait for pack slots behind a stopped link
+    load_list(4, 0);
+    wait_config_taken();
+    tx_ready_mode = 2;
+    returns_stalled = 0;
+    run_batch(0, 4);
+    for (int cycle = 0; cycle < 20000 && returns_stalled < 20; cycle++) @(posedge clk_fab);
+    if (returns_stalled < 20) fail("returns never waited for pack slots");
+    tx_ready_mode = 1;
+    tx_ready_percent = 10;
+    wait_batch_complete(0);
+    tx_ready_mode = 0;
     wait_tx_idle();
     check_sends("flush");
     final_status_check(1'b0);
@@ -1852,6 +1942,7 @@ module hxe_tb;
     list_start_times.delete();
     load_list(0, 0);
     wait_config_taken();
+    /* verilator unroll_disable */
     for (int index = 1; index < list_start_times.size(); index++) begin
       if (list_start_times[index] - list_start_times[index - 1] > 32.5 * core_period) begin
         fail("bench did not load the send list at the minimum spacing");
@@ -1877,7 +1968,7 @@ module hxe_tb;
     // configuration under pack-slot backpressure
     tx_ready_mode = 2;
     run_batch(0, 0);
-    repeat (400) @(posedge clk_core);
+    for (int cycle = 0; cycle < 20000 && returns_stalled < 20; cycle++) @(posedge clk_fab);
     load_list(1, 0);
     load_list(2, 1);
     send_command(OP_START, 8'h01);
@@ -1886,6 +1977,8 @@ module hxe_tb;
     send_command(OP_STATUS);
     repeat (2500) @(posedge clk_core);
     tx_ready_mode = 0;
+    $display("INFO configuration waited %0d fabric cycles behind returns", config_stalled);
+    if (config_stalled == 0) fail("fab_in_ready never fell under pack-slot backpressure");
     expect_refusal(OP_SEND_LIST, 1);
     expect_refusal(OP_START, 1);
     expect_refusal(OP_NEW_EPOCH, 1);
@@ -1894,6 +1987,16 @@ module hxe_tb;
     wait_batch_complete(0);
     wait_tx_idle();
     check_sends("config, first batch");
+
+    // malformed commands that would clear the sent bits or send a status
+    push_beat(1'b1, 1'b0, 512'(command(OP_NEW_EPOCH, 8'h00, 16'h0, 32'h0)));
+    push_beat(1'b0, 1'b1, '0);
+    push_beat(1'b1, 1'b0, 512'(command(OP_STATUS, 8'h00, 16'h0, 32'h0)));
+    push_beat(1'b0, 1'b1, '0);
+    push_beat(1'b1, 1'b1, 512'(command(OP_MAPPING, 8'h00, 16'h0, 32'h0)), 1'b1);
+    config_errors_expected += 3;
+    wait_config_taken();
+    repeat (300) @(posedge clk_core);
 
     // the refused new epoch left the sent bits alone
     run_batch(1, 1);
@@ -1915,6 +2018,7 @@ module hxe_tb;
   endfunction
 
   task automatic queue_segment(input int segment, input int gap);
+    /* verilator unroll_disable */
     for (int index = 0; index < rx_packet_count; index++) begin
       if (stream_segment(index) == segment) queue_packet(index, gap);
     end
@@ -1926,9 +2030,12 @@ module hxe_tb;
     int first_flits;
     int rows_low;
     int rows_high;
+    int packets;
     read_stream("receive");
     read_map();
+    /* verilator unroll_disable */
     for (int row = 0; row < 512; row++) halo_words[row] = '0;
+    /* verilator unroll_disable */
     for (int index = 0; index < 8; index++) count_words[index] = '0;
     $readmemh("tests/cases/receive_halo.hex", halo_words);
     $readmemh("tests/cases/receive_counts.hex", count_words);
@@ -1957,11 +2064,35 @@ module hxe_tb;
     $display("INFO %0d half-rows read back at the receive latency bound", strict_checks);
     if (strict_checks < 40) fail($sformatf("only %0d half-rows checked at the receive latency bound", strict_checks));
 
+    // reads hold one bank while its rows arrive, so its writes back up
+    for (int bank = 0; bank < 3; bank++) begin
+      agg_bank = bank;
+      agg_mode = AGG_BANK;
+      stalled_flits = 0;
+      queue_segment(1, 0);
+      repeat (300) @(posedge clk_core);
+      agg_mode = AGG_IDLE;
+      wait_rx_idle();
+      $display("INFO bank %0d held by reads: link receive stalled %0d cycles", bank, stalled_flits);
+    end
+
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+
+    // The same mapping table is written again while short packets arrive, so that lookups
+    // meet mapping writes. No way changes, so every row must still find its halo row.
+    load_map();
+    load_map();
+    queue_segment(4, 10);
+    wait_config_taken();
+    wait_rx_idle();
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+
     // misses and malformed packets
     agg_mode = AGG_RANDOM;
     agg_percent = 30;
     queue_segment(2, 4);
     wait_rx_idle();
+    repeat (100) @(posedge clk_core);
 
     // RX_ENABLE clear
     write_register(REG_CONTROL, 32'h0);
@@ -1973,7 +2104,9 @@ module hxe_tb;
     repeat (LANDED_CYCLES) @(posedge clk_core);
 
     // halo contents against the model
+    /* verilator unroll_disable */
     for (int row = 0; row < 512; row++) begin
+      /* verilator unroll_disable */
       for (int half = 2 * row; half < 2 * row + 2; half++) begin
         if (halo_words[row][35:32] == 4'h1) begin
           if (!(half_state[half] == HALF_KNOWN && half_id[half] == halo_words[row][31:0])
@@ -1990,10 +2123,21 @@ module hxe_tb;
     scan_halo(0, HALF_ROWS);
 
     request_status(status);
+    // the model counts segment 1 once, and the bank-held pass repeated it three times
     rows_low = int'(count_words[0]);
     rows_high = int'(count_words[1]);
+    packets = int'(count_words[2]);
+    for (int index = 0; index < rx_packet_count; index++) begin
+      if (stream_segment(index) == 1) begin
+        packets += 3;
+        for (int row = 0; row < 7; row++) begin
+          rows_low += 3 * int'(rx_lines[index][256 + 10 * row + 9]);
+          rows_high += 3 * int'(rx_lines[index][256 + 10 * row + 9]);
+        end
+      end
+    end
     check_field("ROWS_RECEIVED", longint'(status[159:128]), rows_low, rows_high);
-    check_field("PACKETS_RECEIVED", longint'(status[191:160]), count_words[2], count_words[2]);
+    check_field("PACKETS_RECEIVED", longint'(status[191:160]), packets, packets);
     check_field("MAP_MISSES", longint'(status[255:240]), count_words[3], count_words[3]);
     check_field("RX_ERRORS", longint'(status[271:256]), count_words[4], count_words[4]);
     check_field("RX_DROPPED", longint'(status[287:272]), count_words[5], count_words[5]);
@@ -2002,6 +2146,7 @@ module hxe_tb;
   endtask
 
   task automatic vary_link_ready(input int rounds);
+    /* verilator unroll_disable */
     for (int round = 0; round < rounds; round++) begin
       case ($urandom_range(4))
         0: tx_ready_mode = 2;
@@ -2092,10 +2237,10 @@ module hxe_tb;
     expect_refusal(OP_START, 0);
   endtask
 
-  task automatic replay(input int batch, input string where);
+  task automatic replay(input int buffer, input int batch, input string where);
     new_epoch();
-    run_batch(0, batch);
-    wait_batch_complete(0, 60000.0);
+    run_batch(buffer, batch);
+    wait_batch_complete(buffer, 60000.0);
     wait_tx_idle();
     check_epoch_complete(where);
   endtask
@@ -2140,6 +2285,7 @@ module hxe_tb;
     tx_ready_mode = 2;
     repeat (300) @(posedge clk_core);
     tx_ready_mode = 0;
+    queue_stream(40, 10, 0);
     wait_mid_packets();
     flits_waiting = lnk_tx_valid;
     pulse_resets(3'b100, 20.0);
@@ -2149,10 +2295,13 @@ module hxe_tb;
     wait_batch_complete(0, 60000.0);
     wait_tx_idle();
     request_status(status);
+    $display("INFO link reset with flits waiting %0d, TX_FLUSHED %0d, rows seen %0d, ROWS_SENT %0d",
+             flits_waiting, status[303:288], tx_rows_since_reset, status[95:64]);
     check_field("TX_FLUSHED", longint'(status[303:288]), flits_waiting ? 1 : 0, 1);
     check_field("FAB_DROPPED", longint'(status[319:304]), 0, 0);
+    check_field("ROWS_SENT", longint'(status[95:64]), tx_rows_since_reset, tx_rows_since_reset + 64);
     check_broken("link reset");
-    replay(1, "link reset replay");
+    replay(0, 1, "link reset replay");
     end_reset_run(0);
   endtask
 
@@ -2183,11 +2332,13 @@ module hxe_tb;
     wait_batch_complete(0, 80000.0);
     wait_tx_idle();
     request_status(status);
+    $display("INFO fabric reset dropped %0d reads (%0d uncertain), FAB_DROPPED %0d, late returns %0d, STALE_RETURNS %0d",
+             dropped, dropped_slack, status[319:304], stale_expected, status[239:224]);
     check_field("FAB_DROPPED", longint'(status[319:304]), dropped - dropped_slack, dropped + 3);
     check_field("STALE_RETURNS", longint'(status[239:224]), stale_expected, stale_expected + stale_slack);
     if (stale_expected == 0) fail("no late return reached the engine after the fabric reset");
     check_broken("fabric reset");
-    replay(1, "fabric reset replay");
+    replay(0, 1, "fabric reset replay");
     end_reset_run(0);
   endtask
 
@@ -2197,6 +2348,7 @@ module hxe_tb;
     write_register(REG_CONTROL, 32'h1);
     push_cut_packet(REG_CONTROL, 32'h1);
     while (config_taken < config_pushed - 3) @(posedge clk_fab);
+    queue_stream(40, 10, 0);
     wait_mid_packets();
     pulse_resets(3'b001, 24.0);
     fork
@@ -2219,7 +2371,8 @@ module hxe_tb;
     load_list(0, 0);
     wait_config_taken();
     repeat (40) @(posedge clk_core);
-    replay(1, "core reset replay");
+    replay(0, 1, "core reset replay");
+    $display("INFO late returns after the core reset %0d", stale_expected);
     if (stale_expected == 0) fail("no late return reached the engine after the core reset");
     end_reset_run(0);
   endtask
@@ -2249,7 +2402,7 @@ module hxe_tb;
     load_list(0, 0);
     load_list(1, 1);
     wait_config_taken();
-    replay(1, "replay after all resets");
+    replay(0, 1, "replay after all resets");
     queue_stream(40, 10, 2);
     wait_rx_idle();
 
@@ -2263,6 +2416,7 @@ module hxe_tb;
     wait_tx_idle();
     check_epoch_complete("transmit crossing reference");
     delay = tx_first_sop_time - command_time;
+    /* verilator unroll_disable */
     for (int offset = 0; offset < 16; offset++) begin
       new_epoch(1'b0);
       while (now_ns() < drain_until) @(posedge clk_core);
@@ -2275,6 +2429,7 @@ module hxe_tb;
     end
 
     // the same with a core reset, which lets a started packet finish
+    /* verilator unroll_disable */
     for (int offset = 0; offset < 12; offset += 2) begin
       configure(DEFAULT_NODE_BASE, 1'b1);
       load_list(1, 1);
@@ -2295,6 +2450,7 @@ module hxe_tb;
     load_map();
     wait_config_taken();
     repeat (40) @(posedge clk_core);
+    /* verilator unroll_disable */
     for (int offset = 0; offset < 24; offset++) begin
       packet = 50 + offset % 30;
       queue_packet(packet, 0);
@@ -2315,30 +2471,153 @@ module hxe_tb;
     status_queue.delete();
     load_list(1, 1);
     wait_config_taken();
-    replay(2, "replay after the sweeps");
+    replay(1, 2, "replay after the sweeps");
     agg_mode = AGG_IDLE;
     repeat (LANDED_CYCLES) @(posedge clk_core);
     scan_halo(0, HALF_ROWS);
+    request_status(status);
+    check_rx_counters(status);
     check_no_stray_status();
+
+    // scan_mode passes each reset pin straight through its synchronizer
+    scan_mode = 1'b1;
+    repeat (20) @(posedge clk_core);
+    assert_reset(CORE);
+    assert_reset(LNK);
+    #(2.5 * core_period);
+    if (agg_ready) fail("agg_ready high 2 core cycles into a core reset with scan_mode set");
+    #(MIN_RESET_NS - 2.5 * core_period);
+    release_reset(CORE);
+    release_reset(LNK);
+    fork
+      check_ready_after(2);
+    join_none
+    repeat (20) @(posedge clk_core);
+    configure(DEFAULT_NODE_BASE, 1'b1);
+    load_map();
+    wait_config_taken();
+    repeat (40) @(posedge clk_core);
+    queue_stream(60, 10, 2);
+    wait_rx_idle();
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    scan_halo(0, HALF_ROWS);
+    request_status(status);
+    check_rx_counters(status);
+    check_no_stray_status();
+    scan_mode = 1'b0;
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "single_peer": test_single_peer();
-      "dedup": test_dedup();
-      "tracker": test_tracker();
-      "flush": test_flush();
-      "config": test_config();
-      "receive": test_receive();
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
-      "reset_lnk": test_reset_lnk();
-      "reset_all": test_reset_all();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-  endtask
+  // Each run is its own process, so that the simulator compiles each sequence separately.
+  event start_run;
+  bit   run_known;
+
+  initial begin
+    @(start_run);
+    if (test_name == "workload") begin
+      run_known = 1'b1;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "single_peer") begin
+      run_known = 1'b1;
+      test_single_peer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "dedup") begin
+      run_known = 1'b1;
+      test_dedup();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "tracker") begin
+      run_known = 1'b1;
+      test_tracker();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "flush") begin
+      run_known = 1'b1;
+      test_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "config") begin
+      run_known = 1'b1;
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "receive") begin
+      run_known = 1'b1;
+      test_receive();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "backpressure") begin
+      run_known = 1'b1;
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_core") begin
+      run_known = 1'b1;
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_fab") begin
+      run_known = 1'b1;
+      test_reset_fab();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_lnk") begin
+      run_known = 1'b1;
+      test_reset_lnk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_all") begin
+      run_known = 1'b1;
+      test_reset_all();
+      finish_run();
+    end
+  end
 
   initial begin
     init_bench();
@@ -2357,13 +2636,18 @@ module hxe_tb;
     join_none
     fork
       begin
-        #(400000.0 * core_period);
+        #(150000.0 * core_period);
         fail("watchdog: run did not finish");
         finish_run();
       end
     join_none
-    run_test();
-    finish_run();
+    #(0.1);
+    ->start_run;
+    #(1.0);
+    if (!run_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule
