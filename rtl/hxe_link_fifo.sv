@@ -277,8 +277,13 @@ module hxe_link_fifo #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    rd_sop <= spare_valid[0] ? spare_sop : macro_sop;
+  // Start of packet is a control output, so it is reset and kept on the free clock
+  always_ff @(posedge rd_clk) begin
+    if (out_flush) begin
+      rd_sop <= 1'b0;
+    end else if (out_load) begin
+      rd_sop <= spare_valid[0] ? spare_sop : macro_sop;
+    end
   end
 
   always_ff @(posedge rd_clk) begin
