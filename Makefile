@@ -26,8 +26,8 @@ check-cases:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
 
-# EARLY CONSTRAINT CHECK ON THE GLOBALLY PLACED DATABASE
-early: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+# EARLY CONSTRAINT CHECK ON THE STITCHED, GLOBALLY PLACED DATABASE
+early: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION

@@ -74,7 +74,8 @@ First review
        again in the cycle after its read. The figure at 32 entries is
        recorded.
      - bench runs ``workload`` and ``single_peer`` with locked goals, run
-       record at ``GATHER_ENTRIES`` = 32 (not built yet)
+       record at ``GATHER_ENTRIES`` = 32 (303 rows per 1,000 link cycles,
+       in the trial netlist record)
    * - DR-6
      - One in-order halo write queue behind reads that win their bank gives
        0.75 writes a cycle against 0.933 at link rate, and rows for free

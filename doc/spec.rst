@@ -930,7 +930,8 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
        packets at the minimum spacing, malformed packets
    * - ``receive``
      - packets at link rate with an aggregation read every cycle, latency
-       n + 4, when a received row becomes readable, mapping miss,
+       n + 4, when each received row becomes readable (timed from its own
+       last flit), lookups while the mapping table is written, mapping miss,
        ``RX_ENABLE`` clear, malformed packets
    * - ``backpressure``
      - random ready patterns on the link and fabric streams
@@ -948,9 +949,11 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
 
 Scripts of our own cover what ``signoff`` does not measure:
 
-- a scan shift simulation through every chain, once chains are stitched,
-- a short four-state simulation (Icarus) in which no control output is
-  unknown after reset,
+- a scan shift simulation through every chain, once chains are stitched
+  (not written yet),
+- a short four-state simulation (Icarus, ``make fourstate``) in which no
+  control output is unknown after reset, with a deliberate fault that it
+  must catch (``make fourstate-fault``),
 - the floorplan and scan check in CI on the placed design,
 - skew with macro clock pins, insertion and the core-to-fabric match, and the
   hold-buffer share, on the routed design.

@@ -6,6 +6,7 @@ FLOW_DIR     ?= build/flow
 RUN_LIB_DIR  ?= $(FLOW_DIR)/lib
 OPENROAD     ?= openroad
 YOSYS        ?= yosys
+KLAYOUT      ?= klayout
 PYTHON       ?= python3
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -14,7 +15,8 @@ export DESIGN_TOP TOP_PARAMETERS MACROS SDC_FUNC
 export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
 export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT
-export CTS_BUFFERS CTS_CLOCK_GATE CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER MACRO_CLOCK_OFFSET MACRO_TAP_BUFFER MACRO_TAP_DELAY HOLD_MARGIN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FILL_CELLS GDS_BLACK_BOXES
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
 
@@ -25,7 +27,7 @@ OPENROAD_PY  = $(OPENROAD) -python -exit -threads $(THREADS)
 
 SETTINGS = $(foreach name,$(1),$(name)="$($(name))")
 
-.PHONY: synth floorplan taps pdn scan gplace resize place cts ci-flow flow-clean FORCE
+.PHONY: synth floorplan taps pdn scan gplace stitch resize place cts groute route final ci-flow flow-clean FORCE
 FORCE:
 
 synth:     $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v
@@ -34,9 +36,13 @@ taps:      $(FLOW_DIR)/taps/$(DESIGN_TOP).odb
 pdn:       $(FLOW_DIR)/pdn/$(DESIGN_TOP).odb
 scan:      $(FLOW_DIR)/scan/$(DESIGN_TOP).odb
 gplace:    $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+stitch:    $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 resize:    $(FLOW_DIR)/resize/$(DESIGN_TOP).odb
 place:     $(FLOW_DIR)/place/$(DESIGN_TOP).odb
 cts:       $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
+groute:    $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
+route:     $(FLOW_DIR)/route/$(DESIGN_TOP).odb
+final:     $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(FLOW_DIR)/final/$(DESIGN_TOP).gds
 
 # RUN-TIME LIBERTY
 $(RUN_LIB_DIR)/.done:
@@ -92,11 +98,19 @@ $(FLOW_DIR)/gplace/inputs.sha256: $(FLOW_DIR)/scan/$(DESIGN_TOP).odb FORCE
 $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb: $(FLOW_DIR)/gplace/inputs.sha256
 	$(call STAGE_RUN,gplace) INPUT_DB=$(FLOW_DIR)/scan/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/gplace/gplace.log flow/gplace.tcl
 
-$(FLOW_DIR)/resize/inputs.sha256: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb FORCE
+# The chains are stitched by location once the flops have their places.
+$(FLOW_DIR)/stitch/inputs.sha256: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< flow/stitch.py flow/stamp.py
+
+$(FLOW_DIR)/stitch/$(DESIGN_TOP).odb: $(FLOW_DIR)/stitch/inputs.sha256
+	mkdir -p $(FLOW_DIR)/stitch
+	STAGE_DIR=$(FLOW_DIR)/stitch INPUT_DB=$(FLOW_DIR)/gplace/$(DESIGN_TOP).odb $(OPENROAD_PY) -log $(FLOW_DIR)/stitch/stitch.log flow/stitch.py
+
+$(FLOW_DIR)/resize/inputs.sha256: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb FORCE
 	@$(STAMP) $@ $< $(COMMON_FILES) flow/resize.tcl -- $(call SETTINGS,REPAIR_VT THREADS)
 
 $(FLOW_DIR)/resize/$(DESIGN_TOP).odb: $(FLOW_DIR)/resize/inputs.sha256
-	$(call STAGE_RUN,resize) INPUT_DB=$(FLOW_DIR)/gplace/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/resize/resize.log flow/resize.tcl
+	$(call STAGE_RUN,resize) INPUT_DB=$(FLOW_DIR)/stitch/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/resize/resize.log flow/resize.tcl
 
 $(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/resize/$(DESIGN_TOP).odb FORCE
 	@$(STAMP) $@ $< $(COMMON_FILES) flow/place.tcl flow/report.tcl -- $(call SETTINGS,THREADS)
@@ -105,14 +119,40 @@ $(FLOW_DIR)/place/$(DESIGN_TOP).odb: $(FLOW_DIR)/place/inputs.sha256
 	$(call STAGE_RUN,place) INPUT_DB=$(FLOW_DIR)/resize/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/place/place.log flow/place.tcl
 
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $< $(COMMON_FILES) flow/cts.tcl flow/report.tcl -- $(call SETTINGS,CTS_BUFFERS CTS_CLOCK_GATE CTS_WIRE_LAYER REPAIR_VT THREADS)
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/cts.tcl flow/clock_report.tcl flow/report.tcl -- \
+	  $(call SETTINGS,CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER MACRO_CLOCK_OFFSET MACRO_TAP_BUFFER MACRO_TAP_DELAY HOLD_MARGIN REPAIR_VT THREADS)
 
 $(FLOW_DIR)/cts/$(DESIGN_TOP).odb: $(FLOW_DIR)/cts/inputs.sha256
 	$(call STAGE_RUN,cts) INPUT_DB=$(FLOW_DIR)/place/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl
 
+$(FLOW_DIR)/groute/inputs.sha256: $(FLOW_DIR)/cts/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/groute.tcl flow/clock_report.tcl flow/report.tcl -- \
+	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT THREADS)
+
+$(FLOW_DIR)/groute/$(DESIGN_TOP).odb: $(FLOW_DIR)/groute/inputs.sha256
+	$(call STAGE_RUN,groute) INPUT_DB=$(FLOW_DIR)/cts/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/groute/groute.log flow/groute.tcl
+
+# Detailed routing takes most of an hour on 8 threads.
+$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/route.tcl flow/corners.tcl -- $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS)
+
+$(FLOW_DIR)/route/$(DESIGN_TOP).odb: $(FLOW_DIR)/route/inputs.sha256
+	$(call STAGE_RUN,route) INPUT_DB=$(FLOW_DIR)/groute/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/route/route.log flow/route.tcl
+
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/final.tcl flow/gds.py flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- $(call SETTINGS,FILL_CELLS GDS_BLACK_BOXES MACROS)
+
+$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb: $(FLOW_DIR)/final/inputs.sha256
+	$(call STAGE_RUN,final) INPUT_DB=$(FLOW_DIR)/route/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/final/final.log flow/final.tcl
+
+$(FLOW_DIR)/final/$(DESIGN_TOP).gds: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb
+	$(KLAYOUT) -b -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/final/$(DESIGN_TOP).def -rd out_gds=$@ \
+	  > $(FLOW_DIR)/final/gds.log 2>&1 || (tail $(FLOW_DIR)/final/gds.log; exit 1)
+
 # CONTINUOUS INTEGRATION
-# The flow through global placement, then its own checks on that database.
-ci-flow: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+# The flow through global placement and scan stitching, then its own checks
+# on that database.
+ci-flow: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 	mkdir -p $(FLOW_DIR)/ci
 	STAGE_DIR=$(FLOW_DIR)/ci INPUT_DB=$< $(OPENROAD_RUN) -log $(FLOW_DIR)/ci/ci.log flow/ci_checks.tcl
 	@if grep -E "\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_DIR)/ci/ci.log; then \
@@ -120,7 +160,8 @@ ci-flow: $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
-	  $(FLOW_DIR)/gplace $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/gplace $(FLOW_DIR)/stitch $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts \
+	  $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/ci
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb
@@ -134,11 +175,12 @@ image: $(FLOW_DIR)/place/$(DESIGN_TOP).odb
 check-floorplan:
 	$(CHECK_FLOORPLAN) --settings flow/config.mk
 
-check-floorplan-global: PLACED_DB = $(FLOW_DIR)/gplace/$(DESIGN_TOP).odb
+check-floorplan-global: PLACED_DB = $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 check-floorplan-global:
 	$(CHECK_FLOORPLAN) --settings flow/config.mk --global-placement
 
 # The check must fail on a settings file that breaks the targets.
+check-floorplan-bad: PLACED_DB = $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 check-floorplan-bad:
 	@if $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_bad_settings.mk > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad input"; exit 1; fi

@@ -34,7 +34,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops replace the plain registers after floorplan, and the chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "the scan flops replace the plain registers after floorplan, and the chains are stitched by location after global placement; scan_out is tied low in the RTL"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,24 @@
+source flow/load.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+
+# FILL
+# Every row is filled after routing. The fillers and decaps carry only the
+# M1 rails, so the signal wires stay as routed.
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+# FINAL DATABASE AND DEF
+# Both are written before extraction, which drops the router's patches.
+write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).final.odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
+write_verilog $::env(STAGE_DIR)/$::env(DESIGN_TOP).final.v
+
+# REPORTS ON EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/report.tcl
+source flow/corners.tcl
+source flow/clock_report.tcl
+report_clock_tree $::env(STAGE_DIR)/clock_tree.rpt

@@ -1,0 +1,79 @@
+source flow/load.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+
+# LAYERS
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this normally finds
+# nothing. Diodes are only inserted when it does.
+if {[check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $::env(STAGE_DIR)/antenna_repaired.rpt
+}
+connect_supplies
+check_placement -verbose
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
+
+# REPORTS
+estimate_parasitics -global_routing
+source flow/report.tcl
+source flow/clock_report.tcl
+report_clock_tree $::env(STAGE_DIR)/clock_tree.rpt
+
+# EAST PINS OVER THE HALO MACROS
+# Fabric nets whose pin lies in front of a halo macro must cross it above M4,
+# where the macro leaves the tracks free. The net behind each port buffer is
+# followed too, since that is the one that crosses.
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match u_halo.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lappend halo_boxes [$inst getBBox]
+  }
+}
+set crossing 0
+array set over {}
+foreach bterm [$block getBTerms] {
+  if {![string match fab_* [$bterm getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set facing 0
+  foreach box $halo_boxes {
+    if {[$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} { set facing 1 }
+  }
+  if {!$facing} continue
+  incr crossing
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+    lappend nets [[$inst findITerm $other] getNet]
+  }
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set shape [$guide getBox]
+      foreach box $halo_boxes {
+        if {[$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax] &&
+            [$shape yMin] > [$box yMin] && [$shape yMax] < [$box yMax]} {
+          incr over([[$guide getLayer] getName])
+        }
+      }
+    }
+  }
+}
+set report [open $::env(STAGE_DIR)/east_pins.rpt w]
+puts $report "fabric pins in front of halo macros $crossing"
+foreach layer [lsort [array names over]] {
+  puts $report "route guides inside a halo macro on $layer $over($layer)"
+}
+close $report
+puts [read [open $::env(STAGE_DIR)/east_pins.rpt]]
