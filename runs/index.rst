@@ -4,8 +4,9 @@ Runs
 One line for each run that decided something. Timing is at SS in ``func``
 with ideal clocks, placement parasitics, 30 ps (core, link) and 50 ps
 (fabric) setup uncertainty and 5% derates (10% on the macros). Cells are
-placed standard cells without taps. Hold is at FF before the clock tree.
-Stages past placement have not been run, so overflow and DRC are empty.
+placed standard cells without taps. Hold is at FF unless stated. From cts-1 on, clocks are propagated, and
+groute-1 uses global-route parasitics. Detailed routing has not been run, so
+no DRC count exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,36 @@ Stages past placement have not been run, so overflow and DRC are empty.
      - 61,949
      - 34,724
      - `Trial netlist <trial-netlist.rst>`_
+   * - place-4
+     - 67fe94b, chains stitched
+     - detailed placement
+     - +0.9 / +240 / +120
+     - 0
+     - -8.4
+     -
+     -
+     - 62,028
+     - not read
+     - `First clock trees and global route <cts-1.rst>`_
+   * - cts-1
+     - 67fe94b
+     - clock tree and repair
+     - -229 / -217 / +105 (reset pins only)
+     - -0.71
+     - -42.9 at FF
+     -
+     -
+     - 77,897
+     - not read
+     - `First clock trees and global route <cts-1.rst>`_
+   * - groute-1
+     - 67fe94b
+     - global route
+     - -621 / -254 / +80
+     - -173.7
+     - -380 at SS, -366 at FF
+     - 0
+     - not run
+     - 77,897
+     - not read
+     - `First clock trees and global route <cts-1.rst>`_
