@@ -9,6 +9,7 @@ all: place
 
 include flow/Makefile
 include tests/fourstate/Makefile
+include tests/scan/Makefile
 
 .PHONY: all test ci cases check-cases function early signoff
 
@@ -33,8 +34,10 @@ early: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases fourstate fourstate-fault function ci-flow check-floorplan-global check-floorplan-bad early
+# CI places no further than global placement, so the chains are shifted there.
+ci: SCAN_DATABASE = $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
+ci: check-cases fourstate fourstate-fault function ci-flow check-floorplan-global check-floorplan-bad early scan-shift scan-shift-fault
 
 # FULL SIGN-OFF
-signoff: place fourstate fourstate-fault
+signoff: place fourstate fourstate-fault scan-shift scan-shift-fault
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full
