@@ -35,8 +35,8 @@ early: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 test: ci
 
 # CI places no further than global placement, so the chains are shifted there.
-ci: SCAN_DATABASE = $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
-ci: check-cases fourstate fourstate-fault function ci-flow check-floorplan-global check-floorplan-bad early scan-shift scan-shift-fault
+ci: check-cases fourstate fourstate-fault function ci-flow check-floorplan-global check-floorplan-bad early
+	$(MAKE) scan-shift scan-shift-fault SCAN_DATABASE=$(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 
 # FULL SIGN-OFF
 signoff: place fourstate fourstate-fault scan-shift scan-shift-fault

@@ -949,8 +949,8 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
 
 Scripts of our own cover what ``signoff`` does not measure:
 
-- a scan shift simulation through every chain, once chains are stitched
-  (not written yet),
+- a scan shift simulation through every chain of the stitched netlist
+  (``make scan-shift``), with a broken chain that it must catch,
 - a short four-state simulation (Icarus, ``make fourstate``) in which no
   control output is unknown after reset, with a deliberate fault that it
   must catch (``make fourstate-fault``),

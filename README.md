@@ -52,6 +52,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make cts groute` | clock trees and repair, then global route |
 | `make final` | detailed route, fill, final database, DEF and GDS (written, not yet run) |
 | `make fourstate` | the four-state reset check in Icarus |
+| `make scan-shift` | the scan-shift simulation of the placed netlist through every chain |
 | `make function` | `signoff run signoff/hxe.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | writes `tests/cases/` from the reference model (`model/`) |
 | `make image` | the placed layout as `build/hxe_placed.png` |
@@ -67,10 +68,10 @@ of its inputs changes.
 | `tb/` | the self-checking top-level bench (twelve runs) |
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, and the floorplan check's bad case |
-| `tests/fourstate/`, `tests/faults/` | the four-state bench and its deliberate fault |
+| `tests/fourstate/`, `tests/scan/`, `tests/faults/` | the four-state bench, the scan-shift targets and a deliberate fault |
 | `constraints/` | `func` and `shift` SDCs |
 | `flow/` | synthesis, floorplan, power grid, taps, scan, placement, clock tree and routing stages |
-| `scripts/` | own checks (floorplan, four-state) |
+| `scripts/` | own checks (floorplan, four-state, scan shift) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records |
@@ -89,6 +90,9 @@ Closed:
   after reset, with a deliberate fault that it catches (`make fourstate-fault`).
 - Flow through detailed placement with every clock met at placement, 16 scan
   chains stitched by domain, and global routing without overflow.
+- Scan-shift simulation (`make scan-shift`, Icarus on the stitched netlist):
+  all 16 chains shift with the right length and inversion, and a broken chain
+  is caught (`make scan-shift-fault`). It checks shift only, without delays.
 - CI (`make ci`): the checks above, the flow through global placement with its
   own checks and the floorplan check (with a bad case it must reject), and
   `signoff --early` on the placed database.
@@ -99,9 +103,9 @@ Open:
   tree miss too. Detailed routing, fill, the GDS and the full sign-off run have
   not been run, so DRC, LVS, IR drop, power, equivalence and crossings are not
   measured.
-- Own scripts still to write: the scan-shift simulation through every chain,
-  and the skew, insertion, hold-buffer and SLVT measurements as standalone
-  checks (the figures above come from the flow's clock report). The design has
+- Own scripts still to write: the skew, insertion, hold-buffer and SLVT
+  measurements as standalone checks, each seen to fail on a bad input (the
+  figures above come from the flow's clock report). The design has
   one level, so there is no hierarchy to time flat.
 - The placed cell count is 29% above the planned 48,000 (`signoff/pending`).
 - Five mutants survive: a dropped row's wait for write room in the unpacker,
