@@ -166,3 +166,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 68,569 placed (sign-off's count)
      - 12,199.1 standard cells
      - `Second full run <full-2.rst>`_
+   * - full-3
+     - e54a155 (flow 5a69cb3)
+     - one clean ``make signoff``: synthesis to GDS, own checks, full sign-off
+     - -185.8 at SS (func; TT +63.6, FF +133.5), as full-2
+     - -23.4 (final stage, clk_core)
+     - -184.0 at FF (-155.7 at SS), as full-2
+     - 0
+     - 0 (router and sign-off DRC)
+     - 68,569 placed (sign-off's count)
+     - 12,199.1 standard cells
+     - `Third full run <full-3.rst>`_

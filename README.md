@@ -121,8 +121,10 @@ Closed:
   leaf stage early, `clk_fab` matched to `clk_core`; the SDC is read again
   after the trees, then slew, setup and hold are repaired.
 - `make signoff` from a clean checkout reaches the GDS and a complete sign-off
-  report in both modes (full-2, with three restarts that kept the stages whose
-  inputs were unchanged; `runs/full-2.rst`). Global route without overflow,
+  report in both modes: run full-3, one uninterrupted `make signoff JOBS=8` in
+  a fresh clone of 5a69cb3 with an empty build folder and an empty `HOME`,
+  84 min, exit 0, SIGNOFF OPEN with every miss pending (`runs/full-3.rst`;
+  its figures equal full-2's to the last digit). Global route without overflow,
   detailed route without violations, fill, final database, DEF, netlist and
   GDS (KLayout; the fakeram views have no GDS and stay black boxes). Sign-off
   DRC, LVS, IR drop (1.47%), power, routing, grid, placement and size pass;
