@@ -11,7 +11,7 @@ include flow/Makefile
 include tests/fourstate/Makefile
 include tests/scan/Makefile
 
-.PHONY: all test ci cases check-cases function early signoff clock-figures check-clock-tree check-clock-tree-bad
+.PHONY: all test ci cases check-cases function early signoff clock-figures check-clock-tree check-clock-tree-bad check-spef-nets
 
 # TEST CASES
 # The committed cases must be what the generator writes now.
@@ -56,10 +56,22 @@ check-clock-tree-bad:
 	@echo "check-clock-tree-bad: PASS every broken target was caught"
 
 # CONTINUOUS INTEGRATION
+# The SPEF filter of the clock-routing stage keeps the named nets only and
+# fails on a name that the file does not hold.
+check-spef-nets:
+	@mkdir -p build/spef-nets
+	$(PYTHON) flow/spef_nets.py tests/spef/three_nets.spef build/spef-nets/clock.spef tests/spef/clock_names.txt
+	@test "$$(grep -c '^\*D_NET' build/spef-nets/clock.spef)" = 2 || { echo "check-spef-nets: FAIL not two nets kept"; exit 1; }
+	@if grep -q '^\*D_NET \*3' build/spef-nets/clock.spef; then echo "check-spef-nets: FAIL data_0 kept"; exit 1; fi
+	@if $(PYTHON) flow/spef_nets.py tests/spef/three_nets.spef build/spef-nets/bad.spef tests/spef/bad_names.txt \
+	  > build/spef-nets/bad.log 2>&1; then echo "check-spef-nets: FAIL a missing net passed"; exit 1; fi
+	@grep -q "ERROR 1 nets not in" build/spef-nets/bad.log || { cat build/spef-nets/bad.log; exit 1; }
+	@echo "check-spef-nets: PASS two clock nets kept, a missing net caught"
+
 test: ci
 
 # CI places no further than global placement, so the chains are shifted there.
-ci: check-cases fourstate fourstate-fault function check-clock-tree-bad ci-flow check-floorplan-global check-floorplan-bad early
+ci: check-cases fourstate fourstate-fault function check-clock-tree-bad check-spef-nets ci-flow check-floorplan-global check-floorplan-bad early
 	$(MAKE) scan-shift scan-shift-fault SCAN_DATABASE=$(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 
 # FULL SIGN-OFF

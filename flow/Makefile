@@ -27,7 +27,7 @@ OPENROAD_PY  = $(OPENROAD) -python -exit -threads $(THREADS)
 
 SETTINGS = $(foreach name,$(1),$(name)="$($(name))")
 
-.PHONY: synth floorplan taps pdn scan gplace stitch resize place cts groute route final ci-flow flow-clean FORCE
+.PHONY: synth floorplan taps pdn scan gplace stitch resize place cts clockroute groute route final ci-flow flow-clean FORCE
 FORCE:
 
 synth:     $(FLOW_DIR)/synth/$(DESIGN_TOP).synth.v
@@ -40,6 +40,7 @@ stitch:    $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 resize:    $(FLOW_DIR)/resize/$(DESIGN_TOP).odb
 place:     $(FLOW_DIR)/place/$(DESIGN_TOP).odb
 cts:       $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
+clockroute: $(FLOW_DIR)/clockroute/$(DESIGN_TOP).odb
 groute:    $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
 route:     $(FLOW_DIR)/route/$(DESIGN_TOP).odb
 final:     $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(FLOW_DIR)/final/$(DESIGN_TOP).gds
@@ -125,17 +126,27 @@ $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/$(DESIGN_TOP).odb FORCE
 $(FLOW_DIR)/cts/$(DESIGN_TOP).odb: $(FLOW_DIR)/cts/inputs.sha256
 	$(call STAGE_RUN,cts) INPUT_DB=$(FLOW_DIR)/place/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl
 
-$(FLOW_DIR)/groute/inputs.sha256: $(FLOW_DIR)/cts/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $< $(COMMON_FILES) flow/groute.tcl flow/clock_report.tcl flow/report.tcl -- \
+# The clock nets are routed, globally and in detail, before any signal.
+$(FLOW_DIR)/clockroute/inputs.sha256: $(FLOW_DIR)/cts/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/clockroute.tcl flow/extract.tcl flow/spef_nets.py flow/clock_report.tcl -- \
+	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTE_END_ITERATIONS ROUTE_THREADS)
+
+$(FLOW_DIR)/clockroute/$(DESIGN_TOP).odb: $(FLOW_DIR)/clockroute/inputs.sha256
+	$(call STAGE_RUN,clockroute) INPUT_DB=$(FLOW_DIR)/cts/$(DESIGN_TOP).odb THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/clockroute/clockroute.log flow/clockroute.tcl
+
+$(FLOW_DIR)/groute/inputs.sha256: $(FLOW_DIR)/clockroute/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/clockroute/clock.spef $(COMMON_FILES) flow/groute.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl -- \
 	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS HOLD_MARGIN REPAIR_VT THREADS)
 
 $(FLOW_DIR)/groute/$(DESIGN_TOP).odb: $(FLOW_DIR)/groute/inputs.sha256
-	$(call STAGE_RUN,groute) INPUT_DB=$(FLOW_DIR)/cts/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/groute/groute.log flow/groute.tcl
+	$(call STAGE_RUN,groute) INPUT_DB=$(FLOW_DIR)/clockroute/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/clockroute/clock.spef \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/groute/groute.log flow/groute.tcl
 
 # Detailed routing takes more than an hour on 8 threads and about 35 GB, so
 # it runs alone on ROUTE_THREADS threads.
 $(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $< $(COMMON_FILES) flow/route.tcl flow/corners.tcl -- $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS ROUTE_END_ITERATIONS)
+	@$(STAMP) $@ $< $(COMMON_FILES) flow/route.tcl flow/extract.tcl flow/clock_report.tcl flow/corners.tcl -- $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS ROUTE_END_ITERATIONS)
 
 $(FLOW_DIR)/route/$(DESIGN_TOP).odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call STAGE_RUN,route) INPUT_DB=$(FLOW_DIR)/groute/$(DESIGN_TOP).odb THREADS=$(ROUTE_THREADS) \
@@ -163,7 +174,7 @@ ci-flow: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
 	  $(FLOW_DIR)/gplace $(FLOW_DIR)/stitch $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts \
-	  $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/ci
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb

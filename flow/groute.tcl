@@ -9,7 +9,36 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL ROUTE
-pin_access
+# The clock nets have their wires from the stage before: the router counts
+# those wires as used tracks and routes the other nets around them. Each
+# estimate of the wires is followed by the clock nets' extracted
+# parasitics, since the router has no route of its own for them.
+source flow/extract.tcl
+hold_clock_cells
+set clock_names [dict create]
+foreach net [clock_db_nets] {
+  if {[$net getWire] eq "NULL"} {
+    puts "groute: ERROR clock net [$net getName] has no wires"
+    exit 1
+  }
+  dict set clock_names [$net getName] 1
+}
+set signal_nets {}
+foreach net [get_nets *] {
+  if {![dict exists $clock_names [get_full_name $net]]} { lappend signal_nets $net }
+}
+puts "groute: [llength $signal_nets] nets to route around [dict size $clock_names] routed clock nets"
+proc estimate_routes {} {
+  estimate_parasitics -global_routing
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CLOCK_SPEF)] 1]
+  read_spef $::env(CLOCK_SPEF)
+}
+# No pin_access here: the clock-routing stage's detailed route left access
+# points on every instance in the database, which the router reads. Run in
+# this process, pin access would be brought up to date after each resizer
+# move, and its update of a clock cell's pin reaches the router for a net
+# that it does not route (a crash in addDirtyNet under repair_design).
+set_nets_to_route $signal_nets
 global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
@@ -18,12 +47,12 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)
 # mode is opened only around each legalization, since with it open during
 # repair_timing the router stopped on a negative edge usage (GRT-0229, run
 # full-1). Setup repair is bounded in iterations.
-estimate_parasitics -global_routing
+estimate_routes
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routes
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 # Hold repair is bounded too: on global-route parasitics each repaired
 # endpoint waits for the router, and 2,840 endpoints were not done after
@@ -47,10 +76,27 @@ if {[check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]} {
 connect_supplies
 check_placement -verbose
 
+# Every signal net with a driver and a load has guides, including the nets
+# that the repairs made after the router was told which nets to route.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    if {$unguided < 10} { puts "groute: no guides for [$net getName]" }
+    incr unguided
+  }
+}
+if {$unguided} {
+  puts "groute: ERROR $unguided signal nets without guides"
+  exit 1
+}
+check_clock_cells groute
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 
 # REPORTS
-estimate_parasitics -global_routing
+estimate_routes
 source flow/report.tcl
 source flow/clock_report.tcl
 report_clock_tree $::env(STAGE_DIR)/clock_tree.rpt

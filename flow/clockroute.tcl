@@ -1,0 +1,54 @@
+source flow/load.tcl
+source flow/extract.tcl
+source flow/clock_report.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+
+# CLOCK NETS ROUTED FIRST
+# Routed together with the signals, the tree nets were detoured through the
+# crowded channels: clk_core lost its balance from 76.6 ps of skew at
+# placement to 317.8 ps extracted (625.0 ps latest) in run full-2, and which
+# nets were detoured changed with small changes elsewhere. Routed alone on
+# the same tree, globally and then in detail, they kept it (61.4 ps of skew,
+# 315.9 ps latest, extracted; runs/full-2.rst, "Clock nets routed first").
+# So the clock nets are routed here, the cells on them are held in place and
+# size, and the signals are routed around their wires in the next stages.
+puts "clockroute: [rename_nets_apart] nets renamed apart from instances"
+set clock_nets [clock_db_nets]
+puts "clockroute: [llength $clock_nets] clock nets, [hold_clock_cells] cells on them held in place"
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The timer's nets: a name such as u_cfg.g_queue\[0\].entry_clock is not
+# found by set_nets_to_route as a string (942 of the 1,895 clock nets were
+# left out when they were given by name).
+set clock_sta_nets [lmap net $clock_nets {get_nets [$net getName]}]
+set_nets_to_route $clock_sta_nets
+global_route -verbose
+# Only the clock nets have guides now, so only they are routed in detail.
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATIONS)
+
+set unrouted 0
+foreach net $clock_nets {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "clockroute: clock nets without wires $unrouted"
+if {$unrouted} {
+  puts "clockroute: ERROR $unrouted clock nets were not routed"
+  exit 1
+}
+write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
+
+# CLOCK PARASITICS
+# The clock nets' extracted parasitics, read again by the later stages over
+# the global-route estimates of the signals.
+set result [extract_and_annotate $::env(STAGE_DIR)/clock.spef [lmap net $clock_nets {$net getName}]]
+if {[lindex $result 1] != 0} {
+  puts "clockroute: ERROR [lindex $result 1] clock drivers without parasitics"
+  exit 1
+}
+report_clock_tree $::env(STAGE_DIR)/clock_tree.rpt
+puts [read [open $::env(STAGE_DIR)/clock_tree.rpt]]
