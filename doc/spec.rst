@@ -922,8 +922,13 @@ cts-1).
 - The SDC is then read again, so that port delays count from the mean clock
   arrival; slew and capacitance are repaired (the copies of a gate share its
   enable), then setup and hold at both corners.
-- In routing, the tree nets above the leaf drivers take M6 and M7, and the
-  nets into flops, clock gates and macros the signal layers, M2 to M7.
+- The clock nets are routed before any signal, globally and in detail, in
+  a stage of their own after the trees: the tree nets above the leaf drivers
+  on M6 and M7, the nets into flops, clock gates and macros on M2 to M7. The
+  cells on clock nets then keep their places and sizes, and the signals are
+  routed around the clock wires. Routed together with the signals, the tree
+  nets were detoured through the crowded channels and the trees lost their
+  balance (run full-2); routed first they keep it (run full-4).
 
 The measured figures are in the run table (``runs/index.rst``) and the
 README; the insertion, skew and hold targets above are checked on the routed

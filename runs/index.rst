@@ -177,3 +177,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 68,569 placed (sign-off's count)
      - 12,199.1 standard cells
      - `Third full run <full-3.rst>`_
+   * - full-4
+     - e54a155 (flow ee822d5)
+     - clock nets routed first, then the signals; final and sign-off (extracted)
+     - -245.8 / -60.1 / +114.0 at SS (func; TT +38.4, FF +122.4); global route did not repair setup (signals read without parasitics)
+     - -43.5 (final stage, clk_core)
+     - -15.0 at FF in func, -113.1 at SS in shift
+     - 0
+     - 0 (router and sign-off DRC)
+     - 68,400 placed (sign-off's count)
+     - 12,169 standard cells (sign-off)
+     - `Fourth full run <full-4.rst>`_

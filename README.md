@@ -9,19 +9,20 @@ global node ID to a halo cache row and stores the row, which the aggregation
 engine reads 256 bits a cycle at a fixed latency of four cycles. It is one
 flat level, `hxe`, in ASAP7 at a 1.0 GHz core clock, with 24 SRAM macros.
 
-![Routed layout, run full-2, drawn from the GDS: M2 blue, M3 green, M4 orange, M5 purple, M6 and M7 in outline; the macros are black boxes](runs/full-2-routed.png)
+![Routed layout, run full-4, drawn from the GDS: M2 blue, M3 green, M4 orange, M5 purple, M6 and M7 in outline; the macros are black boxes](runs/full-4-routed.png)
 
-The design is **not signed off**. Run full-2 took it from the netlist to a
-routed GDS (no router or DRC violation, LVS and equivalence clean, IR drop
-1.47%) and through a complete `signoff run` in both modes, every corner and
-every check. With every miss listed in `signoff/pending` the verdict is
-SIGNOFF OPEN: 25 groups pass, and slack, clocks and electrical are open.
-What fails is timing: setup (-185.8 ps at SS), hold (-184.0 ps at FF),
-port-register skew and slew. In routing the clock trees lose the balance
-they had at placement (clk_core skew 317.8 ps extracted, against 80), which
-the hold misses and the port skew come from; the setup and slew misses are
-not diagnosed beyond that. See Status and `runs/full-2.rst`. The RTL is
-frozen at commit e54a155 (see below).
+The design is **not signed off**. Run full-3 took it in one `make signoff`
+from a clean checkout to a routed GDS and a complete `signoff run` in both
+modes (SIGNOFF OPEN, every miss pending). Run full-4 then added a stage that
+routes the clock nets before the signals: clk_core's routed skew fell from
+317.8 to 82.1 ps and hold at FF from -184.0 to -15.0 ps in `func`, and the
+port-register skew now passes; but setup got worse (-245.8 ps at SS), since
+that run's global route timed the signals without parasitics (a fault found
+after the run) and so did not repair setup. Its sign-off run reads SIGNOFF
+FAIL: the three port-skew pending rows no longer had a miss under them (they
+are removed now) and the record check holds setup and hold to full-2's
+figures (both are pending now, untried). See Status, `runs/full-3.rst` and
+`runs/full-4.rst`. The RTL is frozen at commit e54a155 (see below).
 
 ## Targets and results
 
@@ -32,18 +33,18 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | -185.8 ps at SS in `func` (362 endpoints; TT +63.6, FF +133.5 ps); at the final stage clk_fab -74.5 ps (its two reset-pin paths only) and clk_lnk +115.2 ps | full-2 sign-off; final stage |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup fails at SS in `func` only; hold -155.7 / -171.8 / -184.0 ps (SS / TT / FF), 1,308 to 2,344 endpoints, in both modes | full-2 sign-off |
-| Skew per domain, macro clock pins included | <= 80 ps | 317.8 / 106.4 / 50.4 ps (core, fab, link), routed and extracted; 76.6 / 53.3 / 51.7 ps after the trees at placement parasitics | full-2 `make check-clock-tree`; full-2 cts |
-| Insertion delay per domain | <= 350 ps | latest 625.0 / 438.8 / 197.5 ps, mean 402.3 / 368.1 / 185.7 ps (core, fab, link), routed and extracted | full-2 `make check-clock-tree` |
-| clk_core to clk_fab insertion | within 40 ps | 34.2 ps | full-2 `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | mean 16.9 (core) and 33.1 (link) ps ahead of the flops, routed; 24.8 and 34.1 at placement | full-2 final, cts |
-| Hold buffers | < 10% of standard-cell area | 2.0% (3,362), but hold is not met | full-2 `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | -245.8 ps at SS in `func` (740 endpoints; TT +38.4, FF +122.4 ps), worst at halo-cache clock-gate enables; -185.8 ps in full-3 | full-4 sign-off |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup fails at SS in `func` only; hold -5.3 / -7.5 / -15.0 ps (SS / TT / FF) in `func`, -113.1 / -103.1 / -98.6 ps in `shift` (synchronizer inputs), 3 to 233 endpoints; full-3: -155.7 / -171.8 / -184.0 ps | full-4 sign-off |
+| Skew per domain, macro clock pins included | <= 80 ps | 82.1 / 49.7 / 50.6 ps (core, fab, link), routed and extracted; 61.4 / 41.8 / 44.3 ps with the clock nets routed and no signals yet; full-3: 317.8 / 106.4 / 50.4 | full-4 `make check-clock-tree`; full-4 clock-routing stage |
+| Insertion delay per domain | <= 350 ps | latest 385.9 / 371.4 / 198.4 ps, mean 352.1 / 362.2 / 186.2 ps (core, fab, link), routed and extracted; 315.9 / 310.8 / 190.1 latest before the signals | full-4 `make check-clock-tree`; full-4 clock-routing stage |
+| clk_core to clk_fab insertion | within 40 ps | 10.1 ps | full-4 `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | mean 26.4 (core) and 33.7 (link) ps ahead of the flops, routed and extracted | full-4 final |
+| Hold buffers | < 10% of standard-cell area | 2.0% (3,362) | full-4 `make check-clock-tree` |
 | SLVT cells | <= 25% | 0% (the flow uses none) | full-2 `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 0 violations, 1,096,084 um, 901,684 vias; sign-off DRC 0 violations, LVS clean | full-2 |
-| Static IR drop | <= 3% per rail | 1.47% (10.3 mV) | full-2 sign-off |
-| Power | recorded | 134.2 mW in the sign-off workload (macros 112.3 mW) | full-2 sign-off |
+| Routing | no overflow, signals on M2 to M7 | clock nets first: 0 violations, 49,835 um; signals: 0 overflow at global route, detailed route 0 violations, 1,091,362 um, 872,316 vias; sign-off DRC 0 violations, LVS clean | full-4 |
+| Static IR drop | <= 3% per rail | 1.35% (9.5 mV) | full-4 sign-off |
+| Power | recorded | 134.1 mW in the sign-off workload (macros 112.3 mW) | full-4 sign-off |
 | Standard cells as placed | about 48,000 | 62,034 without taps at placement; 68,569 placed cells by sign-off's count on the final database, after the trees and repair | full-1 / full-2 place; full-2 sign-off |
 | Macros | 24 | 24 | full-2 |
 
@@ -59,7 +60,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make ci` | the test command: case check, bench, coverage and mutants, the clock-tree check on its bad input, flow through global placement with its checks, and `signoff --early` |
 | `make signoff` | from an empty build folder to the GDS, then the scan-shift simulation and the clock-tree check on the final database, and `signoff run signoff/hxe.toml` in full (both modes, every corner, all checks) into `build/signoff-runs/full`; started early in a session, outside CI |
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
-| `make cts groute` | own clock trees and repair, then global route and repair |
+| `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the final database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
 | `make check-clock-tree-bad` | shows that check failing on a hand-written bad input (`tests/clock/bad_figures.txt`) |
@@ -138,27 +139,28 @@ Closed:
 Open (every sign-off miss is in `signoff/pending` with its figure; the own
 check's misses are the rows `clock_skew` and `clock_insertion`):
 
-- Clock balance after routing. Extracted, clk_core's skew is 317.8 ps and its
-  latest flop 625.0 ps (clk_fab 106.4 and 438.8 ps), against 76.6 and 388.0
-  ps at placement parasitics: the router detours tree nets through crowded
-  channels (the east channel, the mapping macros' channels), and which nets
-  it detours changes with small changes elsewhere (`runs/full-2.rst`).
-  Putting the upper tree nets on M6 and M7 helped on one database and not on
-  the next. Routed alone and first (global and detailed route of the 1,895
-  clock nets, a trial beside full-2), the trees kept 61.4 ps of skew and
-  315.9 ps latest on clk_core (clk_fab 41.8 and 310.8, clk_lnk 44.3 and
-  190.1), within every target; the signals have not yet been routed around
-  those wires.
-- Hold: -155.7 / -171.8 / -184.0 ps at SS / TT / FF in both modes, 1,308 to
-  2,344 endpoints. Hold repair at global route is off (one endpoint at a time
-  on global-route parasitics it did not end in 75 minutes for 600
-  endpoints), and there is no ECO stage on the routed database yet.
-- Setup at SS in `func`: -185.8 ps, 362 endpoints, mostly clock-gate enables
-  in the halo cache; the reset pins into their synchronizers miss by about
-  125 ps, since their input delay counts from the mean tree arrival while
-  their bound ignores latency at the capture end.
-- Port-register clock skew 132.6 to 151.2 ps against 50 (clocks), and 26 to
-  158 pins over the 320 ps slew limit (electrical), not diagnosed further.
+- Clock balance after routing (run full-4): with the clock nets routed first
+  (`flow/clockroute.tcl`) clk_core keeps 61.4 ps of skew and 315.9 ps latest
+  until the signals are routed; coupling to the signal wires then brings it
+  to 82.1 ps and 385.9 ps (clk_fab 371.4 ps latest), against 80 and 350.
+  Wider spacing for the upper tree nets is the next step. 220 of the 1,895
+  clock nets had their wires changed by the signals' detailed route.
+- Global route of the signals timed them without parasitics in full-4: the
+  clock nets' SPEF, read after the estimate, dropped it (probes in
+  `runs/full-4.rst`), so setup was not repaired there. Setup at SS in `func`
+  is -245.8 ps, 740 endpoints, mostly halo-cache clock-gate enables (19
+  levels) and the configuration queue's list outputs (14 levels); the reset
+  pins into their synchronizers miss by 41 to 60 ps.
+- Hold: -5.3 / -7.5 / -15.0 ps (SS / TT / FF) in `func`, -113.1 / -103.1 /
+  -98.6 ps in `shift` at synchronizer inputs; 83 pins over the slew limit at
+  SS (worst 380.6 ps). There is no ECO stage on the routed database: a trial
+  (`runs/full-4.rst`) repaired hold and slew and rerouted the changed nets
+  globally, but its detailed route broke down (3.0 million violations,
+  connectivity breaks, a crash).
+- The record check holds setup and hold to the figures of `runs/signoff.csv`
+  (full-2): full-4 moved them beyond 20 ps (setup worse, hold better). Both
+  are pending rows; a full run with `--record` is to write the file again.
+  Whether `signoff` takes pending rows for the record group has not been run.
 - The placed cell count is 29% above the planned 48,000 (`signoff/pending`).
 - Five mutants survive: a dropped row's wait for write room in the unpacker,
   one cycle of packet preparation in the packer, two synchronizer reset values
@@ -169,7 +171,6 @@ check's misses are the rows `clock_skew` and `clock_insertion`):
   `hxe_tracker`, `hxe_dedup`); one shared module would serve.
 - `flow/floorplan.py` prints MPL-0041 errors when it steps a macro back inside
   the core; the final macro placement is legal.
-- The clock trees name each driver's net after the driver; the final stage
-  renames those nets (and port nets named as their registers) so that the
-  netlist and SPEF read cleanly. Naming them apart in the tree script would
-  change the clock-tree stage and is left for the next run.
+- The clock trees name each driver's net after the driver; the clock-routing
+  stage renames those nets (and port nets named as their registers) before
+  any wire is laid, so that the netlist and SPEF read cleanly.
