@@ -104,7 +104,13 @@ set_input_delay {*}$fabric -min 0 [get_ports rst_fab_n]
 set_input_delay {*}$link -max 500 [get_ports rst_lnk_n]
 set_input_delay {*}$link -min 0 [get_ports rst_lnk_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+# In shift the same pins are tester inputs with a hold check (the shift
+# constraints). The layout flow repairs in this mode alone, so it sets
+# ::flow_reset_hold and keeps the check here, to repair it for shift
+# (run full-6: -3.9 ps at FF in shift, rst_fab_n).
+if {![info exists ::flow_reset_hold] || !$::flow_reset_hold} {
+  set_false_path -hold -from $reset_pins
+}
 
 # LINK FIFO CROSSINGS
 # clk_lnk is asynchronous to clk_core. Inside the two link FIFOs the Gray

@@ -58,14 +58,20 @@ CTS_WIRE_LAYER       = M5
 CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 CTS_FAB_OFFSET       = 35
 HOLD_MARGIN          = 5
+# Slew and capacitance repair at the tree and global-route stages aims this
+# many percent under the limits (41 pins over the slew limit after the ECO
+# of run full-6, where it aimed at the limits).
+REPAIR_SLEW_MARGIN   = 20
 
 # ROUTING
 # Clock nets that drive no register (the tree's upper levels) take M6 and M7,
 # where the signals leave room and the wires have 40% less resistance than
 # M5; routed with the signals on M4 to M7 they were detoured, and clk_core's
 # skew rose from 83 to 277 ps in global routing (run full-1), on M6 and M7 to
-# 160 ps (run full-2 trials). The clock nets keep double spacing on M4 to
-# M7 (CLOCK_SPACING, in um; M2 and M3 at the default). Setup repair at
+# 160 ps (run full-2 trials). The clock nets that drive no register keep
+# double spacing on M4 to M7 (CLOCK_SPACING, in um; M2 and M3 at the default;
+# CLOCK_SPACING_NETS = all gives every clock net the rule, as in run full-6,
+# whose detailed route took 1 h 55 min against 18.5 min without it). Setup repair at
 # global route is bounded in iterations and aims 20 ps past zero, since
 # extraction and the ECO take some back. Hold repair there is off: 2,785
 # endpoints missed by up to 158.9 ps at global route in run full-2, and a
@@ -76,6 +82,7 @@ MAX_ROUTING_LAYER        = M7
 MIN_CLOCK_ROUTING_LAYER  = M6
 ROUTING_LAYER_ADJUSTMENT = 0.25
 CLOCK_SPACING            = M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064
+CLOCK_SPACING_NETS       = upper
 GROUTE_SETUP_MARGIN      = 20
 GROUTE_REPAIR_ITERATIONS = 300
 GROUTE_HOLD_ITERATIONS   = 0
@@ -85,7 +92,7 @@ ROUTE_END_ITERATIONS     = 12
 # Setup repair on the routed database is bounded in iterations. Hold repair
 # aims ECO_HOLD_MARGIN ps past zero and keeps every setup slack above zero. The margin covers the typical corner,
 # which the stage does not load, and the estimated wires of the new buffers.
-ECO_HOLD_MARGIN      = 5
+ECO_HOLD_MARGIN      = 10
 ECO_SETUP_ITERATIONS = 200
 
 # FINISHING

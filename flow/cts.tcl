@@ -88,8 +88,11 @@ report_clock_tree $::env(STAGE_DIR)/clock_tree_built.rpt
 # REPAIR
 # The copies of a clock gate share its enable, so an enable net now has up to
 # 36 gate loads (85.8 fF and 1,042 ps of slew behind one NOR2x1 in run
-# full-1): slew and capacitance are repaired before setup.
-repair_design
+# full-1): slew and capacitance are repaired before setup. The placement
+# estimate reads the long scan-enable nets to the copies short: 41 clock-gate
+# SE and data pins were over the 320 ps limit once extracted (run full-6), so
+# the repair aims REPAIR_SLEW_MARGIN percent under the limits.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 connect_supplies
 detailed_placement
 estimate_parasitics -placement

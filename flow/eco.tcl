@@ -100,7 +100,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_design
+# With no margin the repair left 41 pins over the slew limit (run full-6).
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 # Setup left short at global route (run full-6: -32.3 ps, the reset into the
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
 # in iterations, before hold takes its share.

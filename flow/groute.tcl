@@ -57,7 +57,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)
 # repair_timing the router stopped on a negative edge usage (GRT-0229, run
 # full-1). Setup repair is bounded in iterations.
 estimate_routes
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

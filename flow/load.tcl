@@ -65,9 +65,11 @@ proc connect_supplies {} {
 # FLOW CONSTRAINTS
 # The functional SDC with scan_en left free, so that the enable tree is
 # buffered and shift paths get their hold repair. Its setup belongs to the
-# shift mode, where it has 10 ns, so it is not chased at 1 GHz here.
+# shift mode, where it has 10 ns, so it is not chased at 1 GHz here. The
+# reset pins keep their hold check, which shift has and func drops.
 proc read_flow_constraints {} {
   set ::flow_scan_enable_free 1
+  set ::flow_reset_hold 1
   read_sdc $::env(SDC_FUNC)
   set_false_path -setup -from [get_ports scan_en]
 }

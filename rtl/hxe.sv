@@ -416,7 +416,7 @@ module hxe #(
   );
 
   // UNPACKER
-  logic         halo_valid;
+  logic [3:0]   halo_push;
   logic [8:0]   halo_row;
   logic         halo_half;
   logic [255:0] halo_data;
@@ -437,7 +437,7 @@ module hxe #(
     .map_wr_set       (map_wr_set),
     .map_wr_data      (map_wr_data),
     .rx_enable        (rx_enable),
-    .halo_valid       (halo_valid),
+    .halo_push        (halo_push),
     .halo_row         (halo_row),
     .halo_half        (halo_half),
     .halo_data        (halo_data),
@@ -461,7 +461,7 @@ module hxe #(
     .agg_rsp_valid  (agg_rsp_valid),
     .agg_rsp_data   (agg_rsp_data),
     .agg_ready      (agg_ready),
-    .wr_valid       (halo_valid),
+    .wr_push        (halo_push),
     .wr_row         (halo_row),
     .wr_half        (halo_half),
     .wr_data        (halo_data),

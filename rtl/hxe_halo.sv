@@ -14,7 +14,7 @@ module hxe_halo #(
   output logic         agg_ready,
 
   // RECEIVED WRITES
-  input  logic         wr_valid,
+  input  logic [3:0]   wr_push,            // one bit per bank, from the row's bits [1:0]
   input  logic [8:0]   wr_row,
   input  logic         wr_half,            // half 1 also commits the half 0 before it
   input  logic [255:0] wr_data,
@@ -154,7 +154,7 @@ module hxe_halo #(
 
     assign read   = request_read[b];
     assign write  = slot_valid[0] & slot_commit[0] & ~read;
-    assign push   = wr_valid & (wr_row[1:0] == b);
+    assign push   = wr_push[b];
     assign cancel = wr_cancel & (wr_cancel_bank == b);
 
     always_comb begin

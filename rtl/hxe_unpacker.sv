@@ -18,7 +18,7 @@ module hxe_unpacker (
   input  logic         rx_enable,
 
   // HALO WRITES
-  output logic         halo_valid,
+  output logic [3:0]   halo_push,          // one bit per bank: bank b takes the write
   output logic [8:0]   halo_row,
   output logic         halo_half,
   output logic [255:0] halo_data,
@@ -292,12 +292,17 @@ module hxe_unpacker (
   // written into the place that becomes the head is taken as it arrives.
   assign next_result_read = result_read + {2'd0, result_pop};
 
+  logic [9:0] next_head_result;
+  logic [3:0] head_bank;
+
+  assign next_head_result = (l2_valid && (result_write == next_result_read)) ?
+                            {result_hit, result_row} : results[next_result_read];
+
+  // The head row's bank is also kept one-hot, so that each bank's push below
+  // is decoded from flops and not through a select of the room.
   always_ff @(posedge clk) begin
-    if (l2_valid && (result_write == next_result_read)) begin
-      head_result <= {result_hit, result_row};
-    end else begin
-      head_result <= results[next_result_read];
-    end
+    head_result <= next_head_result;
+    head_bank   <= 4'b0001 << next_head_result[1:0];
   end
 
   assign head_hit = head_result[9];
@@ -375,6 +380,7 @@ module hxe_unpacker (
   logic       pending_drop;
   logic       pending_miss;
   logic [8:0] pending_row;
+  logic [3:0] pending_bank;
 
   assign store       = rx_enable & head_hit;
   assign fire_first  = ~flush & first_half & (result_count != 4'd0) & (~store | halo_room[head_row[1:0]]);
@@ -382,7 +388,15 @@ module hxe_unpacker (
   assign row_pop     = fire_first | fire_second;
   assign result_pop  = fire_first;
 
-  assign halo_valid = (fire_first & store) | (fire_second & pending_write);
+  // Bank b takes a write when the head's first half is stored there or the
+  // pending row's second half follows it there, and bank b has room. This is
+  // fire_first & store or fire_second & pending_write, decoded by bank.
+  for (genvar b = 0; b < 4; b++) begin : g_push
+    assign halo_push[b] = ~flush & halo_room[b] &
+                          ((first_half & (result_count != 4'd0) & store & head_bank[b]) |
+                           (second_half & pending_write & pending_bank[b]));
+  end
+
   assign halo_row   = second_half ? pending_row : head_row;
   assign halo_half  = second_half;
   assign halo_data  = row_data[row_read];
@@ -408,6 +422,7 @@ module hxe_unpacker (
     if (fire_first) begin
       pending_miss <= rx_enable;
       pending_row  <= head_row;
+      pending_bank <= head_bank;
     end
   end
 
