@@ -656,6 +656,10 @@ the read registered at the same edge, so it has the same value as a room
 decoded within the cycle and the receive timing does not change. A half row
 is held in the unpacker only while its bank's three places are full and the
 head is not written in that cycle.
+The unpacker sends each bank a push bit of its own. It keeps the bank of
+the head result and of the pending row one-hot in registers beside them, so
+a bank's push is an AND-OR of flops, that bank's room and the flush, and no
+bank decodes the row.
 A row that is not written (a mapping miss, or ``RX_ENABLE`` clear) waits
 for no bank.
 
@@ -1307,6 +1311,15 @@ four-state check passed after each.
        ``u_unpacker.result_read`` through the head row, the room select and
        ``fire_first`` to a slot-gate ENA; not listed in the run record
      - ``4ea7a72``
+   * - Halo writes decoded by bank in the unpacker: one push bit for each
+       bank (``halo_push``), from one-hot bank registers kept beside the head
+       result and the pending row, in place of the write valid and the decode
+       of the row's bank in each bank of the halo cache
+     - run full-6, sign-off at SS: slack -63.2 ps, 17 levels, from
+       ``halo_cancel_bank[1]`` (the pending row) through the room select,
+       ``fire_second``, the write valid and the bank decode to
+       ``u_halo.g_bank[2].g_slot[2].u_slot_gate.u_icg_clone_1`` ENA
+     - ``1b57c89``
 
 The synthesized netlist after each change, from ``make synth``:
 
@@ -1333,6 +1346,10 @@ The synthesized netlist after each change, from ``make synth``:
      - 52,195
      - 19,422
      - 8,732.3 um2
+   * - halo writes decoded by bank
+     - 52,139
+     - 19,430
+     - 8,726.9 um2
 
 The outline of `Outline`_ is unchanged, because the core height is rounded
 to whole rows and every standard-cell area from 8,683 to 9,333 um2 gives the
