@@ -23,37 +23,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # SPACING RULE
 # Coupling to the signal wires routed later added 58 ps of insertion and
-# 20 ps of skew to clk_core (run full-4), so every clock net keeps double
-# spacing on M4 to M7. On M2 and M3 double spacing for the tree nets left
+# 20 ps of skew to clk_core (run full-4), so every clock net is routed with
+# double spacing on M4 to M7. On M2 and M3 double spacing for the tree nets left
 # global route in overflow for 19 minutes (run clock-1), and the width is
 # not doubled, since the LEF's width table allows only its listed widths.
-# With the rule on all 1,926 clock nets (run full-6), the signals' detailed
-# route changed the wires of 1,925 of them and took 1 h 55 min against
-# 18.5 min without the rule (run full-4), and the ECO's router stalled at
-# 1,141 violations of the rule. So with CLOCK_SPACING_NETS = upper only the
-# nets that drive no register or macro (the tree's upper levels, the long
-# wires on M6 and M7) keep it; with all, every clock net does.
 create_ndr -name clock_2s -spacing $::env(CLOCK_SPACING)
 set clock_rule [$block findNonDefaultRule clock_2s]
-proc drives_sink {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} { return 1 }
-  }
-  return 0
-}
-set spaced 0
-foreach net $clock_nets {
-  if {$::env(CLOCK_SPACING_NETS) eq "all" || ![drives_sink $net]} {
-    $net setNonDefaultRule $clock_rule
-    incr spaced
-  } elseif {$::env(CLOCK_SPACING_NETS) ne "upper"} {
-    puts "clockroute: ERROR CLOCK_SPACING_NETS is $::env(CLOCK_SPACING_NETS), not upper or all"
-    exit 1
-  }
-}
-puts "clockroute: rule clock_2s on $spaced of [llength $clock_nets] clock nets ($::env(CLOCK_SPACING_NETS))"
+foreach net $clock_nets { $net setNonDefaultRule $clock_rule }
+puts "clockroute: rule clock_2s on [llength $clock_nets] clock nets"
 
 # The timer's nets: a name such as u_cfg.g_queue\[0\].entry_clock is not
 # found by set_nets_to_route as a string (942 of the 1,895 clock nets were
@@ -74,6 +51,38 @@ if {$unrouted} {
   puts "clockroute: ERROR $unrouted clock nets were not routed"
   exit 1
 }
+
+# LEAF NETS WITHOUT THE RULE
+# With the rule kept on all 1,926 clock nets, the signals' detailed route
+# changed the wires of 1,925 of them and took 1 h 55 min, against 18.5 min
+# without any rule (runs full-6 and full-4), and the ECO's router stalled at
+# 1,141 violations of the rule. Given the rule only on the upper nets from
+# the start, global route of the clock nets looped, dropping the rule from
+# one net every 50 iterations (trial on full-6's tree). So every clock net
+# is routed here with the rule, and with CLOCK_SPACING_NETS = upper the nets
+# that drive a register or macro then lose it: their wires keep the spacing
+# they were given, and the signals' router holds them only to the LEF's.
+proc drives_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} { return 1 }
+  }
+  return 0
+}
+set leaves 0
+if {$::env(CLOCK_SPACING_NETS) eq "upper"} {
+  foreach net $clock_nets {
+    if {[drives_sink $net]} {
+      $net setNonDefaultRule NULL
+      incr leaves
+    }
+  }
+} elseif {$::env(CLOCK_SPACING_NETS) ne "all"} {
+  puts "clockroute: ERROR CLOCK_SPACING_NETS is $::env(CLOCK_SPACING_NETS), not upper or all"
+  exit 1
+}
+puts "clockroute: rule clock_2s kept on [expr {[llength $clock_nets] - $leaves}] of [llength $clock_nets] clock nets ($::env(CLOCK_SPACING_NETS))"
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 
 # CLOCK PARASITICS

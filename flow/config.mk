@@ -68,10 +68,11 @@ REPAIR_SLEW_MARGIN   = 20
 # where the signals leave room and the wires have 40% less resistance than
 # M5; routed with the signals on M4 to M7 they were detoured, and clk_core's
 # skew rose from 83 to 277 ps in global routing (run full-1), on M6 and M7 to
-# 160 ps (run full-2 trials). The clock nets that drive no register keep
-# double spacing on M4 to M7 (CLOCK_SPACING, in um; M2 and M3 at the default;
-# CLOCK_SPACING_NETS = all gives every clock net the rule, as in run full-6,
-# whose detailed route took 1 h 55 min against 18.5 min without it). Setup repair at
+# 160 ps (run full-2 trials). The clock nets are routed with double spacing
+# on M4 to M7 (CLOCK_SPACING, in um; M2 and M3 at the default). With
+# CLOCK_SPACING_NETS = upper only the nets that drive no register keep it
+# for the signals' route; with all, every clock net does (run full-6, whose
+# detailed route took 1 h 55 min against 18.5 min without the rule). Setup repair at
 # global route is bounded in iterations and aims 20 ps past zero, since
 # extraction and the ECO take some back. Hold repair there is off: 2,785
 # endpoints missed by up to 158.9 ps at global route in run full-2, and a
