@@ -32,6 +32,9 @@ PLACE_DENSITY = 0.60
 THREADS       = 8
 ROUTE_THREADS = 14
 REPAIR_VT     = L R
+# Setup repair at global route and in the ECO may also take SLVT cells
+# (the tree's 2.8% in run full-6, against the 25% cap).
+SETUP_REPAIR_VT = L R SL
 
 # CLOCK TREE
 # Own trees (flow/clock_tree.tcl): leaf groups of at most CTS_LEAF_SINKS

@@ -62,7 +62,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_routes
+# SLVT is open to setup repair from here on, as the cells' own speed with no
+# move: in run full-6 the ECO's setup repair found no buffering for the
+# worst paths (RSZ-0075) and left them as they were.
+repair_vt $::env(SETUP_REPAIR_VT)
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
+repair_vt $::env(REPAIR_VT)
 # Hold repair is bounded too: on global-route parasitics each repaired
 # endpoint waits for the router, and 2,840 endpoints were not done after
 # 3 h 40 min (run full-1). With GROUTE_HOLD_ITERATIONS at 0 it is left out,

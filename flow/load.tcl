@@ -45,14 +45,20 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # DONT USE
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells */$pattern]
-}
-foreach {vt suffix} {R _R L _L SL _SL} {
-  if {$vt ni $::env(REPAIR_VT)} {
-    set_dont_use [get_lib_cells */*_ASAP7_75t$suffix]
+proc repair_vt {vts} {
+  foreach {vt suffix} {R _R L _L SL _SL} {
+    set cells [get_lib_cells */*_ASAP7_75t$suffix]
+    if {$vt in $vts} {
+      unset_dont_use $cells
+    } else {
+      set_dont_use $cells
+    }
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$pattern]
   }
 }
+repair_vt $::env(REPAIR_VT)
 
 # SUPPLY CONNECTIONS
 # Cells added by any stage join the supply nets here.
