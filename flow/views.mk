@@ -56,13 +56,18 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef: $(VIEWS_D
 	ln -f $< $@
 
 # TIMING VIEWS
-# The views' SDC is the mode's own without its set_driving_cell line, made
-# afresh from constraints/ at each build.
-$(VIEWS_DIR)/work/$(DESIGN_TOP)_%_views.sdc: constraints/$(DESIGN_TOP)_%.sdc
+# The views' SDC is the mode's own without its set_driving_cell and set_load
+# lines, made afresh from constraints/ at each build.
+# write_timing_model sets the port loads aside, but a routed net's parasitics,
+# reduced at the first timing update, keep them. The arrival that it tabulates
+# then holds the load and the table adds it again (fab_out_data[0] 20.3 ps late
+# at SS on run full-6's ECO database), so the views are written with no load.
+$(VIEWS_DIR)/work/$(DESIGN_TOP)_%_views.sdc: constraints/$(DESIGN_TOP)_%.sdc flow/views.mk
 	mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell ' $<)" = 1 || { echo "views: ERROR $< has no single set_driving_cell line to leave out"; exit 1; }
-	grep -v '^set_driving_cell ' $< > $@
-	@if grep -q 'set_driving_cell' $@; then echo "views: ERROR set_driving_cell left in $@"; rm $@; exit 1; fi
+	@test "$$(grep -c '^set_load ' $<)" -ge 1 || { echo "views: ERROR $< has no set_load line to leave out"; exit 1; }
+	grep -v -e '^set_driving_cell ' -e '^set_load ' $< > $@
+	@if grep -q -e 'set_driving_cell' -e 'set_load' $@; then echo "views: ERROR set_driving_cell or set_load left in $@"; rm $@; exit 1; fi
 
 # One OpenROAD session a view, with one corner loaded.
 view_mode = $(word 1,$(subst _, ,$(1)))

@@ -2,9 +2,10 @@ set mode $::env(VIEWS_MODE)
 source flow/views_corner.tcl
 
 # CONSTRAINTS
-# The mode's SDC without set_driving_cell (flow/views.mk derives it). A
-# driving cell on the clock ports would be counted into every arc of the
-# view, and the chip's own clock driver then twice.
+# The mode's SDC without set_driving_cell and set_load (flow/views.mk derives
+# it). A driving cell on the clock ports would be counted into every arc of
+# the view, and the chip's own clock driver then twice. A port load would be
+# counted twice in each output arc on a routed net.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
