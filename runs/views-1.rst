@@ -117,3 +117,119 @@ On the database after the trees the latest arrivals had matched to 0.1 ps,
 so the difference grows with the routed output nets, whose wire delay the
 model appears to take from a different load. This is not proven. The miss
 stays in ``make check-views`` and in ``signoff/pending``.
+
+Output arcs of the ECO database
+-------------------------------
+
+We read the arcs of ``lnk_tx_data[0]``, ``fab_out_data[0]`` and
+``agg_rsp_data[0]`` in the views, timed the same outputs in the block with
+``report_checks -fields {slew cap input_pins} -digits 2`` (the latest and
+earliest path of each edge), and read the model writer of OpenSTA
+(``MakeTimingModel``). The database was run full-6's ECO database, copied
+into the build folder, with ``make views check-views THREADS=1 -j 2`` (4 min
+22 s from an empty views folder) and ``make check-views-bad``.
+
+The section above has the sign of the latest arrivals wrong. Every output
+changed later in the views than in the block (``fab_out_data[0]`` at SS:
+502.4 against 482.0 ps), so the views were pessimistic for setup, and only
+their earliest arrivals were optimistic.
+
+Port load counted twice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` sets the SDC's port loads aside, times the block and
+writes each clock-to-output arc as a table over the chip's load. A table
+entry is the latest arrival at the port, plus the output buffer's delay at
+that load, less its delay at the net's own capacitance (the port's
+``capacitance`` in the view, 2.30 fF on ``fab_out_data[0]``). On a routed net
+the load is not set aside. OpenSTA reduces the net's parasitics at the first
+timing update, which the SDC itself brings about when it measures the clock
+arrival for the port budgets, and the reduction keeps the 6 fF port load.
+The arrival in the table therefore holds the load already, and the chip's
+load is added on top. At the net's own capacitance the view's rise table
+gives 482.0 ps, which is the block's arrival with the load:
+
+::
+
+    block, SS, latest rise:
+       8.30   69.69   72.89  479.31 ^ output19244/Y (BUFx2_ASAP7_75t_R)
+              70.00    2.73  482.05 ^ fab_out_data[0] (out)
+
+    view as written, cell_rise at 1.44 and 2.88 fF: 478.74 and 484.28 ps
+
+A session that timed the block with 6 fF on the port and then set the load
+to 0 read 482.05 ps both times. A session that timed it first with no load
+read 460.84 ps. On the database after the trees the signal nets had no
+parasitics, so the loads were set aside as intended and the latest arrivals
+matched.
+
+The views are now written from the mode's SDC without its ``set_load``
+lines, which ``flow/views.mk`` cuts like ``set_driving_cell``. Only the 607
+clock-to-output arcs of each view change, each table by a constant (6.6 to
+21.9 ps at SS, 3.2 to 9.9 ps at FF). ``views/`` was written again with
+``make update-views``. The LEF and the pin order are unchanged, and
+``signoff run --only rebuilt`` passes.
+
+Figures of ``make check-views`` (view slack less block slack in ps, with
+the verdict at a tolerance of 10 ps for ``clk_lnk`` and ``clk_core`` and
+20 ps for ``clk_fab``). The input arcs stay at 0.0:
+
+=====================  ============  ===========  ============  ===========
+arc                    SS before     SS after     FF before     FF after
+=====================  ============  ===========  ============  ===========
+lnk_tx_data[0] max     -7.5          0.2          -3.3          0.2
+lnk_tx_data[0] min     22.1 FAIL     15.3 FAIL    11.4 FAIL     8.1
+fab_out_data[0] max    -20.3 FAIL    0.9          -8.5          0.9
+fab_out_data[0] min    35.0 FAIL     17.6         18.1          9.4
+agg_rsp_data[0] max    -14.3 FAIL    0.4          -6.1          0.4
+agg_rsp_data[0] min    32.3 FAIL     19.8 FAIL    18.1 FAIL     11.9 FAIL
+=====================  ============  ===========  ============  ===========
+
+``make check-views-bad`` still catches the SS view timed against the block
+at FF (10 of 12 arcs off by 15.1 to 203.3 ps).
+
+We also timed every functional output once on both sides, with the check's
+clocks and zero port delays and the SDC's port loads, by a script that is
+not kept. The figures are the view's arrival less the block's, in ps:
+
+=========================  ===============  ===============  ===============
+outputs                    latest, before   latest, after    earliest, after
+=========================  ===============  ===============  ===============
+``clk_lnk`` (259), SS      6.6 to 7.9       -0.2 to -0.1     10.7 to 20.2
+``clk_fab`` (74), SS       19.7 to 20.9     -1.7 to -0.6     13.6 to 18.5
+``clk_core`` (258), SS     14.0 to 14.6     -0.6 to -0.2     17.4 to 22.1
+``clk_lnk`` (259), FF      3.2 to 3.4       -0.2 to -0.1     5.9 to 10.3
+``clk_fab`` (74), FF       8.2 to 8.8       -1.4 to -0.6     7.2 to 10.0
+``clk_core`` (258), FF     6.0 to 6.3       -0.6 to -0.2     11.0 to 13.0
+=========================  ===============  ===============  ===============
+
+The latest arrivals now agree within 1.7 ps, and the view is the earlier
+one by that much.
+
+Earliest arrivals
+~~~~~~~~~~~~~~~~~
+
+The earliest arrivals remain 10.7 to 22.1 ps (SS) and 5.9 to 13.0 ps (FF)
+late in the views. The cause is in ``write_timing_model``. Its
+``findClkedOutputPaths`` collects the earliest and the latest arrival of
+each output edge, but builds the table from
+``delays.value(output_rf, min_max_)`` alone, with ``min_max_`` set to
+``MinMax::max()`` in the constructor, and ``makeGateModelTable`` evaluates
+the driver at the same analysis point. The view has one ``cell_rise`` and
+one ``cell_fall`` table an arc, which OpenSTA reads for min and max alike,
+so its earliest change of an edge is the block's latest. In the block the
+early analysis takes the low end of every pin's ``rise_capacitance_range``
+and ``fall_capacitance_range`` in the cell Liberty, and the smaller slews
+that follow, with no derate. On the falling edge of ``fab_out_data[0]`` at
+SS the clock reaches the launching flop 11.9 ps sooner (238.06 against
+249.93 ps) and the data path is 6.5 ps shorter.
+
+The writer has no option for a min table, and it sets derates, port delays
+and clock insertion aside, so no SDC or session setting of ours can supply
+one. The three misses stay in ``make check-views``. The chip must keep
+22.1 ps (SS) and 13.0 ps (FF) of hold margin on the paths that start at the
+block's outputs, or time hold flat with ``hxe.v``, the SPEF and the block's
+SDC.
+
+Not run: views at TT, the ``shift`` views against the block (arcs only),
+and the views in a chip.
