@@ -50,9 +50,9 @@ compares them with the views that it rebuilds.
      - ``views/``
      - one OpenROAD session a view with one corner's Liberty loaded
        (``write_timing_model``). The SDC is the mode's own without its
-       ``set_driving_cell`` line, cut at each build by ``flow/views.mk``,
-       so no driver of ours is counted into the arcs. The views carry no
-       derate and no clock uncertainty
+       ``set_driving_cell`` and ``set_load`` lines, cut at each build by
+       ``flow/views.mk``, so no driver or load of ours is counted into the
+       arcs. The views carry no derate and no clock uncertainty
    * - Netlist
      - ``hxe.v``, ``hxe_pg.v``
      - no
@@ -374,14 +374,14 @@ Using the timing views
 on every port that its mode times, and each ``func`` view is timed against
 the block's own netlist and parasitics at its corner on one input and one
 output of each interface, under the same clocks and loads. The figures are
-in "Hand-off views of run full-5" in ``runs/``. Three points follow for the
-chip:
+in "Hand-off views of runs full-5 and full-6" in ``runs/``. Three points
+follow for the chip:
 
 - Input setup and hold arcs and the latest clock-to-output times agree with
-  the block's own timing. The clock-to-output arcs hold the latest arrival
-  only, and the views use it for hold as well, so an output can change up
-  to 20 ps (SS) and 11 ps (FF), as read on the clock-routed database of run full-5, earlier than the
-  views say. The chip must keep that much hold margin on the paths that
+  the block's own timing (within 1.7 ps on run full-6's ECO database). The
+  clock-to-output arcs hold the latest arrival only, and the views use it
+  for hold as well, so an output can change up to 22.1 ps (SS) and 13.0 ps
+  (FF) earlier than the views say (all 591 timed outputs of that database). The chip must keep that much hold margin on the paths that
   start at the block's outputs, or time hold flat with ``hxe.v``, the SPEF
   and the block's SDC.
 - The views carry no derate, so the chip's own derate applies to their arcs,

@@ -188,10 +188,14 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 - Detailed route takes 1 h 55 min (18.5 min in full-4), and it reroutes
   1,925 of the 1,926 clock nets. The clock nets' spacing rule is the likely
   cause (`runs/full-6.rst`).
-- The views' clock-to-output arcs are optimistic on the routed design: an
-  output's earliest change is up to 35.0 ps later in the view than in the
-  block, and at SS its latest up to 20.3 ps earlier (`views_output_arcs`,
-  `runs/views-1.rst`).
+- The views' clock-to-output arcs hold the latest arrival only
+  (`write_timing_model` builds no table from the earliest), so on the routed
+  design an output's earliest change is 10.7 to 22.1 ps (SS) and 5.9 to 13.0
+  ps (FF) later in the view than in the block, which is optimistic for the
+  chip's hold (`views_output_arcs`, `runs/views-1.rst`, run full-6's ECO
+  database). The latest arrivals agree within 1.7 ps since the views are
+  written without the SDC's port loads, which a routed output net had
+  counted twice.
 - The placed cell count is above the planned 48,000; the specification
   gives the count by unit (Cell count by unit).
 - Two mutants survive (28 of 30 caught, 20 of 20 in control logic): a lost
