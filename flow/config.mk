@@ -60,7 +60,12 @@ CTS_CLOCK_GATE       = ICGx4_ASAP7_75t_SL
 CTS_WIRE_LAYER       = M5
 CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 CTS_FAB_OFFSET       = 35
-HOLD_MARGIN          = 5
+# Hold repair at the tree stage aims HOLD_MARGIN ps past zero on the
+# placement estimate. At 5 ps, FF hold lost 9.8 ps to the final database
+# (+5.0 to -4.8 ps) and the ECO then had 940 endpoints under its margin, whose
+# 988 buffers its detailed route could not finish (385 violations, run
+# full-7). With the margin here the main route carries those buffers.
+HOLD_MARGIN          = 15
 # Slew and capacitance repair at the tree and global-route stages aims this
 # many percent under the limits (41 pins over the slew limit after the ECO
 # of run full-6, where it aimed at the limits).
@@ -76,8 +81,9 @@ REPAIR_SLEW_MARGIN   = 20
 # CLOCK_SPACING_NETS = upper only the nets that drive no register keep it
 # for the signals' route; with all, every clock net does (run full-6, whose
 # detailed route took 1 h 55 min against 18.5 min without the rule). Setup repair at
-# global route is bounded in iterations and aims 20 ps past zero, since
-# extraction and the ECO take some back. Hold repair there is off: 2,785
+# global route is bounded in iterations and aims 40 ps past zero, since
+# extraction takes some back (35.6 ps in run full-7, 30 ps in full-6, with
+# an aim of 20 ps). Hold repair there is off: 2,785
 # endpoints missed by up to 158.9 ps at global route in run full-2, and a
 # repair that waits for the router on each of them does not end in a session
 # (run full-1).
@@ -87,16 +93,24 @@ MIN_CLOCK_ROUTING_LAYER  = M6
 ROUTING_LAYER_ADJUSTMENT = 0.25
 CLOCK_SPACING            = M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064
 CLOCK_SPACING_NETS       = upper
-GROUTE_SETUP_MARGIN      = 20
+GROUTE_SETUP_MARGIN      = 40
 GROUTE_REPAIR_ITERATIONS = 300
 GROUTE_HOLD_ITERATIONS   = 0
-ROUTE_END_ITERATIONS     = 12
+# Detailed route stops after ROUTE_END_ITERATIONS iterations; at 12 it left
+# two Metal3 spacing violations against the rails (run full-7).
+ROUTE_END_ITERATIONS     = 20
 
 # ECO
-# Setup repair on the routed database is bounded in iterations. Hold repair
-# aims ECO_HOLD_MARGIN ps past zero and keeps every setup slack above zero. The margin covers the typical corner,
-# which the stage does not load, and the estimated wires of the new buffers.
-ECO_HOLD_MARGIN      = 10
+# Setup repair on the routed database is bounded in iterations and aims
+# ECO_SETUP_MARGIN ps past zero: aimed at zero, it read +0.3 ps and the
+# routes of its changes and of the hold buffers left -9.8 ps (run full-7).
+# Hold repair aims ECO_HOLD_MARGIN ps past zero and keeps every setup slack
+# above zero. The margin covers the typical corner, which the stage does not
+# load, and the estimated wires of the new buffers: in run full-7 FF hold
+# came out 4.4 ps under the aim of 10 ps once routed, and in full-6 sign-off's
+# extraction read 1.4 ps under the flow's.
+ECO_HOLD_MARGIN      = 8
+ECO_SETUP_MARGIN     = 10
 ECO_SETUP_ITERATIONS = 200
 
 # FINISHING

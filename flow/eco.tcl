@@ -106,7 +106,7 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
 # in iterations, before hold takes its share.
 repair_vt $::env(SETUP_REPAIR_VT)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_vt $::env(REPAIR_VT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
