@@ -108,7 +108,8 @@ First review
      - serious
      - SLVT clock buffers and gates, clock wire estimated on M5, clock pins
        at north centre, clock nets routed first with double spacing on M4 to
-       M7, ``clk_fab`` root delay set against the extracted trees.
+       M7 (kept on the tree nets above the leaf drivers once the signals are
+       routed), ``clk_fab`` root delay set against the extracted trees.
      - ``make check-clock-tree`` on the routed, extracted design (figures in
        the README and the run records)
    * - DR-10

@@ -1066,8 +1066,9 @@ Clock tree and hold
   3,500 macro input pins at FF and on scan shift inside each domain. Our
   estimate is about 6% of standard-cell area.
 - Flops use RVT; clock buffers and gates are SLVT, as above (DR-9). Repair
-  uses LVT and RVT; SLVT stays at or below 25% of cells (only the clock
-  tree's cells are SLVT, about 3%).
+  uses LVT and RVT, and setup repair at global route and in the ECO may also
+  use SLVT; SLVT stays at or below 25% of cells (about 3% in run full-6,
+  nearly all of them the clock tree's cells).
 
 Tree structure
 ~~~~~~~~~~~~~~
@@ -1104,9 +1105,17 @@ cts-1).
   a stage of their own after the trees: the tree nets above the leaf drivers
   on M6 and M7, the nets into flops, clock gates and macros on M2 to M7. The
   cells on clock nets then keep their places and sizes, and the signals are
-  routed around the clock wires. Every clock net keeps double spacing on M4
-  to M7, since coupling to the signal wires routed beside them added about
-  58 ps of insertion and 20 ps of skew (run full-4). Double spacing on M2
+  routed around the clock wires. Every clock net is routed with double
+  spacing on M4 to M7, since coupling to the signal wires routed beside them
+  added about 58 ps of insertion and 20 ps of skew (run full-4). Before the
+  signals are routed, the nets that drive a flop, a clock gate's copy or a
+  macro clock pin lose the rule and the tree nets above them keep it (369
+  of 1,906 nets in run full-7). With the rule on every net, detailed route
+  took 1 h 55 min and the ECO's route stopped at 1,141 violations against
+  the rule (run full-6); with the leaf nets released it took 47 min (run
+  full-7). Giving the rule to the upper nets alone from the start made the
+  clock route's global route loop, dropping the rule from one net about
+  every 50 iterations (a trial on run full-6's trees). Double spacing on M2
   and M3 crowded the clock route (run clock-1), and the router drops the
   rule on a few tree nets where it cannot be kept. Routed together with the signals, the tree
   nets were detoured through the crowded channels and the trees lost their

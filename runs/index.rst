@@ -265,3 +265,36 @@ modes; its DRC column is the router's and sign-off's count.
      - 68,835 standard cells
      - 12,065.8 standard cells
      - `Sixth full run <full-6.rst>`_
+   * - full-7 groute
+     - 1b57c89 (flow 55f1074, run at 3f7e60d)
+     - halo push by bank; clock spacing rule on the upper tree nets; SLVT in setup repair; global route and repair on merged parasitics
+     - -141.8 before repair, +22.3 / +78.8 / +74.1 after
+     - 0 after repair
+     - not repaired at this stage
+     - 0
+     -
+     - not read
+     - not read
+     - `Seventh full run <full-7.rst>`_
+   * - full-7 final
+     - 1b57c89 (run at 3f7e60d)
+     - detailed route (46 min 36 s), final database, the flow's extraction
+     - -13.3 / +47.3 / +86.3 (core reset synchronizer into the halo slot-gate copies, 15 levels)
+     - -0.07
+     - -4.8 at FF
+     - 0
+     - 2 (router)
+     - not read
+     - not read
+     - `Seventh full run <full-7.rst>`_
+   * - full-7 ECO and sign-off
+     - 1b57c89 (run at 3f7e60d)
+     - ECO stage (1,095 cells, 2,165 nets rerouted), views, full sign-off (extracted)
+     - -9.8 at SS (func, 4 endpoints; fab and link pass)
+     - -0.02
+     - +7.3 at FF, +18.3 at TT, +28.5 at SS (both modes)
+     - 0
+     - 385 of the router's own; sign-off DRC 0; one M3 short (routing, LVS)
+     - 69,241 standard cells
+     - 12,381.9 standard cells
+     - `Seventh full run <full-7.rst>`_

@@ -18,16 +18,18 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **not signed off**. Run full-6 is the first layout of the RTL
-changed after the freeze, with an SLVT tree whose nets are routed first and
-spaced, one set of parasitics at global route, and the new ECO stage. On its
-ECO database sign-off passes DRC, LVS, IR drop, power, the function checks
-and every clock-tree target (clk_core 78.9 ps skew, 305.3 ps latest, clk_fab
-within 0.1 ps), and the committed views match the rebuilt ones. It fails
-setup at SS by 63.2 ps at the halo cache's slot clock-gate enables, whose
-fix is in the RTL, and leaves hold misses of 1.1 and 3.9 ps at FF and 41
-slew pins. See Status, `runs/full-6.rst` and `runs/eco-1.rst`. The RTL is
-frozen at commit e54a155, with three timing changes since (see below).
+The design is **not signed off**. Run full-7 is the first layout of the
+halo push by bank (the fourth RTL change since the freeze), with the clock
+spacing rule kept on the upper tree nets only and SLVT open to setup repair.
+On its ECO database sign-off passes DRC, IR drop, power, the function checks,
+hold at every corner in both modes (+7.3 ps at FF), and the clock-tree check
+passes every target (clk_core 63.1 ps skew, 287.2 ps latest). It fails setup
+at SS by 9.8 ps at four endpoints (the core reset into two halo slot-gate
+copies), one M3 short to `VDD` that the routing and LVS checks read, two
+slew pins 2.4 ps over the limit, and the views and record, which are still
+run full-6's. Run full-8 follows with larger hold and setup margins. See
+Status, `runs/full-7.rst` and `runs/full-6.rst`. The RTL is frozen at commit
+e54a155, with four timing changes since (see below).
 
 ## Targets and results
 
@@ -38,19 +40,19 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | -63.2 ps at SS in `func` (58 endpoints), all at the halo cache's slot clock-gate enables; clk_fab and clk_lnk pass; full-4: -245.8 ps | full-6 sign-off (ECO database) |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup fails at SS in `func` only; hold passes at SS and TT in both modes, -1.1 ps at FF in `func` (1 endpoint) and -3.9 ps at FF in `shift` (3 endpoints, `rst_fab_n`); before the ECO -9.1 ps at FF (32 and 34 endpoints) | full-6 sign-off (ECO and final databases) |
-| Skew per domain, macro clock pins included | <= 80 ps | 78.9 / 68.3 / 37.5 ps (core, fab, link), routed and extracted; 62.8 / 55.0 / 36.1 ps with the clock nets routed and no signals yet; full-4: 82.1 / 49.7 / 50.6 | full-6 `make check-clock-tree` (ECO database); full-6 clock-routing stage |
-| Insertion delay per domain | <= 350 ps | latest 305.3 / 284.7 / 162.2 ps, mean 267.9 / 268.0 / 154.7 ps (core, fab, link), routed and extracted; full-4: 385.9 / 371.4 / 198.4 latest | full-6 `make check-clock-tree` (ECO database) |
-| clk_core to clk_fab insertion | within 40 ps | 0.1 ps | full-6 `make check-clock-tree` (ECO database) |
-| Macro clock pins early | about 30 to 35 ps at SS | 20.9 (core) and 27.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-6 final |
-| Hold buffers | < 10% of standard-cell area | 3.3% (5,473 buffers, 399.0 of 12,065.8 um2) | full-6 `make check-clock-tree` (ECO database) |
-| SLVT cells | <= 25% | 2.8% (1,921 of 68,835, the clock tree's buffers and gates) | full-6 `make check-clock-tree` (ECO database) |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | -9.8 ps at SS in `func` (4 endpoints), the core reset synchronizer into two halo slot-gate copies; clk_fab and clk_lnk pass; full-6: -63.2 ps, full-4: -245.8 ps | full-7 sign-off (ECO database) |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup fails at SS in `func` only; hold passes at every corner in both modes, +7.3 / +18.3 / +28.5 ps at FF / TT / SS (before the ECO -6.5 ps at FF, 24 endpoints) | full-7 sign-off (ECO database); full-7 ECO stage |
+| Skew per domain, macro clock pins included | <= 80 ps | 63.1 / 56.7 / 39.1 ps (core, fab, link), routed and extracted; 51.2 / 45.1 / 36.2 ps with the clock nets routed and no signals yet; full-6: 78.9 / 68.3 / 37.5 | full-7 `make check-clock-tree` (ECO database); full-7 clock-routing stage |
+| Insertion delay per domain | <= 350 ps | latest 287.2 / 286.9 / 165.4 ps, mean 260.4 / 273.4 / 156.3 ps (core, fab, link), routed and extracted; full-6: 305.3 / 284.7 / 162.2 latest | full-7 `make check-clock-tree` (ECO database) |
+| clk_core to clk_fab insertion | within 40 ps | 13.0 ps (clk_fab later) | full-7 `make check-clock-tree` (ECO database) |
+| Macro clock pins early | about 30 to 35 ps at SS | 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
+| Hold buffers | < 10% of standard-cell area | 2.3% (3,913 buffers, 285.3 of 12,381.9 um2; 2,925 from the tree stage, 988 from the ECO) | full-7 `make check-clock-tree` (ECO database) |
+| SLVT cells | <= 25% | 2.9% (2,034 of 69,241) | full-7 `make check-clock-tree` (ECO database) |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 0 violations on the final database (1 h 55 min), 1,141 of the router's own violations after the ECO, all against the clock nets' spacing rule; sign-off DRC and LVS pass on both | full-6 |
-| Static IR drop | <= 3% per rail | 1.46% VDD (10.2 mV), 1.17% VSS | full-6 sign-off (ECO database) |
-| Power | recorded | 135.76 mW in the sign-off workload | full-6 sign-off (ECO database) |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps; 68,835 on the ECO database after the trees, repair and ECO | full-6 place (cell types counted on its database); full-6 `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 46 min 36 s, 2 violations left at its bound of 12 iterations (1 h 55 min in full-6); after the ECO 385 of the router's own, and sign-off reads DRC clean but one M3 short to `VDD` (routing and LVS) | full-7 |
+| Static IR drop | <= 3% per rail | 1.46% VDD (10.2 mV), 1.17% VSS | full-7 sign-off (ECO database) |
+| Power | recorded | 136.02 mW in the sign-off workload | full-7 sign-off (ECO database) |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 69,241 on the ECO database after the trees, repair and ECO | full-6 place (cell types counted on its database); full-7 `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -104,13 +106,14 @@ of its inputs changes.
 The RTL is frozen at commit e54a155 ("Reset lnk_tx_sop with its FIFO's output
 stage"), as the specification records (section RTL freeze). Every later RTL
 change needs a reason from a report, a review or a failing test, and is
-listed there with it. Three changes have been made since run full-4, each for
-one of its setup paths into the halo cache's clock-gate enables or the
-configuration table writer. The halo cache's write room and the unpacker's
-queue heads are now registers, and the table writer's selects are decoded a
-cycle ahead. Behaviour at the ports and both fixed latencies are unchanged.
-The synthesized netlist has 52,195 cells (52,926 before) and gives the same
-outline. Run full-6 is the first layout of the changed RTL. CI runs the
+listed there with it. Four changes have been made since run full-4, each for
+a setup path of runs full-4 and full-6 into the halo cache's clock-gate
+enables or the configuration table writer. The halo cache's write room and
+the unpacker's queue heads are now registers, the table writer's selects are
+decoded a cycle ahead, and the unpacker sends one push bit for each halo bank
+from one-hot bank registers. Behaviour at the ports and both fixed latencies
+are unchanged. The synthesized netlist has 52,139 cells (52,926 before) and
+gives the same outline. Run full-7 is the first layout of the last change. CI runs the
 bench, coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
@@ -124,7 +127,7 @@ Closed:
 
 - Specification, interface and review table (`doc/`), integration notes
   (`doc/integration.rst`) with the pin order (`doc/pin_order.rst`).
-- RTL of every unit at full size, frozen, with three timing changes since
+- RTL of every unit at full size, frozen, with four timing changes since
   (RTL freeze, below). Bench (17 items), coverage (99.8% of lines, 99.6% of
   branches) and mutants (28 of 30, 20 of 20 in control logic) pass on the
   present RTL (`make function`); four deliberate bench faults are caught
@@ -138,12 +141,16 @@ Closed:
   buffers and clock gates, one leaf stage for every flop, macro clock pins one
   leaf stage early, `clk_fab` matched to `clk_core` against the extracted
   trees. The clock nets are routed first (`flow/clockroute.tcl`) with double
-  spacing on M4 to M7.
+  spacing on M4 to M7, which the tree nets above the leaf drivers keep for
+  the signals' route (detailed route 47 min in run full-7, 1 h 55 min in
+  full-6 with the rule on every clock net).
 - Global route times the signals on their estimate and the clock nets on
   their extraction, in one SPEF (`flow/spef_merge.py`), and repairs setup
-  there (run full-5: -197.4 to +4.8 ps).
+  there (run full-5: -197.4 to +4.8 ps; run full-7: -141.8 to +22.3 ps,
+  the first run to meet the +20 ps aim in every clock).
 - The reset synchronizers' first stages are fixed beside their pins
-  (`flow/reset_sync.py`); the reset pins pass by 66 ps or more (full-6).
+  (`flow/reset_sync.py`); the reset pins pass by 66 ps or more (full-6), and
+  the flow repairs their hold as `shift` times it.
 - The macros are placed on the track grid the first time: the floorplan log
   has no `MPL-0041`.
 - Hold in `shift` at the link FIFO synchronizers: the shift SDC carries the
@@ -152,11 +159,10 @@ Closed:
   sign-off's parasitics: slew, setup and hold repair with unchanged cells
   locked, the changed nets routed again, fill. In run full-6 it added 276
   cells and took hold at FF from -9.1 to -1.1 ps and the slew misses at SS
-  from 145 to 41; sign-off's DRC and LVS pass on its database
-  (`runs/eco-1.rst`).
-- The committed LEF, Liberty and pin order match the rebuilt views
-  (sign-off's `rebuilt`, run full-6), and `runs/signoff.csv` holds run
-  full-6's figures (written by `signoff run --record`).
+  from 145 to 41 (`runs/eco-1.rst`); in run full-7 it added 1,095 cells and
+  took hold at FF from -6.5 to +7.3 ps as sign-off reads it
+  (`runs/full-7.rst`).
+- Hold at every corner in both modes (run full-7, ECO database).
 - Hand-off views (`make views`, `make check-views`, `flow/views.mk`).
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
@@ -164,30 +170,32 @@ Closed:
 
 Open (every sign-off miss is in `signoff/pending` with its figure):
 
-- Setup at SS in `func`: the halo cache's slot clock-gate enables. Each
-  bank's enable reaches the gate's copies over four wire buffers, and the
-  copies are clocked a leaf stage before the flops. Run full-6 reads -62.2 ps
-  on the final database (from `halo_cancel_bank[1]`, 17 levels) and -32.3 ps
-  at global route (from the core reset synchronizer, 19 levels). The fix
-  belongs in the RTL, for example a register on the unpacker's write into the
-  banks if the receive bound of 7 cycles leaves room for it, and needs a run
-  of its own.
-- Hold at FF: -1.1 ps at one `func` endpoint and -3.9 ps at `rst_fab_n` in
-  `shift` after the ECO, which repairs under the flow's constraints and
-  judged its margin on its own extraction. Slew: 41 pins at SS, mostly
-  `scan_en` into clock-gate copies that the flow holds as clock cells.
-- Setup at global route did not reach its +20 ps aim (-32.3 ps in full-6),
-  for the slot-gate enables above.
-- After the ECO, the router reports 1,141 violations of its own rules
-  against the clock nets' spacing rule; sign-off's deck does not hold that
-  rule and passes. The cause of the router's stall is not found.
+- Setup at SS in `func`: -9.8 ps at four endpoints on run full-7's ECO
+  database, from the core reset synchronizer's last stage into two copies of
+  a halo slot clock gate, 15 levels, five of them wire buffers across the
+  halo cache; the copies are clocked a leaf stage before the flops. Global
+  route read +27.9 ps on that path and the final database -13.3 ps; the
+  ECO's setup repair aimed at zero and its routes took 10 ps back. Run full-8
+  aims 40 ps past zero at global route and 10 ps in the ECO.
+- One short on M3, `VDD` to `net12829`, in a cluster of about 40 `OAI22x1`
+  cells on that net: detailed route stopped at its bound of 12 iterations
+  with two violations there, and the ECO did not reroute the net. Routing
+  and LVS fail on it; DRC passes. Run full-8 allows 20 iterations.
+- Slew: two pins at SS, 2.4 and 0.1 ps over the limit, on nets that the ECO
+  routed again after its slew repair.
+- The ECO's 10 ps hold margin took in 940 endpoints in run full-7, and its
+  detailed route stopped at 385 of the router's own violations. Run full-8
+  moves most of that margin to the tree stage (15 ps there, 8 in the ECO).
+- The committed views and `runs/signoff.csv` are run full-6's, so `rebuilt`
+  and `record` fail on run full-7's database; they are written again from
+  the run that signs off.
 - Release 1.0 is not made: `signoff run signoff/hxe.toml --release` on run
-  full-6's ECO database reads SIGNOFF FAIL, 29 groups passed, failed slack
-  and electrical, the pending setup, hold and slew misses above
-  (`runs/full-6.rst`).
-- Detailed route takes 1 h 55 min (18.5 min in full-4), and it reroutes
-  1,925 of the 1,926 clock nets. The clock nets' spacing rule is the likely
-  cause (`runs/full-6.rst`).
+  full-6's ECO database read SIGNOFF FAIL (`runs/full-6.rst`); run full-7's
+  sign-off reads SIGNOFF FAIL (failed routing, lvs, slack, rebuilt, record;
+  open electrical).
+- Detailed route still rewires 1,905 of the 1,906 clock nets among the
+  signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
+  of that; the cause is not found.
 - The views' clock-to-output arcs hold the latest arrival only
   (`write_timing_model` builds no table from the earliest), so on the routed
   design an output's earliest change is 10.7 to 22.1 ps (SS) and 5.9 to 13.0
