@@ -298,3 +298,25 @@ modes; its DRC column is the router's and sign-off's count.
      - 69,241 standard cells
      - 12,381.9 standard cells
      - `Seventh full run <full-7.rst>`_
+   * - full-8 groute
+     - 1b57c89 (flow d800d81)
+     - full-7 with hold margin 15 ps at the tree stage (7,428 hold buffers, 4.39%) and a 40 ps setup aim at global route
+     - -123.9 before repair, +45.6 / +85.3 / +66.3 after
+     - 0 after repair
+     - not repaired at this stage
+     - 0
+     -
+     - not read
+     - not read
+     - `Eighth full run <full-8.rst>`_
+   * - full-8 final
+     - 1b57c89 (flow d800d81)
+     - detailed route (1 h 4 min, 0 violations), final database, the flow's extraction
+     - +3.5 / +36.3 / +84.4 (configuration table's gate enables and mapping write data)
+     - 0
+     - -5.6 at FF
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - `Eighth full run <full-8.rst>`_

@@ -27,7 +27,10 @@ passes every target (clk_core 63.1 ps skew, 287.2 ps latest). It fails setup
 at SS by 9.8 ps at four endpoints (the core reset into two halo slot-gate
 copies), one M3 short to `VDD` that the routing and LVS checks read, two
 slew pins 2.4 ps over the limit, and the views and record, which are still
-run full-6's. Run full-8 follows with larger hold and setup margins. See
+run full-6's. Run full-8 (commit d800d81, larger hold and setup margins)
+met setup on its final database for the first time (+3.5 ps at SS, detailed
+route with no violation, FF hold -5.6 ps before the ECO); its ECO and
+sign-off had not ended when this was written (`runs/full-8.rst`). See
 Status, `runs/full-7.rst` and `runs/full-6.rst`. The RTL is frozen at commit
 e54a155, with four timing changes since (see below).
 
