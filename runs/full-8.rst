@@ -124,3 +124,65 @@ placement estimate and extraction.
    * - clk_lnk
      - 140.1 / 156.2 / 165.5
      - 39.2
+
+ECO stage
+---------
+
+On sign-off's parasitics of the final database (``eco/eco.rpt``):
+
+::
+
+    cells added 196 (hold buffers 75), removed 0, resized 1, moved 0
+    nets rerouted 387 (191 changed, 0 for DRT-1231 in 0 restarts, 196 new)
+    detailed route 17.5 min, 0 violations
+    stage 20.4 min
+    before, sign-off parasitics:
+    ss setup 3.5 ps hold 1.4 ps failing hold endpoints 0 slew violations 15
+    ff setup 246.9 ps hold -8.3 ps failing hold endpoints 6 slew violations 4
+    after, flow extraction:
+    ss setup 14.0 ps hold 25.7 ps failing hold endpoints 0 slew violations 15
+    ff setup 253.0 ps hold 4.9 ps failing hold endpoints 0 slew violations 3
+
+With the hold margin moved to the tree stage the ECO buffered 71 endpoints
+(75 cells) instead of 940 (988), and its detailed route ended with no
+violation in 17.5 minutes (full-7: 385 left after 36 minutes). Its setup
+repair aimed 10 ps past zero and the routed result kept +14.0 ps. Slew
+repair inserted 120 buffers in 135 nets, yet 15 pins at SS stay over the
+limit before and after; which pins the flow's count names was not read.
+
+Timing on the ECO database
+--------------------------
+
+``make check-clock-tree`` passes every target (clk_core 65.5 ps skew and
+288.8 ps latest, clk_fab 57.2 and 289.6, clk_lnk 39.2 and 165.5, core to
+fabric 16.3 ps, hold buffers 4.3% of standard-cell area). The scan-shift
+simulation passes on every chain and catches its broken chain.
+
+``signoff run signoff/hxe.toml --only slack,electrical -j 6`` on the ECO
+database, run beside the run's own checks with an output folder of its own:
+
+::
+
+    figures: period_ns=1 setup_slack_ns=0.013973 hold_slack_ns=0.007264
+    slew/func/SS fail 15 pins over; worst u_packer.u_claim_gate.u_icg_clone_36/SE 0.3542 ns (at most 0.32), u_halo.g_bank[0].g_slot[2].word[93]/D 0.3507 ns (at most 0.32)
+    slew/func/TT fail 4 pins over; worst u_packer.u_claim_gate.u_icg_clone_36/SE 0.3479 ns (at most 0.32), u_packer.u_claim_gate.u_icg_clone_35/SE 0.3362 ns (at most 0.32)
+
+Setup passes at every corner in both modes (+14.0 ps at SS), and hold too
+(+7.3 ps at FF, +14.6 ps at TT, +25.4 ps at SS). The setup and hold rows of
+``signoff/pending`` had nothing under them and were removed. The one class
+of timing miss left is slew: 15 pins at SS and 4 at TT and FF, worst at the
+test-enable pins of the packer's claim clock-gate copies, which the flow
+holds as clock cells.
+
+What was not reached when the work was landed
+---------------------------------------------
+
+- ``make signoff``'s own full sign-off run (routing, LVS, DRC, IR, power,
+  function checks, ``rebuilt``, ``record``) was still running when this
+  record was written, so run full-8's routing and LVS verdicts are not read.
+  The full-7 short's pending rows stay until they are.
+- The views of this database were built (``make views``) but not compared or
+  committed, and ``runs/signoff.csv`` was not written from it; ``rebuilt``
+  and ``record`` stay pending.
+- The slew pins were not diagnosed.
+- Release 1.0 is not made.

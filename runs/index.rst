@@ -320,3 +320,14 @@ modes; its DRC column is the router's and sign-off's count.
      - not read
      - not read
      - `Eighth full run <full-8.rst>`_
+   * - full-8 ECO
+     - 1b57c89 (flow d800d81)
+     - ECO stage (196 cells, 387 nets rerouted, 0 violations); sign-off's slack and electrical groups only (extracted)
+     - +14.0 at SS (func and shift)
+     - 0
+     - +7.3 at FF, +14.6 at TT, +25.4 at SS (both modes)
+     - 0
+     - 0 (router); sign-off's routing, DRC and LVS not read
+     - not read
+     - not read
+     - `Eighth full run <full-8.rst>`_

@@ -28,9 +28,11 @@ at SS by 9.8 ps at four endpoints (the core reset into two halo slot-gate
 copies), one M3 short to `VDD` that the routing and LVS checks read, two
 slew pins 2.4 ps over the limit, and the views and record, which are still
 run full-6's. Run full-8 (commit d800d81, larger hold and setup margins)
-met setup on its final database for the first time (+3.5 ps at SS, detailed
-route with no violation, FF hold -5.6 ps before the ECO); its ECO and
-sign-off had not ended when this was written (`runs/full-8.rst`). See
+meets setup and hold at every corner in both modes on its ECO database
+(+14.0 ps at SS, +7.3 ps hold at FF, sign-off's slack group), with detailed
+routes of no violation; 15 slew pins at SS remain, and its full sign-off
+run (routing, LVS, views, record) had not ended when this was written
+(`runs/full-8.rst`). See
 Status, `runs/full-7.rst` and `runs/full-6.rst`. The RTL is frozen at commit
 e54a155, with four timing changes since (see below).
 
@@ -43,8 +45,8 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | -9.8 ps at SS in `func` (4 endpoints), the core reset synchronizer into two halo slot-gate copies; clk_fab and clk_lnk pass; full-6: -63.2 ps, full-4: -245.8 ps | full-7 sign-off (ECO database) |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup fails at SS in `func` only; hold passes at every corner in both modes, +7.3 / +18.3 / +28.5 ps at FF / TT / SS (before the ECO -6.5 ps at FF, 24 endpoints) | full-7 sign-off (ECO database); full-7 ECO stage |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +14.0 ps at SS (both modes); full-7: -9.8 ps, full-6: -63.2 ps, full-4: -245.8 ps | full-8 `signoff run --only slack,electrical` (ECO database) |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.3 / +14.6 / +25.4 ps at FF / TT / SS (before the ECO -8.3 ps at FF, 6 endpoints) | full-8 `signoff run --only slack,electrical` (ECO database); full-8 ECO stage |
 | Skew per domain, macro clock pins included | <= 80 ps | 63.1 / 56.7 / 39.1 ps (core, fab, link), routed and extracted; 51.2 / 45.1 / 36.2 ps with the clock nets routed and no signals yet; full-6: 78.9 / 68.3 / 37.5 | full-7 `make check-clock-tree` (ECO database); full-7 clock-routing stage |
 | Insertion delay per domain | <= 350 ps | latest 287.2 / 286.9 / 165.4 ps, mean 260.4 / 273.4 / 156.3 ps (core, fab, link), routed and extracted; full-6: 305.3 / 284.7 / 162.2 latest | full-7 `make check-clock-tree` (ECO database) |
 | clk_core to clk_fab insertion | within 40 ps | 13.0 ps (clk_fab later) | full-7 `make check-clock-tree` (ECO database) |
@@ -173,7 +175,11 @@ Closed:
 
 Open (every sign-off miss is in `signoff/pending` with its figure):
 
-- Setup at SS in `func`: -9.8 ps at four endpoints on run full-7's ECO
+- Slew: 15 pins at SS and 4 at TT and FF on run full-8's ECO database,
+  worst 354.2 ps at a packer clock-gate copy's `SE`; not diagnosed yet.
+- Run full-8's routing, LVS, DRC and views were not read before this was
+  landed; the full-7 items below stand until they are.
+- Setup at SS in `func` (met in run full-8): -9.8 ps at four endpoints on run full-7's ECO
   database, from the core reset synchronizer's last stage into two copies of
   a halo slot clock gate, 15 levels, five of them wire buffers across the
   halo cache; the copies are clocked a leaf stage before the flops. Global
