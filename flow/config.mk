@@ -112,6 +112,12 @@ ROUTE_END_ITERATIONS     = 20
 ECO_HOLD_MARGIN      = 8
 ECO_SETUP_MARGIN     = 10
 ECO_SETUP_ITERATIONS = 200
+# A net with a load over ECO_SLEW_SPLIT_PS at SS after the ECO's repair_design
+# gets an ECO_SLEW_BUFFER halfway to its far loads (flow/eco.tcl, long-net
+# slew). The limit is 320 ps; the 50 ps left cover the new wires' route.
+# On run full-8's ECO database, 64 pins were over 270 ps and 15 over 320 ps.
+ECO_SLEW_SPLIT_PS    = 270
+ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
 
 # FINISHING
 FILL_CELLS      = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

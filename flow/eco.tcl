@@ -102,6 +102,76 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 # With no margin the repair left 41 pins over the slew limit (run full-6).
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+
+# LONG-NET SLEW
+# repair_design judges each net on its Steiner tree and the average wire RC,
+# and leaves alone a net whose routed wire is longer and more resistive than
+# that. In run full-8 three such nets kept 15 pins over the slew limit at SS
+# through this stage: a BUFx2 80 to 100 um from its seven loads (33 fF, 5.3
+# kOhm extracted, 246 ps at the driver, 348 ps at the far loads), and the
+# scan_en branch into twelve clock-gate copies (29 ps at the driver, 342 ps
+# at the far ones). Each net that still has a load over ECO_SLEW_SPLIT_PS
+# on sign-off's parasitics gets one buffer halfway between its driver and the
+# far loads, which it then drives, so that each wire is about half as long
+# and its RC delay about a quarter.
+proc split_slow_nets {threshold} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set split 0
+  set skipped {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver {}
+    set slow {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] ok x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        set slew [get_property [sta::find_pin $name] slew_max]
+        lappend loads [list $name $x $y]
+        if {$slew > $threshold} { lappend slow [list $name $x $y] }
+      }
+    }
+    if {![llength $slow]} continue
+    if {$driver eq {} || [llength [$net getBTerms]]} {
+      lappend skipped [$net getName]
+      continue
+    }
+    lassign $driver dx dy
+    set reach 0
+    foreach load $slow {
+      lassign $load name x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load name x y
+      if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} {
+        lappend far $name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+      -load_pins [lmap pin $far {sta::find_pin $pin}] -location [list $bx $by] \
+      -buffer_name slew_split_$split
+    puts [format "eco: net %s split, %d of %d loads to a buffer at (%.1f, %.1f) um, reach %.1f um" \
+      [$net getName] [llength $far] [llength $loads] $bx $by [expr {$reach / $dbu}]]
+    incr split
+  }
+  if {[llength $skipped]} {
+    puts "eco: WARNING [llength $skipped] nets with a slow load are driven by a port, not split: $skipped"
+  }
+  return $split
+}
+puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS)] nets split for slew"
 # Setup left short at global route (run full-6: -32.3 ps, the reset into the
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
 # in iterations, before hold takes its share.
