@@ -174,15 +174,73 @@ of timing miss left is slew: 15 pins at SS and 4 at TT and FF, worst at the
 test-enable pins of the packer's claim clock-gate copies, which the flow
 holds as clock cells.
 
-What was not reached when the work was landed
----------------------------------------------
+Sign-off of the ECO database
+----------------------------
 
-- ``make signoff``'s own full sign-off run (routing, LVS, DRC, IR, power,
-  function checks, ``rebuilt``, ``record``) was still running when this
-  record was written, so run full-8's routing and LVS verdicts are not read.
-  The full-7 short's pending rows stay until they are.
-- The views of this database were built (``make views``) but not compared or
-  committed, and ``runs/signoff.csv`` was not written from it; ``rebuilt``
-  and ``record`` stay pending.
-- The slew pins were not diagnosed.
+``make signoff``'s own sign-off run (``signoff run signoff/hxe.toml -j 8``,
+output ``build/signoff-runs/full``) was read in the next session. The
+session stop had ended it after the checks below; mutants, gate-level
+simulation, DRC, IR, clocks, the SDC checks, goals, faults and record had not
+reported, so their verdicts on this database are not known.
+
+::
+
+    FAIL  rebuilt      2 of 6 items passed
+            fail views/hxe_func_ss.lib: 5934 entries differ from build/views/hxe_func_ss.lib: hxe/area (34834.453 against 35404.598), ...
+    PASS  placement, size, structure, grid, design, crossings, equiv, bench, coverage, parasitics, corners
+    OPEN  electrical   7 of 13 items passed (the six slew rows, as above)
+    FAIL  slack        36 of 39 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row hxe:slack:setup/func/SS: remove the row
+    PASS  lvs          7 of 7 items passed
+    PASS  macros, rtl, power
+    PASS  routing      5 of 5 items passed
+
+Routing and LVS pass: the M3 short of run full-7 is not in this route, and
+its three pending rows were removed. ``rebuilt`` fails because the committed
+views are run full-6's; the ``slack`` failures are the pending rows that
+commit 3472030 removed after this run had started from d800d81.
+
+Slew diagnosis
+--------------
+
+The 15 pins over 320 ps at SS were read on the ECO database with sign-off's
+SS parasitics (``report_net`` and the SPEF's resistances). They sit on three
+nets:
+
+============ ======================== ===== ====== ======= ============ =========
+net          driver                   loads C (fF) R (kOhm) driver slew worst load
+============ ======================== ===== ====== ======= ============ =========
+net28667     wire28669, BUFx2         7     35.7   5.3     245.7 ps     350.7 ps
+net19395     load_slew19397, BUFx16f  12    45.6   7.4     29.3 ps      354.2 ps
+net28695     wire28697, BUFx2         4     36.3   4.2     247.8 ps     329.8 ps
+============ ======================== ===== ====== ======= ============ =========
+
+(R is the sum of the net's SPEF resistors.) Each driver is 80 to 100 um
+from its far loads (for example (176, 54) to (232, 99) um for net28667), and
+the routed wires carry 4 to 7 kOhm. net19395 is the scan_en branch into the
+packer's twelve claim clock-gate copies: its BUFx16f switches in 29 ps, and
+the wire alone brings the far SE pins to 342 and 354 ps. The clock-gate
+copies being held as clock cells does not matter here; the fault is the
+wire. The two BUFx2 were placed by repair_design before the ECO, and the
+ECO's repair_design found these pins, yet changed nothing on them: it judges
+a net on its Steiner tree and the average wire RC (32 Ohm/um), which gives
+about 3.3 kOhm for net28667's 101 um reach against the 5.3 kOhm that the
+SPEF's resistors sum to. On which layers the three nets were routed was
+not read.
+
+Fix (commit 6997d45): after its repair_design, the ECO gives each net with a
+load over 270 ps at SS (``ECO_SLEW_SPLIT_PS``) one BUFx4f halfway between the
+driver and the centroid of its far loads (those at least half as far as the
+farthest slow one), and moves those loads to it. Tried on this database
+with sign-off's parasitics, without routing, the step split 17 nets. Over
+270 ps there were 64 pins, over 256 ps 99, on nets of 40 um or more.
+
+What was not reached
+--------------------
+
+- Mutants, gate-level simulation, DRC, IR, clocks, the SDC checks, goals,
+  faults and record did not report on this database (the session stop).
+- The views of this database were built but not committed, and
+  ``runs/signoff.csv`` was not written from it; ``rebuilt`` and ``record``
+  stay pending.
 - Release 1.0 is not made.

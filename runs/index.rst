@@ -327,7 +327,7 @@ modes; its DRC column is the router's and sign-off's count.
      - 0
      - +7.3 at FF, +14.6 at TT, +25.4 at SS (both modes)
      - 0
-     - 0 (router); sign-off's routing, DRC and LVS not read
+     - 0 (router); sign-off's routing and LVS pass, its DRC did not report (session stop)
      - not read
      - not read
      - `Eighth full run <full-8.rst>`_
