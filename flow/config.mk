@@ -112,11 +112,13 @@ ROUTE_END_ITERATIONS     = 20
 ECO_HOLD_MARGIN      = 8
 ECO_SETUP_MARGIN     = 10
 ECO_SETUP_ITERATIONS = 200
-# A net with a load over ECO_SLEW_SPLIT_PS at SS after the ECO's repair_design
-# gets an ECO_SLEW_BUFFER halfway to its far loads (flow/eco.tcl, long-net
-# slew). The limit is 320 ps; the 50 ps left cover the new wires' route.
-# On run full-8's ECO database, 64 pins were over 270 ps and 15 over 320 ps.
-ECO_SLEW_SPLIT_PS    = 270
+# A net with a load over ECO_SLEW_SPLIT_PS at SS on sign-off's parasitics
+# gets an ECO_SLEW_BUFFER halfway along its routed wire to its far loads,
+# before the ECO's repair_design (flow/eco.tcl, long-net slew). 256 ps is the
+# aim of repair_design (REPAIR_SLEW_MARGIN under the 320 ps limit), so the
+# nets that it would judge on Steiner trees are split on their routes first.
+# On run full-8's ECO database, 99 pins were over 256 ps and 15 over 320 ps.
+ECO_SLEW_SPLIT_PS    = 256
 ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
 
 # FINISHING

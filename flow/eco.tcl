@@ -100,32 +100,109 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-# With no margin the repair left 41 pins over the slew limit (run full-6).
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 
 # LONG-NET SLEW
 # repair_design judges each net on its Steiner tree and the average wire RC,
 # and leaves alone a net whose routed wire is longer and more resistive than
 # that. In run full-8 three such nets kept 15 pins over the slew limit at SS
-# through this stage: a BUFx2 80 to 100 um from its seven loads (33 fF, 5.3
+# through repair_design: a BUFx2 80 to 100 um from its seven loads (33 fF, 5.3
 # kOhm extracted, 246 ps at the driver, 348 ps at the far loads), and the
 # scan_en branch into twelve clock-gate copies (29 ps at the driver, 342 ps
 # at the far ones). Each net that still has a load over ECO_SLEW_SPLIT_PS
-# on sign-off's parasitics gets one buffer halfway between its driver and the
-# far loads, which it then drives, so that each wire is about half as long
-# and its RC delay about a quarter.
-proc split_slow_nets {threshold} {
+# on sign-off's parasitics gets one buffer halfway along its wire to the
+# farthest such load, and the buffer drives the loads beyond that point, so
+# that each wire is about half as long and its RC delay about a quarter.
+# Halfway is measured along the routed wire where the net still has the
+# wire and pins of the routed database: nets that cross the packer's macros
+# are routed round them, and a buffer halfway in a straight line lands at the
+# macro's far edge (run full-9: net13277 ran 61 um in a line and about 240 um
+# routed, and kept 366.7 ps). The split runs before repair_design, while
+# every net has its routed wire and sign-off's parasitics: in run full-9 it
+# ran after, and the nets that repair_design had changed had neither, so a
+# buffer that it placed across the macros (wire28684) kept 366.7 ps unseen.
+# A net without a wire is split halfway in a straight line, towards the far
+# loads' centroid.
+
+# The wire's shapes as rectangles {xl yl xh yh}, vias included.
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+proc rect_distance {rect x y} {
+  lassign $rect xl yl xh yh
+  expr {max(0, $xl - $x, $x - $xh) + max(0, $yl - $y, $y - $yh)}
+}
+
+proc nearest_rect {rects x y} {
+  set best 0
+  set distance {}
+  set i 0
+  foreach rect $rects {
+    set d [rect_distance $rect $x $y]
+    if {$distance eq {} || $d < $distance} { set best $i; set distance $d }
+    incr i
+  }
+  return $best
+}
+
+# Shortest paths over touching rectangles from the driver's, each step
+# weighed by the length of the rectangle entered; returns {distances parents}.
+proc wire_paths {rects start} {
+  set n [llength $rects]
+  set dist [lrepeat $n Inf]
+  set parent [lrepeat $n -1]
+  set done [lrepeat $n 0]
+  lset dist $start [expr {0.0}]
+  for {set k 0} {$k < $n} {incr k} {
+    set u -1
+    for {set i 0} {$i < $n} {incr i} {
+      if {![lindex $done $i] && [lindex $dist $i] ne "Inf" && ($u < 0 || [lindex $dist $i] < [lindex $dist $u])} { set u $i }
+    }
+    if {$u < 0} break
+    lset done $u 1
+    lassign [lindex $rects $u] uxl uyl uxh uyh
+    for {set v 0} {$v < $n} {incr v} {
+      if {[lindex $done $v]} continue
+      lassign [lindex $rects $v] vxl vyl vxh vyh
+      if {$uxl > $vxh || $vxl > $uxh || $uyl > $vyh || $vyl > $uyh} continue
+      set d [expr {[lindex $dist $u] + max($vxh - $vxl, $vyh - $vyl)}]
+      if {[lindex $dist $v] eq "Inf" || $d < [lindex $dist $v]} {
+        lset dist $v $d
+        lset parent $v $u
+      }
+    }
+  }
+  list $dist $parent
+}
+
+proc split_slow_nets {threshold pins_before} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set split 0
+  set along_wire 0
   set skipped {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set driver {}
     set slow {}
     set loads {}
+    set names {}
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend names $name
       lassign [$iterm getAvgXY] ok x y
       if {[$iterm isOutputSignal]} {
         set driver [list $x $y]
@@ -141,37 +218,78 @@ proc split_slow_nets {threshold} {
       continue
     }
     lassign $driver dx dy
-    set reach 0
-    foreach load $slow {
-      lassign $load name x y
-      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    set rects {}
+    set netname [$net getName]
+    if {[dict exists $pins_before $netname] && [dict get $pins_before $netname] eq [lsort $names]} {
+      set rects [wire_rects $net]
     }
     set far {}
-    set sx 0.0
-    set sy 0.0
-    foreach load $loads {
-      lassign $load name x y
-      if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} {
-        lappend far $name
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    if {[llength $rects]} {
+      # Along the routed wire.
+      lassign [wire_paths $rects [nearest_rect $rects $dx $dy]] dist parent
+      set target -1
+      foreach load $slow {
+        lassign $load name x y
+        set r [nearest_rect $rects $x $y]
+        if {[lindex $dist $r] ne "Inf" && ($target < 0 || [lindex $dist $r] > [lindex $dist $target])} { set target $r }
+      }
+      if {$target >= 0} {
+        set reach [lindex $dist $target]
+        set cut $target
+        while {[lindex $parent $cut] >= 0 && [lindex $dist [lindex $parent $cut]] >= $reach / 2.0} {
+          set cut [lindex $parent $cut]
+        }
+        foreach load $loads {
+          lassign $load name x y
+          set r [nearest_rect $rects $x $y]
+          while {$r >= 0 && $r != $cut} { set r [lindex $parent $r] }
+          if {$r == $cut} { lappend far $name }
+        }
+        lassign [lindex $rects $cut] xl yl xh yh
+        set bx [expr {($xl + $xh) / 2.0 / $dbu}]
+        set by [expr {($yl + $yh) / 2.0 / $dbu}]
+        set how "along its wire"
       }
     }
-    set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
-    set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+    if {![llength $far]} {
+      # In a straight line.
+      set reach 0
+      foreach load $slow {
+        lassign $load name x y
+        set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach load $loads {
+        lassign $load name x y
+        if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} {
+          lappend far $name
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+      }
+      set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+      set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+      set how "in a straight line"
+    } else {
+      incr along_wire
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $netname] \
       -load_pins [lmap pin $far {sta::find_pin $pin}] -location [list $bx $by] \
       -buffer_name slew_split_$split
-    puts [format "eco: net %s split, %d of %d loads to a buffer at (%.1f, %.1f) um, reach %.1f um" \
-      [$net getName] [llength $far] [llength $loads] $bx $by [expr {$reach / $dbu}]]
+    puts [format "eco: net %s split %s, %d of %d loads to a buffer at (%.1f, %.1f) um, reach %.1f um" \
+      $netname $how [llength $far] [llength $loads] $bx $by [expr {$reach / $dbu}]]
     incr split
   }
   if {[llength $skipped]} {
     puts "eco: WARNING [llength $skipped] nets with a slow load are driven by a port, not split: $skipped"
   }
-  return $split
+  return "$split nets split for slew, $along_wire along their routed wire"
 }
-puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS)] nets split for slew"
+puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS) $pins_before]"
+
+# With no margin the repair left 41 pins over the slew limit (run full-6).
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 # Setup left short at global route (run full-6: -32.3 ps, the reset into the
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
 # in iterations, before hold takes its share.
