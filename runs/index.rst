@@ -331,3 +331,14 @@ modes; its DRC column is the router's and sign-off's count.
      - not read
      - not read
      - `Eighth full run <full-8.rst>`_
+   * - full-9 ECO
+     - 1b57c89 (flow 6997d45)
+     - stages up to the final database identical to full-8 (same database hashes); ECO with the straight-line long-net split (260 cells, 465 nets rerouted, 0 violations); full sign-off: FAIL on 2 slew pins at SS (1 at TT and FF), rebuilt and record open
+     - +12.1 at SS (func and shift)
+     - 0
+     - +7.3 at FF (both modes)
+     - 0
+     - 0 (router); sign-off's routing, DRC and LVS pass
+     - 72,856 standard cells
+     - 12,640.5 (standard cells)
+     - `Ninth full run <full-9.rst>`_

@@ -1,0 +1,132 @@
+Run full-9: the ECO's long-net slew split
+========================================
+
+Commit 6997d45, a clean clone with an empty build folder and an empty HOME,
+``make signoff`` (``env -i PATH=... HOME=... make signoff``), started at
+10:09 and ended at 13:33 with exit status 2 (sign-off FAIL). Stages ran at 8
+threads, clock routing, detailed route and the ECO at 14.
+
+What changed against run full-8
+-------------------------------
+
+Only the ECO stage (commit 6997d45): after its repair_design, each net with
+a load over 270 ps at SS gets one BUFx4f halfway in a straight line between
+its driver and its far loads (``runs/full-8.rst``, Slew diagnosis).
+
+Stages before the ECO
+---------------------
+
+Their input stamps are those of run full-8, and they gave the same
+databases: the global-route and detailed-route databases have the same
+SHA-256 as full-8's (``c03cf743...`` and ``443126cc...``). So the figures of
+``runs/full-8.rst`` hold up to the final database: global route +45.6 /
++85.3 / +66.3 ps (core / fab / link), 7,428 tree-stage hold buffers, final
+database setup +3.5 ps at SS and FF hold -8.3 ps on sign-off's parasitics.
+
+ECO
+---
+
+``build/flow/eco/eco.rpt``:
+
+::
+
+    cells added 260 (hold buffers 77), removed 0, resized 1, moved 0
+    nets rerouted 465 (205 changed, 0 for DRT-1231 in 0 restarts, 260 new)
+    detailed route 21.2 min, 0 violations
+    stage 24.4 min
+    before, sign-off parasitics:
+    ss setup 3.5 ps hold 1.4 ps failing hold endpoints 0 slew violations 15
+    ff setup 246.9 ps hold -8.3 ps failing hold endpoints 6 slew violations 4
+    after, flow extraction:
+    ss setup 12.1 ps hold 25.7 ps failing hold endpoints 0 slew violations 2
+    ff setup 253.2 ps hold 5.0 ps failing hold endpoints 0 slew violations 1
+
+repair_design inserted 120 buffers in 135 nets; the split then placed 62
+buffers (``eco: 62 nets split for slew``), and one port-driven net with a
+slow load, ``scan_mode``, was left as it was (the log's warning). The
+same ECO run beforehand at 7 threads on a copy of full-8's build folder gave
+the same figures and the same two slew pins.
+
+.. figure:: full-9-units.png
+
+   The ECO database of run full-9 (``flow/unit_cells.py`` and
+   ``flow/unit_image.py``, as ``make image-units
+   UNITS_DB=build/flow/eco/hxe.eco.odb``, reduced to 32 colours): macros by
+   memory, standard cells by unit.
+
+Sign-off
+--------
+
+``signoff run signoff/hxe.toml -j 8 --out build/signoff-runs/full``, inside
+``make signoff``:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst slew_split_1828786/A 0.39 ns (at most 0.32), wire28684/A 0.3667 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst slew_split_1828786/A 0.3519 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst slew_split_1828786/A 0.3347 ns (at most 0.32)
+            (the same in shift)
+    PASS  slack        36 of 36 items passed
+    OPEN  rebuilt      2 of 6 items passed (the committed views are run full-6's)
+    OPEN  record       15 of 18 items passed (runs/signoff.csv holds run full-6's figures)
+    PASS  size, structure, placement, grid, crossings, design, equiv, parasitics,
+          corners, lvs, coverage, bench, macros, power, routing, rtl, ir, clocks,
+          constrained, exceptions, sdc, gatesim, drc, mutants, goals, faults
+    N/A   lock (no lock folder beside this clone), frozen, antenna, levels
+    figures: ... cell_area_um2=12641 wire_length_um=1.1147e+06 power_mw=136.15
+             period_ns=1 setup_slack_ns=0.012101 hold_slack_ns=0.007297 ...
+    SIGNOFF FAIL hxe (not signed off): 27 passed; failed: electrical; open: rebuilt, record
+
+Every check passes but slew: setup +12.1 ps at SS and hold +7.3 ps at FF in
+both modes, routing and LVS clean, DRC, IR drop 1.46% (10.2 mV), power
+136.15 mW. The mutants check passes with two survivors, both in
+synchronizer logic (``u_tx_fifo.u_released_sync``, ``u_rx_fifo.u_rd_ack_sync``).
+
+Other checks on the ECO database (``make signoff``):
+
+- ``check-clock-tree`` passes every target: clk_core skew 65.6 ps and latest
+  289.1 ps, clk_fab 57.2 and 289.4, clk_lnk 39.2 and 165.5, core to fabric
+  mean insertion 15.9 ps, hold buffers 4.3% of standard-cell area (7,505
+  buffers, 547.1 of 12,640.5 um2), SLVT 3.0% (2,165 of 72,856 standard
+  cells).
+- The scan-shift simulation passes on all 16 chains and catches its broken
+  chain; the four-state check passes and catches its fault.
+- ``check-views`` fails 3 of 24 compared arcs, all earliest output changes
+  (views_output_arcs): ``lnk_tx_data[0]`` min 15.3 ps and ``agg_rsp_data[0]``
+  min 18.9 ps late at SS, ``agg_rsp_data[0]`` min 11.2 ps late at FF.
+
+Slew: what the straight-line split missed
+-----------------------------------------
+
+Both pins were read on the ECO database with sign-off's SS parasitics:
+
+- ``slew_split_1828786/A``, 390.0 ps: net28650 runs from ``wire28652``
+  (BUFx3, at (207, 98) um) to six loads beside it and to the split buffer.
+  The split put that buffer at (152.6, 101.5) um, inside the packer's
+  ``u_high_half`` macro (141.5 to 174.8, 60.2 to 107.0 um), and legalization
+  moved it to the macro's west edge at (138.9, 102.1) um, so the wire still
+  crosses the macro: 39.1 fF of wire.
+- ``wire28684/A``, 366.7 ps: net13277 runs from ``place13277`` at (200, 91)
+  um to one load at (139, 91) um, 61 um in a line, but is routed north round
+  the packer macros and back (the DEF's segments reach y = 159.6 um): 41.7
+  fF of wire. repair_design in this ECO had put ``wire28684`` there, so the
+  split, which ran after it, saw the net without a wire or parasitics.
+
+Fix (commit c2b209a): the split runs before repair_design, while every net
+has its routed wire and sign-off's parasitics, measures halfway along the
+routed wire (shortest path over the wire's shapes, from the driver to the
+farthest slow load) and gives the buffer the loads beyond that point; its
+threshold is 256 ps, repair_design's own aim. Tried on full-9's final
+database with sign-off's parasitics, without routing, it split 131 nets,
+all along their wires, net13277 among them (reach 174.7 um along the wire,
+buffer at (138.6, 76.5) um).
+
+What was not checked
+--------------------
+
+- Whether the two pins would also have been fixed by the straight-line
+  split at a lower threshold was not tried.
+- The views of this database were built and committed (``views/``,
+  ``doc/pin_order.rst``); ``runs/signoff.csv`` was not written, since the
+  run is not clean.

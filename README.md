@@ -18,23 +18,18 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **not signed off**. Run full-7 is the first layout of the
-halo push by bank (the fourth RTL change since the freeze), with the clock
-spacing rule kept on the upper tree nets only and SLVT open to setup repair.
-On its ECO database sign-off passes DRC, IR drop, power, the function checks,
-hold at every corner in both modes (+7.3 ps at FF), and the clock-tree check
-passes every target (clk_core 63.1 ps skew, 287.2 ps latest). It fails setup
-at SS by 9.8 ps at four endpoints (the core reset into two halo slot-gate
-copies), one M3 short to `VDD` that the routing and LVS checks read, two
-slew pins 2.4 ps over the limit, and the views and record, which are still
-run full-6's. Run full-8 (commit d800d81, larger hold and setup margins)
-meets setup and hold at every corner in both modes on its ECO database
-(+14.0 ps at SS, +7.3 ps hold at FF, sign-off's slack group), with detailed
-routes of no violation; 15 slew pins at SS remain, and its full sign-off
-run (routing, LVS, views, record) had not ended when this was written
-(`runs/full-8.rst`). See
-Status, `runs/full-7.rst` and `runs/full-6.rst`. The RTL is frozen at commit
-e54a155, with four timing changes since (see below).
+The design is **not signed off**. Run full-9 (commit 6997d45, a clean
+`make signoff`) passes every sign-off check on its ECO database but one:
+setup +12.1 ps at SS and hold +7.3 ps at FF in both modes, routing, LVS,
+DRC, IR drop, power, the function checks, mutants and the SDC checks. Two
+pins at SS are over the slew limit (390.0 and 366.7 ps against 320), both
+on nets routed round the packer macros; `rebuilt` and `record` are open
+until a clean run writes the views and the record. The clock-tree check
+passes every target (clk_core 65.6 ps skew, 289.1 ps latest). The ECO's
+long-net split now measures along the routed wire (commit c2b209a); its
+run had not ended when this was written. See Status and
+`runs/full-9.rst`. The RTL is frozen at commit e54a155, with four timing
+changes since (see below).
 
 ## Targets and results
 
@@ -45,19 +40,19 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +14.0 ps at SS (both modes); full-7: -9.8 ps, full-6: -63.2 ps, full-4: -245.8 ps | full-8 `signoff run --only slack,electrical` (ECO database) |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.3 / +14.6 / +25.4 ps at FF / TT / SS (before the ECO -8.3 ps at FF, 6 endpoints) | full-8 `signoff run --only slack,electrical` (ECO database); full-8 ECO stage |
-| Skew per domain, macro clock pins included | <= 80 ps | 63.1 / 56.7 / 39.1 ps (core, fab, link), routed and extracted; 51.2 / 45.1 / 36.2 ps with the clock nets routed and no signals yet; full-6: 78.9 / 68.3 / 37.5 | full-7 `make check-clock-tree` (ECO database); full-7 clock-routing stage |
-| Insertion delay per domain | <= 350 ps | latest 287.2 / 286.9 / 165.4 ps, mean 260.4 / 273.4 / 156.3 ps (core, fab, link), routed and extracted; full-6: 305.3 / 284.7 / 162.2 latest | full-7 `make check-clock-tree` (ECO database) |
-| clk_core to clk_fab insertion | within 40 ps | 13.0 ps (clk_fab later) | full-7 `make check-clock-tree` (ECO database) |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +12.1 ps at SS (both modes); full-8: +14.0 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 sign-off (ECO database) |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.3 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 sign-off (ECO database); full-9 ECO stage |
+| Skew per domain, macro clock pins included | <= 80 ps | 65.6 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 `make check-clock-tree` (ECO database) |
+| Insertion delay per domain | <= 350 ps | latest 289.1 / 289.4 / 165.5 ps, mean 260.3 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 `make check-clock-tree` (ECO database) |
+| clk_core to clk_fab insertion | within 40 ps | 15.9 ps (clk_fab later, mean) | full-9 `make check-clock-tree` (ECO database) |
 | Macro clock pins early | about 30 to 35 ps at SS | 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
-| Hold buffers | < 10% of standard-cell area | 2.3% (3,913 buffers, 285.3 of 12,381.9 um2; 2,925 from the tree stage, 988 from the ECO) | full-7 `make check-clock-tree` (ECO database) |
-| SLVT cells | <= 25% | 2.9% (2,034 of 69,241) | full-7 `make check-clock-tree` (ECO database) |
+| Hold buffers | < 10% of standard-cell area | 4.3% (7,505 buffers, 547.1 of 12,640.5 um2; 7,428 from the tree stage, 77 from the ECO) | full-9 `make check-clock-tree` (ECO database) |
+| SLVT cells | <= 25% | 3.0% (2,165 of 72,856) | full-9 `make check-clock-tree` (ECO database) |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 46 min 36 s, 2 violations left at its bound of 12 iterations (1 h 55 min in full-6); after the ECO 385 of the router's own, and sign-off reads DRC clean but one M3 short to `VDD` (routing and LVS) | full-7 |
-| Static IR drop | <= 3% per rail | 1.46% VDD (10.2 mV), 1.17% VSS | full-7 sign-off (ECO database) |
-| Power | recorded | 136.02 mW in the sign-off workload | full-7 sign-off (ECO database) |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 69,241 on the ECO database after the trees, repair and ECO | full-6 place (cell types counted on its database); full-7 `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database), ECO route 21.2 min with 0 violations; sign-off's routing, DRC and LVS pass | full-9 |
+| Static IR drop | <= 3% per rail | 1.46% (10.2 mV), worst rail | full-9 sign-off (ECO database) |
+| Power | recorded | 136.15 mW in the sign-off workload | full-9 sign-off (ECO database) |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,856 on the ECO database after the trees, repair and ECO | full-6 place (cell types counted on its database); full-9 `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -167,7 +162,8 @@ Closed:
   from 145 to 41 (`runs/eco-1.rst`); in run full-7 it added 1,095 cells and
   took hold at FF from -6.5 to +7.3 ps as sign-off reads it
   (`runs/full-7.rst`).
-- Hold at every corner in both modes (run full-7, ECO database).
+- Setup and hold at every corner in both modes (run full-9, ECO database:
+  +12.1 ps at SS, hold +7.3 ps at FF), with routing, DRC and LVS clean.
 - Hand-off views (`make views`, `make check-views`, `flow/views.mk`).
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
@@ -175,44 +171,31 @@ Closed:
 
 Open (every sign-off miss is in `signoff/pending` with its figure):
 
-- Slew: 15 pins at SS and 4 at TT and FF on run full-8's ECO database,
-  worst 354.2 ps at a packer clock-gate copy's `SE`; not diagnosed yet.
-- Run full-8's routing, LVS, DRC and views were not read before this was
-  landed; the full-7 items below stand until they are.
-- Setup at SS in `func` (met in run full-8): -9.8 ps at four endpoints on run full-7's ECO
-  database, from the core reset synchronizer's last stage into two copies of
-  a halo slot clock gate, 15 levels, five of them wire buffers across the
-  halo cache; the copies are clocked a leaf stage before the flops. Global
-  route read +27.9 ps on that path and the final database -13.3 ps; the
-  ECO's setup repair aimed at zero and its routes took 10 ps back. Run full-8
-  aims 40 ps past zero at global route and 10 ps in the ECO.
-- One short on M3, `VDD` to `net12829`, in a cluster of about 40 `OAI22x1`
-  cells on that net: detailed route stopped at its bound of 12 iterations
-  with two violations there, and the ECO did not reroute the net. Routing
-  and LVS fail on it; DRC passes. Run full-8 allows 20 iterations.
-- Slew: two pins at SS, 2.4 and 0.1 ps over the limit, on nets that the ECO
-  routed again after its slew repair.
-- The ECO's 10 ps hold margin took in 940 endpoints in run full-7, and its
-  detailed route stopped at 385 of the router's own violations. Run full-8
-  moves most of that margin to the tree stage (15 ps there, 8 in the ECO).
-- The committed views and `runs/signoff.csv` are run full-6's, so `rebuilt`
-  and `record` fail on run full-7's database; they are written again from
-  the run that signs off.
-- Release 1.0 is not made: `signoff run signoff/hxe.toml --release` on run
-  full-6's ECO database read SIGNOFF FAIL (`runs/full-6.rst`); run full-7's
-  sign-off reads SIGNOFF FAIL (failed routing, lvs, slack, rebuilt, record;
-  open electrical).
+- Slew: two pins at SS over the limit on run full-9's ECO database,
+  `slew_split_1828786/A` 390.0 ps and `wire28684/A` 366.7 ps (one at TT and
+  FF), on nets that cross the packer macros and are routed round them
+  (`runs/full-9.rst`). The ECO's long-net split placed its buffers halfway
+  in a straight line, which for these nets lands at the macro's far edge, and
+  ran after repair_design, which left a changed net without wire or
+  parasitics. Commit c2b209a splits along the routed wire before
+  repair_design; its run had not ended when this was written.
+- The committed views are run full-9's ECO database's; `runs/signoff.csv`
+  is still run full-6's, so `record` stays open until a clean run writes it.
+- Release 1.0 is not made: `signoff run signoff/hxe.toml --release` was not
+  run again after run full-6's (SIGNOFF FAIL, `runs/full-6.rst`); run
+  full-9's sign-off reads SIGNOFF FAIL (failed electrical; open rebuilt,
+  record).
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found.
 - The views' clock-to-output arcs hold the latest arrival only
   (`write_timing_model` builds no table from the earliest), so on the routed
-  design an output's earliest change is 10.7 to 22.1 ps (SS) and 5.9 to 13.0
-  ps (FF) later in the view than in the block, which is optimistic for the
-  chip's hold (`views_output_arcs`, `runs/views-1.rst`, run full-6's ECO
-  database). The latest arrivals agree within 1.7 ps since the views are
-  written without the SDC's port loads, which a routed output net had
-  counted twice.
+  design an output's earliest change is 15.3 to 18.9 ps (SS) and 7.9 to 11.2
+  ps (FF) later in the view than in the block (`make check-views` on run
+  full-9's ECO database, 3 of 24 compared arcs over the tolerance), which is
+  optimistic for the chip's hold (`views_output_arcs`, `runs/views-1.rst`).
+  The latest arrivals agree within 1 ps since the views are written without
+  the SDC's port loads, which a routed output net had counted twice.
 - The placed cell count is above the planned 48,000; the specification
   gives the count by unit (Cell count by unit).
 - Two mutants survive (28 of 30 caught, 20 of 20 in control logic): a lost
