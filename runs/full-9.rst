@@ -130,3 +130,43 @@ What was not checked
 - The views of this database were built and committed (``views/``,
   ``doc/pin_order.rst``); ``runs/signoff.csv`` was not written, since the
   run is not clean.
+
+Second ECO on the same final database (commit c2b209a)
+-------------------------------------------------------
+
+The clone of run full-9 was moved to commit c2b209a and ``make signoff`` run
+again in its build folder at 14:41: every stage before the ECO kept its
+input stamp and was not run again, and the ECO ran with the split along the
+routed wire, before repair_design, at 256 ps. ``build/flow/eco/eco.rpt``:
+
+::
+
+    cells added 225 (hold buffers 75), removed 0, resized 0, moved 0
+    nets rerouted 437 (212 changed, 0 for DRT-1231 in 0 restarts, 225 new)
+    detailed route 22.5 min, 0 violations
+    stage 26.6 min
+    after, flow extraction:
+    ss setup 11.0 ps hold 25.7 ps failing hold endpoints 0 slew violations 4
+    ff setup 253.0 ps hold 5.0 ps failing hold endpoints 0 slew violations 0
+
+The split placed 131 buffers, all along the routed wire, and repair_design
+after it found 25 violations with its margin (136 in full-9) and inserted 18
+buffers. net13277 and net28650 no longer fail. Four pins do, by the flow's
+extraction: the inputs of four split buffers (368.3, 360.6, 357.6 and 339.3
+ps). Each sits on a point-to-point net from a buffer at x = 202 to 228 um
+(``place16209``, ``place16236``, ``place16220``, ``place16215``) that is
+routed west through the 4 um channel between the packer's two macros
+(y = 107.0 to 111.1 um). Halfway along the wire fell in that channel (for
+example (155.9, 108.8) um for net16220), where the macros' 2 um halos leave
+no row, and legalization moved each buffer out to the channel's west end at
+x = 136 to 137 um, so the driver's wire still runs the whole channel.
+
+So the split must not place a buffer inside a macro or its halo: the next
+version takes the point along the wire nearest to halfway that lies
+outside every macro and halo, and puts a second buffer on a wire that still
+runs longer than about 70 um after the split (the channel is 33 um long).
+That is not written yet.
+
+The run's sign-off had not ended when this record was written, so its
+verdict is not read; by the flow's extraction it misses slew at four pins.
+The committed views stay run full-9's (commit 6997d45).

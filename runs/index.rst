@@ -342,3 +342,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 72,856 standard cells
      - 12,640.5 (standard cells)
      - `Ninth full run <full-9.rst>`_
+   * - full-9 second ECO
+     - 1b57c89 (flow c2b209a)
+     - full-9's final database; ECO with the split along the routed wire before repair_design (225 cells, 437 nets rerouted, 0 violations); the flow's extraction only, sign-off not read
+     - +11.0 at SS (flow extraction)
+     - 0
+     - +5.0 at FF (flow extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - `Ninth full run <full-9.rst>`_

@@ -26,8 +26,10 @@ pins at SS are over the slew limit (390.0 and 366.7 ps against 320), both
 on nets routed round the packer macros; `rebuilt` and `record` are open
 until a clean run writes the views and the record. The clock-tree check
 passes every target (clk_core 65.6 ps skew, 289.1 ps latest). The ECO's
-long-net split now measures along the routed wire (commit c2b209a); its
-run had not ended when this was written. See Status and
+long-net split along the routed wire (commit c2b209a) fixed those two
+nets but left four others at SS by the flow's extraction, whose buffers
+landed beside the channel between the packer macros (`runs/full-9.rst`,
+second ECO). See Status and
 `runs/full-9.rst`. The RTL is frozen at commit e54a155, with four timing
 changes since (see below).
 
@@ -178,7 +180,12 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   in a straight line, which for these nets lands at the macro's far edge, and
   ran after repair_design, which left a changed net without wire or
   parasitics. Commit c2b209a splits along the routed wire before
-  repair_design; its run had not ended when this was written.
+  repair_design: on the same final database that fixed both nets, and left
+  four split-buffer inputs at 339 to 368 ps by the flow's extraction, whose
+  buffers were moved out of the 4 um channel between the packer macros by
+  legalization. The next split must keep its buffers out of macros and
+  their halos and add a second buffer on a wire still longer than about
+  70 um; that is not written yet.
 - The committed views are run full-9's ECO database's; `runs/signoff.csv`
   is still run full-6's, so `record` stays open until a clean run writes it.
 - Release 1.0 is not made: `signoff run signoff/hxe.toml --release` was not
