@@ -120,6 +120,9 @@ ECO_SETUP_ITERATIONS = 200
 # On run full-8's ECO database, 99 pins were over 256 ps and 15 over 320 ps.
 ECO_SLEW_SPLIT_PS    = 256
 ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
+# Along the routed wire the split cuts pieces of at most this many um; the
+# channel between the packer macros is 33 um long.
+ECO_SLEW_SPLIT_UM    = 70
 
 # FINISHING
 FILL_CELLS      = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -121,7 +121,11 @@ global_route -start_incremental
 # ran after, and the nets that repair_design had changed had neither, so a
 # buffer that it placed across the macros (wire28684) kept 366.7 ps unseen.
 # A net without a wire is split halfway in a straight line, towards the far
-# loads' centroid.
+# loads' centroid. Along the wire, a cut is never put inside a macro or its
+# halo, where legalization moves the buffer to the far side (run full-9's
+# second ECO: four buffers aimed into the 4 um channel between the packer
+# macros were moved to its west end and their inputs kept 339 to 368 ps),
+# and a wire longer than 2 x ECO_SLEW_SPLIT_UM gets more than one buffer.
 
 # The wire's shapes as rectangles {xl yl xh yh}, vias included.
 proc wire_rects {net} {
@@ -188,12 +192,46 @@ proc wire_paths {rects start} {
   list $dist $parent
 }
 
+# Macros widened by their halo and 1 um more, where legalization finds no
+# row for a buffer: {xl yl xh yh} in database units.
+proc macro_keepouts {} {
+  set block [ord::get_db_block]
+  set margin [expr {int(($::env(MACRO_HALO) + 1.0) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+# Whether a rectangle's centre lies in one of the boxes.
+proc rect_blocked {rect boxes} {
+  lassign $rect xl yl xh yh
+  set x [expr {($xl + $xh) / 2.0}]
+  set y [expr {($yl + $yh) / 2.0}]
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    if {$x >= $bxl && $x <= $bxh && $y >= $byl && $y <= $byh} { return 1 }
+  }
+  return 0
+}
+
+proc compare_distance {dist a b} {
+  set da [lindex $dist $a]
+  set db [lindex $dist $b]
+  expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+}
+
 proc split_slow_nets {threshold pins_before} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set split 0
   set along_wire 0
   set skipped {}
+  set blocked [macro_keepouts]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set driver {}
@@ -235,20 +273,55 @@ proc split_slow_nets {threshold pins_before} {
       }
       if {$target >= 0} {
         set reach [lindex $dist $target]
-        set cut $target
-        while {[lindex $parent $cut] >= 0 && [lindex $dist [lindex $parent $cut]] >= $reach / 2.0} {
-          set cut [lindex $parent $cut]
+        # The wire from the driver to the farthest slow load is cut into
+        # pieces of at most ECO_SLEW_SPLIT_UM, each cut at the point of the
+        # wire nearest its aim that lies outside every macro and halo.
+        set chain {}
+        for {set r $target} {$r >= 0} {set r [lindex $parent $r]} { set chain [linsert $chain 0 $r] }
+        set pieces [expr {max(2, int(ceil($reach / ($::env(ECO_SLEW_SPLIT_UM) * $dbu))))}]
+        set cuts {}
+        for {set k 1} {$k < $pieces} {incr k} {
+          set aim [expr {$reach * $k / double($pieces)}]
+          set best -1
+          foreach r $chain {
+            if {[lindex $dist $r] <= 0 || [rect_blocked [lindex $rects $r] $blocked]} continue
+            if {$best < 0 || abs([lindex $dist $r] - $aim) < abs([lindex $dist $best] - $aim)} { set best $r }
+          }
+          if {$best >= 0 && $best ni $cuts} { lappend cuts $best }
         }
-        foreach load $loads {
-          lassign $load name x y
-          set r [nearest_rect $rects $x $y]
-          while {$r >= 0 && $r != $cut} { set r [lindex $parent $r] }
-          if {$r == $cut} { lappend far $name }
+        # From the far cut back to the driver: each buffer takes the loads
+        # beyond its cut that no farther buffer took, and the farther buffer.
+        set cuts [lsort -command [list compare_distance $dist] -decreasing $cuts]
+        set claimed {}
+        set beyond {}
+        foreach cut $cuts {
+          set moved {}
+          foreach load $loads {
+            lassign $load name x y
+            if {$name in $claimed} continue
+            set r [nearest_rect $rects $x $y]
+            while {$r >= 0 && $r != $cut} { set r [lindex $parent $r] }
+            if {$r == $cut} { lappend moved $name }
+          }
+          lappend claimed {*}$moved
+          if {$beyond ne {}} { lappend moved $beyond }
+          if {![llength $moved]} continue
+          lassign [lindex $rects $cut] xl yl xh yh
+          set bx [expr {($xl + $xh) / 2.0 / $dbu}]
+          set by [expr {($yl + $yh) / 2.0 / $dbu}]
+          insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $netname] \
+            -load_pins [lmap pin $moved {sta::find_pin $pin}] -location [list $bx $by] \
+            -buffer_name slew_split_$split
+          set output [get_pins -of_objects [get_nets -of_objects [sta::find_pin [lindex $moved 0]]] -filter "direction==output"]
+          set beyond [get_full_name [get_cells -of_objects $output]]/A
+          puts [format "eco: net %s split along its wire, %d of %d loads beyond a buffer at (%.1f, %.1f) um, %.1f of %.1f um along" \
+            $netname [llength $moved] [llength $loads] $bx $by [expr {[lindex $dist $cut] / $dbu}] [expr {$reach / $dbu}]]
+          incr split
         }
-        lassign [lindex $rects $cut] xl yl xh yh
-        set bx [expr {($xl + $xh) / 2.0 / $dbu}]
-        set by [expr {($yl + $yh) / 2.0 / $dbu}]
-        set how "along its wire"
+        if {$beyond ne {}} {
+          incr along_wire
+          continue
+        }
       }
     }
     if {![llength $far]} {
@@ -271,8 +344,6 @@ proc split_slow_nets {threshold pins_before} {
       set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
       set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
       set how "in a straight line"
-    } else {
-      incr along_wire
     }
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $netname] \
       -load_pins [lmap pin $far {sta::find_pin $pin}] -location [list $bx $by] \
@@ -284,7 +355,7 @@ proc split_slow_nets {threshold pins_before} {
   if {[llength $skipped]} {
     puts "eco: WARNING [llength $skipped] nets with a slow load are driven by a port, not split: $skipped"
   }
-  return "$split nets split for slew, $along_wire along their routed wire"
+  return "$split buffers for slew, $along_wire nets split along their routed wire"
 }
 puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS) $pins_before]"
 

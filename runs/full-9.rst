@@ -170,3 +170,17 @@ That is not written yet.
 The run's sign-off had not ended when this record was written, so its
 verdict is not read; by the flow's extraction it misses slew at four pins.
 The committed views stay run full-9's (commit 6997d45).
+
+Next split, tried to the split step only (commit after b6a07f0)
+---------------------------------------------------------------
+
+The split now cuts the wire into pieces of at most 70 um
+(``ECO_SLEW_SPLIT_UM``), each cut at the point of the wire nearest its aim
+outside every macro widened by its halo and 1 um. On full-9's final database
+with sign-off's parasitics (the ECO's first steps, without repair, route or
+extraction) it placed 205 buffers on 131 nets, all along their wires. The
+four nets of the second ECO each got one buffer at the channel's east end
+(x = 177.9 to 191.4 um) and one at its west end or beyond (x = 124.2 to
+136.9 um); net16209 got one only, at 32.4 of 129.6 um, since the aim of its
+single cut lay in the channel, so its 97 um from that buffer on still runs
+the channel. Whether the routed result meets the limit was not run.
