@@ -183,9 +183,9 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   repair_design: on the same final database that fixed both nets, and left
   four split-buffer inputs at 339 to 368 ps by the flow's extraction, whose
   buffers were moved out of the 4 um channel between the packer macros by
-  legalization. The next split must keep its buffers out of macros and
-  their halos and add a second buffer on a wire still longer than about
-  70 um; that is not written yet.
+  legalization. Commit f37a545 keeps the split's buffers out of macros and
+  their halos and cuts wires into pieces of at most 70 um; it was tried to
+  the split step only (205 buffers on 131 nets), not routed.
 - The committed views are run full-9's ECO database's; `runs/signoff.csv`
   is still run full-6's, so `record` stays open until a clean run writes it.
 - Release 1.0 is not made: `signoff run signoff/hxe.toml --release` was not
