@@ -16,7 +16,7 @@ export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFE
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
 export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT SETUP_REPAIR_VT
 export CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_SPLIT_UM FILL_CELLS GDS_BLACK_BOXES
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER FILL_CELLS GDS_BLACK_BOXES
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
 
@@ -190,13 +190,25 @@ ECO_SPEF_DIR = $(SIGNOFF_OUT)/eco-in/parasitics
 $(ECO_SPEF_DIR)/SS.spef: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb
 	$(SIGNOFF) run $(CONFIG) -D layout=final --only parasitics -j $(JOBS) --out $(SIGNOFF_OUT)/eco-in
 
-$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(ECO_SPEF_DIR)/SS.spef FORCE
+# First pass (eco1), on the final database with sign-off's parasitics.
+$(FLOW_DIR)/eco1/inputs.sha256: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(ECO_SPEF_DIR)/SS.spef FORCE
 	@$(STAMP) $@ $< $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(COMMON_FILES) flow/eco.tcl flow/extract.tcl \
 	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
-	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_SPLIT_UM MACRO_HALO REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+
+$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
+	$(call STAGE_RUN,eco1) INPUT_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/eco1/eco.log flow/eco.tcl
+
+# Second pass (eco), on the first pass's routed database with its
+# extraction; its database is the one signed off.
+$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/eco1/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/extract.tcl \
+	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
+	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco/inputs.sha256
-	$(call STAGE_RUN,eco) INPUT_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) THREADS=$(ROUTE_THREADS) \
+	$(call STAGE_RUN,eco) INPUT_DB=$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb
@@ -215,7 +227,7 @@ ci-flow: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
 	  $(FLOW_DIR)/gplace $(FLOW_DIR)/stitch $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts \
-	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco $(FLOW_DIR)/ci
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb

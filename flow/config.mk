@@ -112,17 +112,19 @@ ROUTE_END_ITERATIONS     = 20
 ECO_HOLD_MARGIN      = 8
 ECO_SETUP_MARGIN     = 10
 ECO_SETUP_ITERATIONS = 200
-# A net with a load over ECO_SLEW_SPLIT_PS at SS on sign-off's parasitics
-# gets an ECO_SLEW_BUFFER halfway along its routed wire to its far loads,
-# before the ECO's repair_design (flow/eco.tcl, long-net slew). 256 ps is the
-# aim of repair_design (REPAIR_SLEW_MARGIN under the 320 ps limit), so the
-# nets that it would judge on Steiner trees are split on their routes first.
-# On run full-8's ECO database, 99 pins were over 256 ps and 15 over 320 ps.
-ECO_SLEW_SPLIT_PS    = 256
+# First pass: a net with a load over ECO_SLEW_SPLIT_PS at SS after the
+# ECO's repair_design gets an ECO_SLEW_BUFFER halfway to its far loads
+# (flow/eco.tcl, long-net slew). The limit is 320 ps; the 50 ps left cover
+# the new wires' route. On run full-8's ECO database, 64 pins were over
+# 270 ps and 15 over 320 ps; run full-9 left 2 over 320 ps.
+ECO_SLEW_SPLIT_PS    = 270
 ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
-# Along the routed wire the split cuts pieces of at most this many um; the
-# channel between the packer macros is 33 um long.
-ECO_SLEW_SPLIT_UM    = 70
+# Second pass, on the first pass's routed and extracted database: a net with
+# a load over ECO_SLEW_FIX_PS at SS gets an ECO_SLEW_DRIVER for its far loads
+# (flow/eco.tcl, long-net drive). 20 ps under the limit cover the changed
+# nets' new route.
+ECO_SLEW_FIX_PS      = 300
+ECO_SLEW_DRIVER      = BUFx24_ASAP7_75t_R
 
 # FINISHING
 FILL_CELLS      = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

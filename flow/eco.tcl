@@ -5,11 +5,22 @@ source flow/extract.tcl
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# SIGN-OFF PARASITICS
-# The extraction of sign-off's own parasitics check on the final database,
-# one SPEF a corner, so that the repairs below start from sign-off's slack.
+# PARASITICS
+# The first pass reads the extraction of sign-off's own parasitics check on
+# the final database, one SPEF a corner, so that the repairs below start from
+# sign-off's slack. The second pass reads the first pass's extraction of its
+# routed database (one set of RC rules serves both corners).
+set pass $::env(ECO_PASS)
+if {$pass ni {1 2}} {
+  puts "eco: ERROR ECO_PASS is '$pass', not 1 or 2"
+  exit 1
+}
 foreach {corner name} {ss SS ff FF} {
-  set spef $::env(ECO_SPEF_DIR)/$name.spef
+  if {$pass == 1} {
+    set spef $::env(ECO_SPEF_DIR)/$name.spef
+  } else {
+    set spef $::env(ECO_SPEF)
+  }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef -corner $corner $spef
 }
@@ -17,7 +28,7 @@ sta::redirect_string_begin
 report_parasitic_annotation
 set text [sta::redirect_string_end]
 regexp {Found (\d+) unannotated drivers} $text -> unannotated
-puts "eco: $unannotated drivers without sign-off parasitics"
+puts "eco: pass $pass, $unannotated drivers without parasitics"
 
 # FIGURES
 # Worst setup and hold slack, failing hold endpoints and pins over the slew
@@ -100,267 +111,161 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# repair_design runs in each pass: with no margin it left 41 pins over the
+# slew limit (run full-6).
+
+# A net's driver {iterm x y}, its loads {pin x y} and the loads over the
+# threshold at the worst corner {pin x y slew}, slews in ps.
+proc net_loads {net threshold} {
+  set driver {}
+  set slow {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      set slew [get_property [sta::find_pin $name] slew_max]
+      lappend loads [list $name $x $y]
+      if {$slew > $threshold} { lappend slow [list $name $x $y $slew] }
+    }
+  }
+  return [list $driver $loads $slow]
+}
 
 # LONG-NET SLEW
 # repair_design judges each net on its Steiner tree and the average wire RC,
 # and leaves alone a net whose routed wire is longer and more resistive than
 # that. In run full-8 three such nets kept 15 pins over the slew limit at SS
-# through repair_design: a BUFx2 80 to 100 um from its seven loads (33 fF, 5.3
+# through this stage: a BUFx2 80 to 100 um from its seven loads (33 fF, 5.3
 # kOhm extracted, 246 ps at the driver, 348 ps at the far loads), and the
 # scan_en branch into twelve clock-gate copies (29 ps at the driver, 342 ps
 # at the far ones). Each net that still has a load over ECO_SLEW_SPLIT_PS
-# on sign-off's parasitics gets one buffer halfway along its wire to the
-# farthest such load, and the buffer drives the loads beyond that point, so
-# that each wire is about half as long and its RC delay about a quarter.
-# Halfway is measured along the routed wire where the net still has the
-# wire and pins of the routed database: nets that cross the packer's macros
-# are routed round them, and a buffer halfway in a straight line lands at the
-# macro's far edge (run full-9: net13277 ran 61 um in a line and about 240 um
-# routed, and kept 366.7 ps). The split runs before repair_design, while
-# every net has its routed wire and sign-off's parasitics: in run full-9 it
-# ran after, and the nets that repair_design had changed had neither, so a
-# buffer that it placed across the macros (wire28684) kept 366.7 ps unseen.
-# A net without a wire is split halfway in a straight line, towards the far
-# loads' centroid. Along the wire, a cut is never put inside a macro or its
-# halo, where legalization moves the buffer to the far side (run full-9's
-# second ECO: four buffers aimed into the 4 um channel between the packer
-# macros were moved to its west end and their inputs kept 339 to 368 ps),
-# and a wire longer than 2 x ECO_SLEW_SPLIT_UM gets more than one buffer.
-
-# The wire's shapes as rectangles {xl yl xh yh}, vias included.
-proc wire_rects {net} {
-  set rects {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $rects
-}
-
-proc rect_distance {rect x y} {
-  lassign $rect xl yl xh yh
-  expr {max(0, $xl - $x, $x - $xh) + max(0, $yl - $y, $y - $yh)}
-}
-
-proc nearest_rect {rects x y} {
-  set best 0
-  set distance {}
-  set i 0
-  foreach rect $rects {
-    set d [rect_distance $rect $x $y]
-    if {$distance eq {} || $d < $distance} { set best $i; set distance $d }
-    incr i
-  }
-  return $best
-}
-
-# Shortest paths over touching rectangles from the driver's, each step
-# weighed by the length of the rectangle entered; returns {distances parents}.
-proc wire_paths {rects start} {
-  set n [llength $rects]
-  set dist [lrepeat $n Inf]
-  set parent [lrepeat $n -1]
-  set done [lrepeat $n 0]
-  lset dist $start [expr {0.0}]
-  for {set k 0} {$k < $n} {incr k} {
-    set u -1
-    for {set i 0} {$i < $n} {incr i} {
-      if {![lindex $done $i] && [lindex $dist $i] ne "Inf" && ($u < 0 || [lindex $dist $i] < [lindex $dist $u])} { set u $i }
-    }
-    if {$u < 0} break
-    lset done $u 1
-    lassign [lindex $rects $u] uxl uyl uxh uyh
-    for {set v 0} {$v < $n} {incr v} {
-      if {[lindex $done $v]} continue
-      lassign [lindex $rects $v] vxl vyl vxh vyh
-      if {$uxl > $vxh || $vxl > $uxh || $uyl > $vyh || $vyl > $uyh} continue
-      set d [expr {[lindex $dist $u] + max($vxh - $vxl, $vyh - $vyl)}]
-      if {[lindex $dist $v] eq "Inf" || $d < [lindex $dist $v]} {
-        lset dist $v $d
-        lset parent $v $u
-      }
-    }
-  }
-  list $dist $parent
-}
-
-# Macros widened by their halo and 1 um more, where legalization finds no
-# row for a buffer: {xl yl xh yh} in database units.
-proc macro_keepouts {} {
-  set block [ord::get_db_block]
-  set margin [expr {int(($::env(MACRO_HALO) + 1.0) * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  return $boxes
-}
-
-# Whether a rectangle's centre lies in one of the boxes.
-proc rect_blocked {rect boxes} {
-  lassign $rect xl yl xh yh
-  set x [expr {($xl + $xh) / 2.0}]
-  set y [expr {($yl + $yh) / 2.0}]
-  foreach box $boxes {
-    lassign $box bxl byl bxh byh
-    if {$x >= $bxl && $x <= $bxh && $y >= $byl && $y <= $byh} { return 1 }
-  }
-  return 0
-}
-
-proc compare_distance {dist a b} {
-  set da [lindex $dist $a]
-  set db [lindex $dist $b]
-  expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
-}
-
-proc split_slow_nets {threshold pins_before} {
+# on sign-off's parasitics gets one buffer halfway between its driver and the
+# far loads, which it then drives, so that each wire is about half as long
+# and its RC delay about a quarter.
+proc split_slow_nets {threshold} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set split 0
-  set along_wire 0
   set skipped {}
-  set blocked [macro_keepouts]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set driver {}
-    set slow {}
-    set loads {}
-    set names {}
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      lappend names $name
-      lassign [$iterm getAvgXY] ok x y
-      if {[$iterm isOutputSignal]} {
-        set driver [list $x $y]
-      } elseif {[$iterm isInputSignal]} {
-        set slew [get_property [sta::find_pin $name] slew_max]
-        lappend loads [list $name $x $y]
-        if {$slew > $threshold} { lappend slow [list $name $x $y] }
-      }
-    }
+    lassign [net_loads $net $threshold] driver loads slow
     if {![llength $slow]} continue
     if {$driver eq {} || [llength [$net getBTerms]]} {
       lappend skipped [$net getName]
       continue
     }
-    lassign $driver dx dy
-    set rects {}
-    set netname [$net getName]
-    if {[dict exists $pins_before $netname] && [dict get $pins_before $netname] eq [lsort $names]} {
-      set rects [wire_rects $net]
+    lassign $driver iterm dx dy
+    set reach 0
+    foreach load $slow {
+      lassign $load name x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
     }
     set far {}
-    if {[llength $rects]} {
-      # Along the routed wire.
-      lassign [wire_paths $rects [nearest_rect $rects $dx $dy]] dist parent
-      set target -1
-      foreach load $slow {
-        lassign $load name x y
-        set r [nearest_rect $rects $x $y]
-        if {[lindex $dist $r] ne "Inf" && ($target < 0 || [lindex $dist $r] > [lindex $dist $target])} { set target $r }
-      }
-      if {$target >= 0} {
-        set reach [lindex $dist $target]
-        # The wire from the driver to the farthest slow load is cut into
-        # pieces of at most ECO_SLEW_SPLIT_UM, each cut at the point of the
-        # wire nearest its aim that lies outside every macro and halo.
-        set chain {}
-        for {set r $target} {$r >= 0} {set r [lindex $parent $r]} { set chain [linsert $chain 0 $r] }
-        set pieces [expr {max(2, int(ceil($reach / ($::env(ECO_SLEW_SPLIT_UM) * $dbu))))}]
-        set cuts {}
-        for {set k 1} {$k < $pieces} {incr k} {
-          set aim [expr {$reach * $k / double($pieces)}]
-          set best -1
-          foreach r $chain {
-            if {[lindex $dist $r] <= 0 || [rect_blocked [lindex $rects $r] $blocked]} continue
-            if {$best < 0 || abs([lindex $dist $r] - $aim) < abs([lindex $dist $best] - $aim)} { set best $r }
-          }
-          if {$best >= 0 && $best ni $cuts} { lappend cuts $best }
-        }
-        # From the far cut back to the driver: each buffer takes the loads
-        # beyond its cut that no farther buffer took, and the farther buffer.
-        set cuts [lsort -command [list compare_distance $dist] -decreasing $cuts]
-        set claimed {}
-        set beyond {}
-        foreach cut $cuts {
-          set moved {}
-          foreach load $loads {
-            lassign $load name x y
-            if {$name in $claimed} continue
-            set r [nearest_rect $rects $x $y]
-            while {$r >= 0 && $r != $cut} { set r [lindex $parent $r] }
-            if {$r == $cut} { lappend moved $name }
-          }
-          lappend claimed {*}$moved
-          if {$beyond ne {}} { lappend moved $beyond }
-          if {![llength $moved]} continue
-          lassign [lindex $rects $cut] xl yl xh yh
-          set bx [expr {($xl + $xh) / 2.0 / $dbu}]
-          set by [expr {($yl + $yh) / 2.0 / $dbu}]
-          insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $netname] \
-            -load_pins [lmap pin $moved {sta::find_pin $pin}] -location [list $bx $by] \
-            -buffer_name slew_split_$split
-          set output [get_pins -of_objects [get_nets -of_objects [sta::find_pin [lindex $moved 0]]] -filter "direction==output"]
-          set beyond [get_full_name [get_cells -of_objects $output]]/A
-          puts [format "eco: net %s split along its wire, %d of %d loads beyond a buffer at (%.1f, %.1f) um, %.1f of %.1f um along" \
-            $netname [llength $moved] [llength $loads] $bx $by [expr {[lindex $dist $cut] / $dbu}] [expr {$reach / $dbu}]]
-          incr split
-        }
-        if {$beyond ne {}} {
-          incr along_wire
-          continue
-        }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load name x y
+      if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} {
+        lappend far $name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
       }
     }
-    if {![llength $far]} {
-      # In a straight line.
-      set reach 0
-      foreach load $slow {
-        lassign $load name x y
-        set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
-      }
-      set sx 0.0
-      set sy 0.0
-      foreach load $loads {
-        lassign $load name x y
-        if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} {
-          lappend far $name
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-      }
-      set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
-      set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
-      set how "in a straight line"
-    }
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $netname] \
+    set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
       -load_pins [lmap pin $far {sta::find_pin $pin}] -location [list $bx $by] \
       -buffer_name slew_split_$split
-    puts [format "eco: net %s split %s, %d of %d loads to a buffer at (%.1f, %.1f) um, reach %.1f um" \
-      $netname $how [llength $far] [llength $loads] $bx $by [expr {$reach / $dbu}]]
+    puts [format "eco: net %s split, %d of %d loads to a buffer at (%.1f, %.1f) um, reach %.1f um" \
+      [$net getName] [llength $far] [llength $loads] $bx $by [expr {$reach / $dbu}]]
     incr split
   }
   if {[llength $skipped]} {
     puts "eco: WARNING [llength $skipped] nets with a slow load are driven by a port, not split: $skipped"
   }
-  return "$split buffers for slew, $along_wire nets split along their routed wire"
+  return $split
 }
-puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS) $pins_before]"
 
-# With no margin the repair left 41 pins over the slew limit (run full-6).
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+# LONG-NET DRIVE (second pass)
+# In run full-9 the split left two pins over the limit at SS, and the
+# along-wire splits tried after it left four and seven (second ECO at commit
+# c2b209a, and commit f37a545): every such pin sat on a net that crosses the
+# packer's macros, routed 200 to 240 um round them for 56 to 68 um in a line
+# (net28650 and net13277 in full-9, 137 and 82 vias), because the router took
+# the way round the macros' north edge. A buffer put beside the macros only
+# moves the crossing to its input net. What the extraction shows instead is
+# that the wire alone is slow enough with a strong driver: on full-9's ECO
+# database, with sign-off's parasitics, a BUFx24 in place of the BUFx3
+# drivers took the two pins from 390.0 and 366.7 ps to 307.9 and 259.2 ps
+# (BUFx16f: 313.4 and 264.1), once the near loads no longer share the net.
+# So the second pass, on the first pass's routed and extracted database,
+# takes each net with a load over ECO_SLEW_FIX_PS at SS and gives its far
+# loads (those at least half as far as the farthest slow load) an
+# ECO_SLEW_DRIVER: the driver itself is resized to it where the driver is a
+# buffer that drives only far loads, and a new one is put beside the driver
+# otherwise, so that the near loads stay on the old driver.
+proc drive_slow_nets {threshold} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set resized 0
+  set inserted 0
+  set skipped {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    lassign [net_loads $net $threshold] driver loads slow
+    if {![llength $slow]} continue
+    if {$driver eq {} || [llength [$net getBTerms]]} {
+      lappend skipped [$net getName]
+      continue
+    }
+    lassign $driver iterm dx dy
+    set reach 0
+    set worst 0
+    foreach load $slow {
+      lassign $load name x y slew
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set far {}
+    foreach load $loads {
+      lassign $load name x y
+      if {abs($x - $dx) + abs($y - $dy) >= $reach / 2.0} { lappend far $name }
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[llength $far] == [llength $loads] && [string match BUF* $master] && ![$inst isDoNotTouch]} {
+      replace_cell [sta::find_instance [$inst getName]] $::env(ECO_SLEW_DRIVER)
+      puts [format "eco: net %s, %.1f ps at %.1f um: driver %s resized from %s" \
+        [$net getName] $worst [expr {$reach / $dbu}] [$inst getName] $master]
+      incr resized
+    } else {
+      insert_buffer -buffer_cell $::env(ECO_SLEW_DRIVER) -net [get_nets [$net getName]] \
+        -load_pins [lmap pin $far {sta::find_pin $pin}] -location [list [expr {$dx / $dbu}] [expr {$dy / $dbu}]] \
+        -buffer_name slew_drive_$inserted
+      puts [format "eco: net %s, %.1f ps at %.1f um: %d of %d loads to a new driver beside %s (%s)" \
+        [$net getName] $worst [expr {$reach / $dbu}] [llength $far] [llength $loads] [$inst getName] $master]
+      incr inserted
+    }
+  }
+  if {[llength $skipped]} {
+    puts "eco: WARNING [llength $skipped] nets with a slow load are driven by a port, not changed: $skipped"
+  }
+  return "$resized drivers resized, $inserted drivers added"
+}
+
+if {$pass == 1} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+  puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS)] nets split for slew"
+} else {
+  # Before repair_design, while every net has its routed wire and extracted
+  # parasitics.
+  puts "eco: [drive_slow_nets $::env(ECO_SLEW_FIX_PS)] for slew"
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+}
 # Setup left short at global route (run full-6: -32.3 ps, the reset into the
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
 # in iterations, before hold takes its share.
@@ -501,7 +406,7 @@ puts $report "cells added $added (hold buffers $added_hold), removed $removed, r
 puts $report "nets rerouted [expr {$destroyed + $untouched + $new_nets}] ($destroyed changed, $untouched for DRT-1231 in $attempts restarts, $new_nets new)"
 puts $report [format "detailed route %.1f min, %d violations" $route_minutes $violations]
 puts $report [format "stage %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-puts $report "before, sign-off parasitics:"
+puts $report [expr {$pass == 1 ? "before, sign-off parasitics:" : "before, first pass extraction:"}]
 puts $report [join $figures_before \n]
 puts $report "after, flow extraction:"
 puts $report [join $figures_after \n]
