@@ -184,3 +184,59 @@ four nets of the second ECO each got one buffer at the channel's east end
 136.9 um); net16209 got one only, at 32.4 of 129.6 um, since the aim of its
 single cut lay in the channel, so its 97 um from that buffer on still runs
 the channel. Whether the routed result meets the limit was not run.
+
+Third ECO on the same final database (commit f37a545)
+------------------------------------------------------
+
+The clone was moved to commit dd9cdfd (flow of f37a545) and ``make signoff``
+run again at 15:31; only the ECO and later stages ran. The ECO took 30.6
+min (detailed route 26.2 min, 0 violations). ``build/flow/eco/eco.rpt``:
+
+::
+
+    cells added 297 (hold buffers 75), removed 0, resized 0, moved 0
+    nets rerouted 509 (212 changed, 0 for DRT-1231 in 0 restarts, 297 new)
+    after, flow extraction:
+    ss setup -9.7 ps hold 25.7 ps failing hold endpoints 0 slew violations 7
+    ff setup 253.2 ps hold 4.9 ps failing hold endpoints 0 slew violations 6
+
+This is worse than both earlier splits, and the run was stopped during the
+views, before sign-off. Read on its ECO database with the flow's extraction
+(``report_check_types -max_slew``, ``report_net``, the nets' wire shapes):
+
+- Setup -9.7 ps, ``config_valid`` to ``u_cfg.cfg_error_event``: two split
+  buffers in series on one point-to-point net (``slew_split_22`` and
+  ``slew_split_21``, 64.8 and 140.6 ps) added about 205 ps.
+- The seven SS pins are the input of ``slew_split_145`` (417.5 ps, driven by
+  ``place16156``, a BUFx2 at (206, 115) um, to (138, 105) um) and six loads
+  of net28835 (390.4 to 395.0 ps), which a split buffer at (138, 105) um,
+  the west end of the channel between the packer macros, drives to five
+  clock-gate SE pins and a split buffer at x = 178 to 194 um.
+- Both nets are routed about 200 um long for 56 to 68 um in a line
+  (net28835: 62 um of M3, 57 of M4, 52 of M5, 119 vias; net16156: 79 um of
+  M5, 47 of M6, 98 vias). On run full-9's ECO database its two failing
+  nets were the same: net28650 236 um and 137 vias, net13277 226 um and 82
+  vias, driver at x = 200 um, load at x = 139 um, routed north round the
+  packer's upper macro (M6 and M7 at y = 160 to 164 um) and back.
+
+So wherever the split stands, the piece that crosses the packer macros is
+routed round their north edge, and a buffer at either end of the channel
+only moves that crossing to another net. What the extraction says instead
+is that the driver decides: the same routed wires, with the driver replaced
+in place and the parasitics kept (``replace_cell`` in OpenSTA):
+
+::
+
+    full-9 ECO database, sign-off SS parasitics
+    pin                    BUFx3 (as routed)  BUFx6f  BUFx12f  BUFx16f  BUFx24
+    slew_split_1828786/A   390.0              349.3   320.0    313.4    307.9
+    wire28684/A            366.7              298.8   270.2    264.1    259.2
+
+    f37a545 ECO database, flow extraction
+    pin                                 as routed  BUFx6f  BUFx12f  BUFx16f  BUFx24
+    slew_split_14528793/A   (BUFx2)     417.5      295.1   270.5    264.9    260.5
+    u_tracker...icg_clone_35/SE (BUFx4f) 395.0     364.5   336.6    330.4    325.5
+
+A strong driver is enough for a single far load (259 to 308 ps), and not
+for net28835, whose near and far loads share one wire (325.5 ps). The flow
+goes back to run full-9's split and adds a second pass (commit f0daa04).
