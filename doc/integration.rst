@@ -141,7 +141,7 @@ Clocks
   latency, and the setup and hold arcs of the inputs allow for it. The chip
   therefore balances its clocks to the block's pins, not to its registers.
 
-.. list-table:: Insertion carried by the views (clock tree path arcs, rise, ps; run full-6, ECO database)
+.. list-table:: Insertion carried by the views (clock tree path arcs, rise, ps; release 1.0 views, two-pass ECO database of run full-9)
    :header-rows: 1
 
    * - Clock
@@ -150,20 +150,20 @@ Clocks
      - FF min
      - FF max
    * - ``clk_core``
-     - 185.6
-     - 269.0
-     - 136.4
-     - 198.3
+     - 185.0
+     - 255.4
+     - 134.3
+     - 184.8
    * - ``clk_fab``
-     - 188.2
-     - 259.1
-     - 126.7
-     - 179.0
+     - 202.1
+     - 263.1
+     - 140.0
+     - 182.3
    * - ``clk_lnk``
-     - 99.8
-     - 139.3
-     - 68.7
-     - 95.3
+     - 102.0
+     - 142.5
+     - 70.4
+     - 97.0
 
 Resets
 ------
@@ -329,11 +329,11 @@ the macros at the specified 1.2 mW (256x128, 64x256) and 0.6 mW (others).
      - Value
      - Run
    * - block power, sign-off workload
-     - 135.76 mW
-     - full-6 sign-off, ECO database
+     - 136.14 mW
+     - full-9 two-pass ECO sign-off
    * - block's own static drop, worst rail
-     - 1.46% (10.2 mV of 0.7 V, VDD, at TT)
-     - full-6 sign-off, ECO database
+     - 1.46% (10.2 mV of 0.7 V, worst rail)
+     - full-9 two-pass ECO sign-off
    * - left to the chip's grid, to the M7 pins
      - 1.54% (10.8 mV)
      -
@@ -345,7 +345,7 @@ The hold-buffer share and the match of the core and fabric insertion are
 measured on the routed and extracted design by ``make check-clock-tree``.
 They rest on the macros' typical-only views and are estimates.
 
-.. list-table:: ECO database of run full-6, SS, extracted parasitics (``make check-clock-tree``)
+.. list-table:: Two-pass ECO database of run full-9, SS, extracted parasitics (``make check-clock-tree``)
    :header-rows: 1
 
    * - Figure
@@ -353,19 +353,19 @@ They rest on the macros' typical-only views and are estimates.
      - Value
    * - hold buffers, share of standard-cell area
      - under 10%
-     - 3.3% (5,473 buffers, 399.0 of 12,065.8 um2)
+     - 4.3% (7,506 buffers, 547.2 of 12,642.5 um2)
    * - ``clk_core`` to ``clk_fab`` mean insertion
      - within 40 ps
-     - 0.1 ps
+     - 16.0 ps (``clk_fab`` later)
    * - ``clk_core`` insertion, latest
      - at most 350 ps
-     - 305.3 ps
+     - 288.8 ps
    * - ``clk_fab`` insertion, latest
      - at most 350 ps
-     - 284.7 ps
+     - 289.4 ps
    * - ``clk_lnk`` insertion, latest
      - at most 350 ps
-     - 162.2 ps
+     - 165.5 ps
 
 Using the timing views
 ----------------------

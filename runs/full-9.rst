@@ -240,3 +240,109 @@ in place and the parasitics kept (``replace_cell`` in OpenSTA):
 A strong driver is enough for a single far load (259 to 308 ps), and not
 for net28835, whose near and far loads share one wire (325.5 ps). The flow
 goes back to run full-9's split and adds a second pass (commit f0daa04).
+
+Two-pass ECO on the same final database (commit f0daa04)
+---------------------------------------------------------
+
+The clone was moved to commit f0daa04 and ``make signoff`` run again at
+16:32; every stage before the ECO kept its input stamp. The ECO now runs
+in two passes (``flow/eco.tcl``, ``ECO_PASS``):
+
+- The first pass (``build/flow/eco1/``) is run full-9's ECO, with the
+  straight-line split at 270 ps restored from commit 6997d45. Its database
+  has the same SHA-256 as full-9's ECO database (``892e60eb...``), and its
+  report the same figures (setup +12.1 ps at SS, 2 slew pins at SS and 1 at
+  FF by the flow's extraction). Detailed route took 31.6 min against 21.2,
+  since another run shared the cores.
+- The second pass (``build/flow/eco/``) reads the first pass's extraction,
+  and gives each net with a load over 300 ps at SS (``ECO_SLEW_FIX_PS``) a
+  BUFx24 (``ECO_SLEW_DRIVER``) for its far loads. ``build/flow/eco/eco.log``:
+
+::
+
+    eco: net net13277, 366.7 ps at 62.3 um: driver place13277 resized from BUFx3_ASAP7_75t_R
+    eco: net net28650, 390.0 ps at 72.6 um: 1 of 7 loads to a new driver beside wire28652 (BUFx3_ASAP7_75t_L)
+    eco: net net28722, 305.4 ps at 88.6 um: driver wire28724 resized from BUFx2_ASAP7_75t_L
+    eco: WARNING 1 nets with a slow load are driven by a port, not changed: scan_mode
+    eco: 12 cells added (1 hold buffers), 0 removed, 2 resized, 2 moved
+
+``build/flow/eco/eco.rpt``:
+
+::
+
+    cells added 12 (hold buffers 1), removed 0, resized 2, moved 2
+    nets rerouted 28 (16 changed, 0 for DRT-1231 in 0 restarts, 12 new)
+    detailed route 21.0 min, 0 violations
+    stage 24.4 min
+    before, first pass extraction:
+    ss setup 12.1 ps hold 25.7 ps failing hold endpoints 0 slew violations 2
+    ff setup 246.9 ps hold 7.9 ps failing hold endpoints 0 slew violations 1
+    after, flow extraction:
+    ss setup 12.4 ps hold 25.7 ps failing hold endpoints 0 slew violations 0
+    ff setup 253.2 ps hold 5.0 ps failing hold endpoints 0 slew violations 0
+
+repair_design in the second pass found 23 nets over its aim on its own
+estimate and buffered 10 of them; those are among the 16 changed nets.
+
+Sign-off (``build/signoff-runs/full``, ended 18:23): SIGNOFF OPEN, 28
+checks passed, open only rebuilt (the committed views were the first
+pass's) and record (``runs/signoff.csv`` still full-6's). Electrical passes
+(13 of 13 items). Figures from ``report.json``:
+
+::
+
+    setup slack, SS, func          +12.4 ps     hold slack, FF, func and shift  +7.4 ps
+    setup slack, SS, shift        +628.2 ps     hold slack, TT, func            +14.7 ps
+    placed cells                   72,868       cell area                       12,642.5 um2
+    wire length                 1,114,220 um    router violations, DRC          0, 0
+    power                         136.14 mW     static IR drop                  1.46% (10.2 mV)
+    clock skew (sign-off)           52.0 ps     latest clock arrival            257.5 ps
+    mutants                         93.3%       coverage, lines / branches      99.8% / 99.6%
+
+Lock, frozen, antenna and levels read N/A (no lock folder beside the clone;
+nothing frozen; the kit has no antenna rules; no hardened block).
+
+The other checks of ``make signoff`` on this ECO database:
+
+- ``make check-clock-tree`` passes every target: clk_core skew 65.3 ps and
+  latest 288.8 ps, clk_fab 57.2 / 289.4 ps, clk_lnk 39.2 / 165.5 ps,
+  core-to-fab mean insertion 16.0 ps, hold buffers 4.3% of standard-cell
+  area (7,506 buffers, 547.2 of 12,642.5 um2), SLVT 3.0% (2,165 of
+  72,868), no clock driver without extracted parasitics.
+- Scan shift passes (and catches the broken chain 5); four-state passes
+  (and catches ``fab_out_last`` without reset).
+- ``make check-views``: the same 3 of 24 arcs over the tolerance as on
+  full-9's database, the outputs' earliest change 15.3 and 18.9 ps (SS) and
+  11.2 ps (FF) later in the views (``views_output_arcs``).
+
+The views were committed from this database (commit 903b4d2).
+
+.. figure:: full-9-2pass-units.png
+
+   The two-pass ECO database (``make image-units
+   UNITS_DB=build/flow/eco/hxe.eco.odb``, reduced to 640 pixels and 64
+   colours with ImageMagick): macros by memory, standard cells by unit.
+
+What was not checked:
+
+- The second pass resizes a driver in place, or adds one beside it; both
+  rest on the first pass's routed extraction. A net that the second pass's
+  own route made slower would not be seen until sign-off; here sign-off
+  found none.
+- ``scan_mode`` is driven by its port, so neither pass changes it; its
+  slew passes at sign-off.
+
+Record run (commit 903b4d2)
+---------------------------
+
+A clone of commit 903b4d2 (views committed from the two-pass ECO database)
+beside the lock folder, with a copy of this build folder, ran ``signoff run
+signoff/hxe.toml --record -j 8 --out build/signoff-runs/record`` from 18:29
+to 19:03. The lock check passed (2 of 2 items), every check that passed
+above passed again, and ``rebuilt`` passed all six views; the verdict was
+SIGNOFF FAIL only because the pending rows ``hxe:rebuilt`` and
+``hxe:record`` now had nothing under them ("remove the row"). The run wrote
+``runs/signoff.csv`` (generated by ``signoff run --record``): cell area
+12,642.5 um2, setup +12.4 ps, hold +7.4 ps, power 136.143 mW, 52,115
+synthesized cells, 87,470 timed endpoints, 1,114,220 um of wire. The next
+commit takes that file and removes the two rows.

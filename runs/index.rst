@@ -353,3 +353,25 @@ modes; its DRC column is the router's and sign-off's count.
      - not read
      - not read
      - `Ninth full run <full-9.rst>`_
+   * - full-9 third ECO
+     - 1b57c89 (flow f37a545)
+     - full-9's final database; ECO with the split along the wire kept out of macros and halos, pieces of at most 70 um (297 cells, 509 nets rerouted, 0 violations); stopped before sign-off
+     - -9.7 at SS (flow extraction; two split buffers in series on a setup path)
+     - 0
+     - +4.9 at FF (flow extraction)
+     - 0
+     - 0 (router); 7 slew pins at SS, 6 at FF (flow extraction)
+     - not read
+     - not read
+     - `Ninth full run <full-9.rst>`_
+   * - full-9 two-pass ECO
+     - 1b57c89 (flow f0daa04)
+     - full-9's final database; first ECO pass identical to full-9's ECO (same database hash), second pass gives 3 nets a BUFx24 driver (12 cells, 28 nets rerouted, 0 violations); full sign-off: SIGNOFF OPEN, every check passes, slew included, with rebuilt and record open
+     - +12.4 at SS (func)
+     - 0
+     - +7.4 at FF (both modes)
+     - 0
+     - 0 (router); sign-off's routing, DRC and LVS pass
+     - 72,868 standard cells
+     - 12,642.5 (standard cells)
+     - `Ninth full run <full-9.rst>`_

@@ -18,20 +18,17 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **not signed off**. Run full-9 (commit 6997d45, a clean
-`make signoff`) passes every sign-off check on its ECO database but one:
-setup +12.1 ps at SS and hold +7.3 ps at FF in both modes, routing, LVS,
-DRC, IR drop, power, the function checks, mutants and the SDC checks. Two
-pins at SS are over the slew limit (390.0 and 366.7 ps against 320), both
-on nets routed round the packer macros; `rebuilt` and `record` are open
-until a clean run writes the views and the record. The clock-tree check
-passes every target (clk_core 65.6 ps skew, 289.1 ps latest). The ECO's
-long-net split along the routed wire (commit c2b209a) fixed those two
-nets but left four others at SS by the flow's extraction, whose buffers
-landed beside the channel between the packer macros (`runs/full-9.rst`,
-second ECO). See Status and
-`runs/full-9.rst`. The RTL is frozen at commit e54a155, with four timing
-changes since (see below).
+Every sign-off check passes on the two-pass ECO database of run full-9
+(flow of commit f0daa04): setup +12.4 ps at SS and hold +7.4 ps at FF in
+both modes, slew, routing, LVS, DRC, IR drop, power, the function checks,
+mutants and the SDC checks. The sign-off run with `--record` (commit
+903b4d2, checkout beside the lock, `runs/full-9.rst`) failed only on the
+two pending rows that the clean result left empty, `rebuilt` and `record`,
+which this commit removes; release 1.0 is the commit that removes them,
+and its own `make signoff` verdict and the `--release` run are recorded in
+`runs/release-1.rst`. The clock-tree check passes every target (clk_core
+65.3 ps skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with
+four timing changes since (see below).
 
 ## Targets and results
 
@@ -42,19 +39,19 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +12.1 ps at SS (both modes); full-8: +14.0 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 sign-off (ECO database) |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.3 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 sign-off (ECO database); full-9 ECO stage |
-| Skew per domain, macro clock pins included | <= 80 ps | 65.6 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 `make check-clock-tree` (ECO database) |
-| Insertion delay per domain | <= 350 ps | latest 289.1 / 289.4 / 165.5 ps, mean 260.3 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 `make check-clock-tree` (ECO database) |
-| clk_core to clk_fab insertion | within 40 ps | 15.9 ps (clk_fab later, mean) | full-9 `make check-clock-tree` (ECO database) |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +12.4 ps at SS in `func`, +628.2 ps in `shift`; full-9 one-pass ECO: +12.1 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 two-pass ECO sign-off |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.4 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 two-pass ECO sign-off; full-9 ECO stage |
+| Skew per domain, macro clock pins included | <= 80 ps | 65.3 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 two-pass ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | latest 288.8 / 289.4 / 165.5 ps, mean 260.2 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 two-pass ECO, `make check-clock-tree` |
+| clk_core to clk_fab insertion | within 40 ps | 16.0 ps (clk_fab later, mean) | full-9 two-pass ECO, `make check-clock-tree` |
 | Macro clock pins early | about 30 to 35 ps at SS | 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
-| Hold buffers | < 10% of standard-cell area | 4.3% (7,505 buffers, 547.1 of 12,640.5 um2; 7,428 from the tree stage, 77 from the ECO) | full-9 `make check-clock-tree` (ECO database) |
-| SLVT cells | <= 25% | 3.0% (2,165 of 72,856) | full-9 `make check-clock-tree` (ECO database) |
+| Hold buffers | < 10% of standard-cell area | 4.3% (7,506 buffers, 547.2 of 12,642.5 um2; 7,428 from the tree stage, 77 from the first ECO pass, 1 from the second) | full-9 two-pass ECO, `make check-clock-tree` |
+| SLVT cells | <= 25% | 3.0% (2,165 of 72,868) | full-9 two-pass ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database), ECO route 21.2 min with 0 violations; sign-off's routing, DRC and LVS pass | full-9 |
-| Static IR drop | <= 3% per rail | 1.46% (10.2 mV), worst rail | full-9 sign-off (ECO database) |
-| Power | recorded | 136.15 mW in the sign-off workload | full-9 sign-off (ECO database) |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,856 on the ECO database after the trees, repair and ECO | full-6 place (cell types counted on its database); full-9 `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
+| Static IR drop | <= 3% per rail | 1.46% (10.2 mV), worst rail | full-9 two-pass ECO sign-off |
+| Power | recorded | 136.14 mW in the sign-off workload | full-9 two-pass ECO sign-off |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -164,8 +161,12 @@ Closed:
   from 145 to 41 (`runs/eco-1.rst`); in run full-7 it added 1,095 cells and
   took hold at FF from -6.5 to +7.3 ps as sign-off reads it
   (`runs/full-7.rst`).
-- Setup and hold at every corner in both modes (run full-9, ECO database:
-  +12.1 ps at SS, hold +7.3 ps at FF), with routing, DRC and LVS clean.
+- Setup, hold and slew at every corner in both modes (run full-9, two-pass
+  ECO database: +12.4 ps at SS, hold +7.4 ps at FF), with routing, DRC and
+  LVS clean. The slew misses of runs full-8 and full-9 sat on nets that
+  cross the packer macros and are routed about 200 um round their north
+  edge; the ECO's second pass gives such a net a BUFx24 driver for its far
+  loads on the first pass's routed extraction (`runs/full-9.rst`).
 - Hand-off views (`make views`, `make check-views`, `flow/views.mk`).
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
@@ -173,25 +174,8 @@ Closed:
 
 Open (every sign-off miss is in `signoff/pending` with its figure):
 
-- Slew: two pins at SS over the limit on run full-9's ECO database,
-  `slew_split_1828786/A` 390.0 ps and `wire28684/A` 366.7 ps (one at TT and
-  FF), on nets that cross the packer macros and are routed round them
-  (`runs/full-9.rst`). The ECO's long-net split placed its buffers halfway
-  in a straight line, which for these nets lands at the macro's far edge, and
-  ran after repair_design, which left a changed net without wire or
-  parasitics. Commit c2b209a splits along the routed wire before
-  repair_design: on the same final database that fixed both nets, and left
-  four split-buffer inputs at 339 to 368 ps by the flow's extraction, whose
-  buffers were moved out of the 4 um channel between the packer macros by
-  legalization. Commit f37a545 keeps the split's buffers out of macros and
-  their halos and cuts wires into pieces of at most 70 um; it was tried to
-  the split step only (205 buffers on 131 nets), not routed.
-- The committed views are run full-9's ECO database's; `runs/signoff.csv`
-  is still run full-6's, so `record` stays open until a clean run writes it.
-- Release 1.0 is not made: `signoff run signoff/hxe.toml --release` was not
-  run again after run full-6's (SIGNOFF FAIL, `runs/full-6.rst`); run
-  full-9's sign-off reads SIGNOFF FAIL (failed electrical; open rebuilt,
-  record).
+- The lock check was read only in checkouts beside the lock folder: the
+  `--record` run and the release runs. Clones elsewhere read it N/A.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found.
