@@ -9,7 +9,8 @@ the east edge. The block is one flat level, ``hxe``, 283.824 um wide and
 "Bentbill-HXE interface". These notes list what the chip gets, what it must
 provide, and the figures that it needs for its own timing and power grid.
 
-The block is not signed off. Figures that the notes take from a run name
+The block is signed off at release 1.0 (commit 32b0c6e, SIGNOFF PASS,
+``runs/release-1.rst``). Figures that the notes take from a run name
 that run. Every figure that depends on the fakeram and fakeregfile timing is
 an estimate, because the kit gives those macros a typical view only, which
 the block times at SS and FF alike with a 10% derate.

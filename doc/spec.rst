@@ -1375,3 +1375,14 @@ the unpacker's fire condition through the receive FIFO's flush (15 levels and
 +192.6 ps in that run, against 16 levels and +244.4 ps with the frozen RTL).
 No placement or routing has been run on the changed RTL, so the routed slack
 of these paths is not measured yet.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 32b0c6e (tag ``v1.0``). Its ``make signoff`` and one
+``signoff run signoff/hxe.toml --release`` both end SIGNOFF PASS (31
+checks passed; frozen, antenna and levels not applicable), on the two-pass
+ECO database of run full-9 (``runs/release-1.rst``). The cell count stays
+above the plan (Cell count by unit), and the views' earliest output arcs
+are optimistic by up to 18.9 ps at SS (``views_output_arcs``).
+

@@ -375,3 +375,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 72,868 standard cells
      - 12,642.5 (standard cells)
      - `Ninth full run <full-9.rst>`_
+   * - release 1.0
+     - 1b57c89 (commit 32b0c6e, flow f0daa04)
+     - make signoff and signoff --release at the release commit, beside the lock folder, on full-9's two-pass ECO database: both SIGNOFF PASS (31 passed; frozen, antenna, levels N/A)
+     - +12.4 at SS (func)
+     - 0
+     - +7.4 at FF (both modes)
+     - 0
+     - 0; sign-off's routing, DRC and LVS pass
+     - 72,868 standard cells
+     - 12,642 (standard cells)
+     - `Release 1.0 <release-1.rst>`_

@@ -18,17 +18,17 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-Every sign-off check passes on the two-pass ECO database of run full-9
-(flow of commit f0daa04): setup +12.4 ps at SS and hold +7.4 ps at FF in
-both modes, slew, routing, LVS, DRC, IR drop, power, the function checks,
-mutants and the SDC checks. The sign-off run with `--record` (commit
-903b4d2, checkout beside the lock, `runs/full-9.rst`) failed only on the
-two pending rows that the clean result left empty, `rebuilt` and `record`,
-which this commit removes; release 1.0 is the commit that removes them,
-and its own `make signoff` verdict and the `--release` run are recorded in
-`runs/release-1.rst`. The clock-tree check passes every target (clk_core
-65.3 ps skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with
-four timing changes since (see below).
+The design is **signed off** at release 1.0, commit 32b0c6e (tag `v1.0`):
+its `make signoff` and one `signoff run signoff/hxe.toml --release` both
+end SIGNOFF PASS, 31 checks passed, lock included, on the two-pass ECO
+database of run full-9 (flow of commit f0daa04): setup +12.4 ps at SS and
+hold +7.4 ps at FF in both modes, slew, routing, LVS, DRC, IR drop, power,
+the function checks, mutants and the SDC checks (`runs/release-1.rst`).
+Those runs reused run full-9's build folder; a build of the release's flow
+from an empty folder is recorded there as run full-10. The clock-tree
+check passes every target (clk_core 65.3 ps skew, 288.8 ps latest). The
+RTL is frozen at commit e54a155, with four timing changes since (see
+below).
 
 ## Targets and results
 
@@ -176,6 +176,8 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
+- `make check-views` still fails on 3 of 24 arcs (below); `make signoff`
+  prints that and goes on.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found.
