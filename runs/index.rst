@@ -386,3 +386,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 72,868 standard cells
      - 12,642 (standard cells)
      - `Release 1.0 <release-1.rst>`_
+   * - full-10
+     - 1b57c89 (commit dd02858, flow f0daa04)
+     - clean clone, empty build folder and HOME, make signoff: global route, detailed route and both ECO passes give databases with the same SHA-256 as the released ones; views and sign-off not read
+     - as release 1.0 (same database)
+     - 0
+     - as release 1.0
+     - 0
+     - 0 (router)
+     - as release 1.0
+     - as release 1.0
+     - `Release 1.0 <release-1.rst>`_

@@ -62,6 +62,18 @@ The release commit's ``make signoff`` above did not start from an empty
 build folder: its stages before the ECO were built by run full-9 from a
 clean clone of commit 6997d45, whose flow up to the final database is the
 release's (the same input stamps), and the ECO stages by the same folder
-at f0daa04. A clean clone of commit dd02858 (the release's flow; run
-full-10) was started at 16:27 with an empty build folder and HOME; its
-result is added below once read.
+at f0daa04. A clean clone of commit dd02858 (the release's flow) with an empty build
+folder and an empty HOME, run full-10, ran ``make signoff`` from 16:27. Its
+databases have the same SHA-256 as those that the release runs read:
+
+::
+
+    stage                          full-10            full-9 build folder (release runs)
+    global route                   c03cf743f292dec2   c03cf743f292dec2
+    detailed route                 443126cceadf6f10   443126cceadf6f10
+    ECO first pass                 892e60eb889218fb   892e60eb889218fb
+    ECO second pass (signed off)   34646c400b30fff2   34646c400b30fff2
+
+So the signed-off database is rebuilt bit for bit from an empty build
+folder by the release's flow. Run full-10's views and sign-off had not
+ended when this record was written, so its own verdict is not read here.

@@ -24,8 +24,9 @@ end SIGNOFF PASS, 31 checks passed, lock included, on the two-pass ECO
 database of run full-9 (flow of commit f0daa04): setup +12.4 ps at SS and
 hold +7.4 ps at FF in both modes, slew, routing, LVS, DRC, IR drop, power,
 the function checks, mutants and the SDC checks (`runs/release-1.rst`).
-Those runs reused run full-9's build folder; a build of the release's flow
-from an empty folder is recorded there as run full-10. The clock-tree
+Those runs reused run full-9's build folder; run full-10, the release's
+flow from an empty build folder, rebuilt the signed-off ECO database bit
+for bit (same SHA-256); its own sign-off was not read. The clock-tree
 check passes every target (clk_core 65.3 ps skew, 288.8 ps latest). The
 RTL is frozen at commit e54a155, with four timing changes since (see
 below).
