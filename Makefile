@@ -60,6 +60,32 @@ check-clock-tree-bad:
 	  grep -q "$$item" build/check_clock_tree_bad.log || { echo "check-clock-tree-bad: FAIL no '$$item'"; exit 1; }; done
 	@echo "check-clock-tree-bad: PASS every broken target was caught"
 
+# STANDARD-CELL POWER BY CELL CLASS AND UNIT
+# From a sign-off run's own power table (power-breakdown), or from POWER_DB
+# read with that run's TT parasitics and workload activity, after the
+# resizing that POWER_RESIZE lists (power-estimate).
+POWER_RUN    ?= $(SIGNOFF_OUT)/full
+POWER_DB     ?= $(POWER_RUN)/layout/final.odb
+POWER_RESIZE ?=
+POWER_OUT    ?= build/power
+
+.PHONY: power-breakdown power-estimate
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	POWER_RUN=$(POWER_RUN) POWER_DB=$(POWER_DB) POWER_OUT=$(POWER_OUT) POWER_RESIZE="" POWER_SINKS_ONLY=1 \
+	  $(OPENROAD_RUN) -log $(POWER_OUT)/sinks.log flow/power_estimate.tcl
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_OUT)/sinks.tsv \
+	  "Sign-off power of $(POWER_RUN)" > $(POWER_OUT)/breakdown.rst
+	cat $(POWER_OUT)/breakdown.rst
+
+power-estimate:
+	mkdir -p $(POWER_OUT)
+	POWER_RUN=$(POWER_RUN) POWER_DB=$(POWER_DB) POWER_OUT=$(POWER_OUT) POWER_RESIZE="$(POWER_RESIZE)" \
+	  $(OPENROAD_RUN) -log $(POWER_OUT)/estimate.log flow/power_estimate.tcl
+	$(PYTHON) scripts/power_breakdown.py $(POWER_OUT)/instances.tsv $(POWER_OUT)/sinks.tsv \
+	  "Estimate on $(POWER_DB)" > $(POWER_OUT)/breakdown.rst
+	cat $(POWER_OUT)/breakdown.rst
+
 # CONTINUOUS INTEGRATION
 # The SPEF filter of the clock-routing stage keeps the named nets only and
 # fails on a name that the file does not hold.
