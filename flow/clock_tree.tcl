@@ -5,8 +5,9 @@
 # size, each with a leaf buffer at its centre, so that a gated and an ungated
 # flop see one leaf stage each. The leaf drivers are then grouped by location
 # into groups of at most CTS_FANOUT, each driven by a tree buffer at its
-# centre, level by level until one root buffer is left. CTS_FANOUT is a list,
-# one figure per level from level 1; the last serves every level above. The groups of level n
+# centre, level by level until one root buffer is left. CTS_FANOUT and
+# CTS_TREE_BUFFER are lists, one entry per level from level 1; the last
+# serves every level above. The groups of level n
 # span at most CTS_LEAF_SPAN times 2^n um (half perimeter), since a long leaf
 # net along the east edge took 250 ps in global routing. A buffer beside the
 # clock pin drives the root, so that the port's own driver sees one small
@@ -38,12 +39,18 @@ proc iterm_place {iterm} {
   list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc build_clock_tree {clock leaf_sinks leaf_span fanout leaf_master tree_master port_master barrier_levels} {
+proc build_clock_tree {clock leaf_sinks leaf_span fanout leaf_master tree_masters macro_master port_master barrier_levels} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set units [$block getDbUnitsPerMicron]
   set leaf [$db findMaster $leaf_master]
-  set tree [$db findMaster $tree_master]
+  set trees {}
+  foreach name $tree_masters {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { error "clock_tree: no master $name" }
+    lappend trees $master
+  }
+  set macro_buffer [$db findMaster $macro_master]
   set port_buffer [$db findMaster $port_master]
   set bterm [$block findBTerm $clock]
   set root_net [$bterm getNet]
@@ -76,7 +83,7 @@ proc build_clock_tree {clock leaf_sinks leaf_span fanout leaf_master tree_master
   puts "clock_tree: $clock [llength $ungated] ungated sinks behind $number leaf buffers, $gates clock gates, [llength $macros] macro clock pins"
 
   # Upper levels, until one root is left. Each macro clock pin (25 fF) gets
-  # a tree buffer of its own beside the pin, on level 1, so that it is
+  # a buffer of its own (the macro master) beside the pin, on level 1, so that it is
   # clocked when the leaf drivers are, one leaf stage ahead of the flops
   # (the early tap of DR-8), and its load slows no leaf driver.
   # Groups are cut at macros (clone_set_barriers) up to level barrier_levels
@@ -89,13 +96,14 @@ proc build_clock_tree {clock leaf_sinks leaf_span fanout leaf_master tree_master
     set number 0
     set span [expr {$leaf_span * (2 ** $level)}]
     set most [lindex $fanout [expr {min($level, [llength $fanout]) - 1}]]
+    set tree [lindex $trees [expr {min($level, [llength $trees]) - 1}]]
     foreach group [clone_group_split $nodes $most $span $units] {
       lappend next [tree_driver $block $tree clktree_${clock}_l${level}_$number $group]
       incr number
     }
     if {$level == 1} {
       foreach macro $macros {
-        lappend next [tree_driver $block $tree clktree_${clock}_l1_$number [list $macro]]
+        lappend next [tree_driver $block $macro_buffer clktree_${clock}_l1_$number [list $macro]]
         incr number
       }
     }

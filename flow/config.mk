@@ -53,8 +53,15 @@ CTS_FANOUT           = 8
 # The tree's buffers and gates are SLVT: at the tree stage clk_core's latest
 # insertion fell from 388.0 to 334.6 ps and its skew from 76.6 to 65.7 ps
 # against LVT (run clock-1), for about 2,000 of 68,000 cells.
-CTS_LEAF_BUFFER      = BUFx12_ASAP7_75t_SL
-CTS_TREE_BUFFER      = BUFx16f_ASAP7_75t_SL
+# Level 1 and the leaf drivers carry at most 8 loads or 24 flops within 80
+# and 40 um, and level 2 spans 160 um. Resized so on release 1.0's routed
+# database (from BUFx16f and BUFx12), they took 3.0 mW off the standard
+# cells' 23.8 mW at TT under the workload, with the same latest insertion and
+# skew within 10 ps (runs/power-1.rst). A macro clock pin keeps its BUFx16f,
+# so that the macros stay one leaf stage early.
+CTS_LEAF_BUFFER      = BUFx6f_ASAP7_75t_SL
+CTS_TREE_BUFFER      = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_MACRO_BUFFER     = BUFx16f_ASAP7_75t_SL
 CTS_PORT_BUFFER      = BUFx16f_ASAP7_75t_SL
 CTS_CLOCK_GATE       = ICGx4_ASAP7_75t_SL
 CTS_WIRE_LAYER       = M5

@@ -42,6 +42,14 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # HAND-OFF VIEWS
 # make views writes them from the final database, and make update-views
 # copies them here.
+# Standard-cell power under the workload at TT: release 1.0 read 23.86 mW
+# (power_mw 136.14 less macro_power_mw 112.28, run full-9's two-pass ECO
+# database), and the goal lies 10% below it.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.4
+
 [[rebuilt]]
 committed = "views/hxe.lef"
 built = "build/views/hxe.lef"
