@@ -106,29 +106,46 @@ $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/$(DESIGN_TOP)_pins.csv &: $(VIEWS_DB) fl
 
 # READ-BACK CHECK
 # Every view, read back in OpenSTA, must have arcs on the ports that its
-# mode times, and each func view is timed against the block's own netlist
-# and parasitics at its corner on a few port arcs.
+# mode times. The late and early views of each mode and corner are then read
+# together and timed against the block's own netlist and parasitics at that
+# corner on a few port arcs, min and max.
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 STA ?= sta
 
 .PHONY: check-views check-views-bad
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/block_$(corner).txt) $(VIEW_LIBS)
-	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  VIEWS_SIDE=view VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
-	    VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.lib $(STA) -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
-	done; done; exit $$status
+check-views: $(foreach check,$(VIEW_CHECKS),$(VIEWS_CHECK_DIR)/block_$(check).txt) $(VIEW_LIBS) $(VIEW_EARLY_LIBS)
+	status=0; for check in $(VIEW_CHECKS); do \
+	  VIEWS_SIDE=view VIEWS_MODE=$${check%_*} VIEWS_CORNER=$${check#*_} VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$$check.lib VIEWS_EARLY_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$${check}_early.lib \
+	    VIEWS_REPORT=$(VIEWS_CHECK_DIR)/$(DESIGN_TOP)_$$check.txt \
+	    $(STA) -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+	done; exit $$status
 
 $(VIEWS_CHECK_DIR)/block_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP).spef scripts/check_views.tcl flow/views_corner.tcl
 	mkdir -p $(@D)
-	VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< \
+	VIEWS_SIDE=block VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< \
 	  $(OPENROAD_RUN) -log $(VIEWS_LOG)/check_block_$*.log scripts/check_views.tcl
 
-# The check must fail on a view of the wrong corner: the SS view against the
-# block at FF.
-check-views-bad: $(VIEWS_CHECK_DIR)/block_ff.txt $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib
-	@if VIEWS_SIDE=view VIEWS_MODE=func VIEWS_CORNER=ff VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib \
-	  $(STA) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/bad.log 2>&1; then \
-	  cat $(VIEWS_CHECK_DIR)/bad.log; echo "check-views-bad: FAIL the SS view passed against the block at FF"; exit 1; fi
-	@cat $(VIEWS_CHECK_DIR)/bad.log
-	@grep -q "^lnk_tx_data\[0\] max .* FAIL" $(VIEWS_CHECK_DIR)/bad.log || { echo "check-views-bad: FAIL no miss on lnk_tx_data[0] max"; exit 1; }
-	@echo "check-views-bad: PASS the view of the wrong corner was caught"
+# The check must fail on a view of the wrong corner (the SS views against
+# the block at FF), and on the late SS view read as the early one as well,
+# which is how the views of release 1.0 stood.
+check-views-bad: $(VIEWS_CHECK_DIR)/block_func_ff.txt $(VIEWS_CHECK_DIR)/block_func_ss.txt \
+  $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss_early.lib
+	@if VIEWS_SIDE=view VIEWS_MODE=func VIEWS_CORNER=ff VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib VIEWS_EARLY_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss_early.lib \
+	  VIEWS_REPORT=$(VIEWS_CHECK_DIR)/bad_corner.txt \
+	  $(STA) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/bad_corner.log 2>&1; then \
+	  cat $(VIEWS_CHECK_DIR)/bad_corner.log; echo "check-views-bad: FAIL the SS views passed against the block at FF"; exit 1; fi
+	@cat $(VIEWS_CHECK_DIR)/bad_corner.log
+	@grep -q "^lnk_tx_data\[0\] max .* FAIL" $(VIEWS_CHECK_DIR)/bad_corner.log || { echo "check-views-bad: FAIL no miss on lnk_tx_data[0] max"; exit 1; }
+	@if VIEWS_SIDE=view VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib VIEWS_EARLY_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib \
+	  VIEWS_REPORT=$(VIEWS_CHECK_DIR)/bad_early.txt \
+	  $(STA) -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/bad_early.log 2>&1; then \
+	  cat $(VIEWS_CHECK_DIR)/bad_early.log; echo "check-views-bad: FAIL the late view passed as the early one"; exit 1; fi
+	@cat $(VIEWS_CHECK_DIR)/bad_early.log
+	@for arc in "lnk_tx_data\[0\] min" "agg_rsp_data\[0\] min"; do \
+	  grep -q "^$$arc .* FAIL" $(VIEWS_CHECK_DIR)/bad_early.log || { echo "check-views-bad: FAIL no miss on $$arc"; exit 1; }; done
+	@echo "check-views-bad: PASS the views of the wrong corner and the late view read as the early one were caught"

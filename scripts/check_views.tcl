@@ -1,16 +1,20 @@
 set side $::env(VIEWS_SIDE)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set figures_block $::env(VIEWS_CHECK_DIR)/block_$corner.txt
+set figures_block $::env(VIEWS_CHECK_DIR)/block_${mode}_$corner.txt
 set top $::env(DESIGN_TOP)
 
 # DESIGN
 # The block: its own netlist and parasitics at this corner. The view: the
-# func Liberty of this corner on a wrapper whose ports carry the same names.
+# late Liberty of this mode and corner for max and the early one for min, as
+# the chip reads them, on a wrapper whose ports carry the same names.
 if {$side eq "block"} {
   source flow/views_corner.tcl
 } else {
   set view $::env(VIEWS_LIB)
-  read_liberty $view
+  set early_view $::env(VIEWS_EARLY_LIB)
+  read_liberty -max $view
+  read_liberty -min $early_view
   set library [get_name [lindex [get_libs *] 0]]
   set widths [dict create]
   set directions [dict create]
@@ -41,7 +45,6 @@ if {$side eq "block"} {
 # (their path is off with scan_en low) and fab_out_tag[6], which is constant.
 # In shift every scan input and output has one.
 if {$side eq "view"} {
-  set mode $::env(VIEWS_MODE)
   set missing {}
   foreach pin [get_pins block/*] {
     set name [get_property $pin lib_pin_name]
@@ -59,22 +62,37 @@ if {$side eq "view"} {
     exit 1
   }
   puts "check_views: every port that $mode times has an arc in [file tail $view]"
-  if {$mode ne "func"} { exit }
 }
 
 # CONSTRAINTS
-# Both sides get the func clocks and case analysis, a zero port delay on the
-# ports compared, and the func loads. There is no derate and no driving
-# cell, as when the view was written.
+# Both sides get the same clocks, a zero port delay on the ports compared
+# and the mode's loads on them. There is no derate and no driving cell, as
+# when the views were written. Shift is timed at the functional periods as
+# well: no arc depends on the period, and the tolerance below stays at 10 ps
+# (20 ps on clk_fab) instead of 100 ps.
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_fab -period 2000 [get_ports clk_fab]
 create_clock -name clk_lnk -period 1000 [get_ports clk_lnk]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
-set inputs {lnk_rx_data[0] clk_lnk fab_in_data[0] clk_fab agg_req_addr[0] clk_core}
-set outputs {lnk_tx_data[0] clk_lnk 2 fab_out_data[0] clk_fab 6 agg_rsp_data[0] clk_core 4}
+# MODE
+# The block in shift is set up as flow/views_timing.tcl wrote the shift
+# views: the case on each scan flop's SE pin and the clock gates' SE free.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set inputs {lnk_rx_data[0] clk_lnk fab_in_data[0] clk_fab agg_req_addr[0] clk_core}
+  set outputs {lnk_tx_data[0] clk_lnk 2 fab_out_data[0] clk_fab 6 agg_rsp_data[0] clk_core 4}
+} else {
+  set_case_analysis 1 [get_ports scan_mode]
+  if {$side eq "block"} {
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  }
+  set inputs {scan_in[14] clk_lnk scan_in[12] clk_fab scan_in[0] clk_core}
+  set outputs {lnk_tx_data[0] clk_lnk 4 fab_out_data[0] clk_fab 6 agg_rsp_data[0] clk_core 4
+    scan_out[14] clk_lnk 4 scan_out[12] clk_fab 4 scan_out[0] clk_core 4}
+}
+
 foreach {port clock} $inputs {
   set_input_delay 0 -clock $clock [get_ports $port]
 }
@@ -121,9 +139,10 @@ foreach {port clock} $inputs { dict set clocks $port $clock }
 foreach {port clock load} $outputs { dict set clocks $port $clock }
 
 set failed 0
-set report_path $::env(VIEWS_CHECK_DIR)/[file rootname [file tail $view]]_at_$corner.txt
+set report_path $::env(VIEWS_REPORT)
 set report [open $report_path w]
-puts $report [format "%-24s %10s %10s %8s  %s" "arc ($corner)" "block ps" "view ps" "diff" verdict]
+puts $report "[file tail $view] and [file tail $early_view] against the block, $mode at $corner"
+puts $report [format "%-24s %10s %10s %8s  %s" "arc" "block ps" "view ps" "diff" verdict]
 foreach {arc slack} $figures {
   set expected [dict get $block_figures $arc]
   if {$slack eq "" || $expected eq ""} {
@@ -140,7 +159,7 @@ foreach {arc slack} $figures {
 close $report
 puts [read [open $report_path]]
 if {$failed} {
-  puts "check_views: FAIL $failed arcs of [file tail $view] differ from the block"
+  puts "check_views: FAIL $failed arcs of [file tail $view] and [file tail $early_view] differ from the block"
   exit 1
 }
-puts "check_views: PASS [file tail $view] agrees with the block at $corner"
+puts "check_views: PASS [file tail $view] and [file tail $early_view] agree with the block, $mode at $corner"
