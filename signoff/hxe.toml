@@ -63,6 +63,22 @@ committed = "views/hxe_shift_ff.lib"
 built = "build/views/hxe_shift_ff.lib"
 
 [[rebuilt]]
+committed = "views/hxe_func_ss_early.lib"
+built = "build/views/hxe_func_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/hxe_func_ff_early.lib"
+built = "build/views/hxe_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/hxe_shift_ss_early.lib"
+built = "build/views/hxe_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/hxe_shift_ff_early.lib"
+built = "build/views/hxe_shift_ff_early.lib"
+
+[[rebuilt]]
 committed = "doc/pin_order.rst"
 built = "build/views/pin_order.rst"
 
