@@ -82,12 +82,13 @@ ci: check-cases fourstate fourstate-fault function check-clock-tree-bad check-sp
 # FULL SIGN-OFF
 # From an empty build folder to the ECO stage's GDS, then the project's own
 # checks, the hand-off views and the whole sign-off. A miss of the clock-tree
-# check or of the views' read-back is printed and listed in signoff/pending;
-# it does not stop the sign-off run that follows. The views are built before
-# that run, which compares the committed LEF and Liberty with them.
+# check is printed and listed in signoff/pending, and does not stop the
+# sign-off run that follows. A failing view or read-back of the views stops
+# it. The views are built before that run, which compares the committed LEF
+# and Liberty with them.
 signoff: eco fourstate fourstate-fault check-clock-tree-bad
 	$(MAKE) scan-shift scan-shift-fault SCAN_DATABASE=$(LAYOUT_DB)
 	-$(MAKE) check-clock-tree
-	-$(MAKE) views
-	-$(MAKE) check-views
+	$(MAKE) views
+	$(MAKE) check-views check-views-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full
