@@ -45,7 +45,7 @@ compares them with the views that it rebuilds.
        uses (M1 to M7 and the implant layers), and the M7 supply straps as
        ``VDD`` and ``VSS`` pins. The chip routes over the block on M8 and M9
        only
-   * - Timing
+   * - Timing, late
      - ``hxe_func_ss.lib``, ``hxe_func_ff.lib``, ``hxe_shift_ss.lib``,
        ``hxe_shift_ff.lib``
      - ``views/``
@@ -54,6 +54,13 @@ compares them with the views that it rebuilds.
        ``set_driving_cell`` and ``set_load`` lines, cut at each build by
        ``flow/views.mk``, so no driver or load of ours is counted into the
        arcs. The views carry no derate and no clock uncertainty
+   * - Timing, early
+     - ``hxe_func_ss_early.lib``, ``hxe_func_ff_early.lib``,
+       ``hxe_shift_ss_early.lib``, ``hxe_shift_ff_early.lib``
+     - ``views/``
+     - the late view of the same mode and corner with its clock-to-output
+       arcs moved to the block's earliest arrival (``flow/views_early.py``,
+       see `Using the timing views`_)
    * - Netlist
      - ``hxe.v``, ``hxe_pg.v``
      - no
@@ -371,24 +378,73 @@ They rest on the macros' typical-only views and are estimates.
 Using the timing views
 ----------------------
 
-``make check-views`` reads every view back in OpenSTA. Each must have an arc
-on every port that its mode times, and each ``func`` view is timed against
-the block's own netlist and parasitics at its corner on one input and one
-output of each interface, under the same clocks and loads. The figures are
-in "Hand-off views of runs full-5 and full-6" in ``runs/``. Three points
-follow for the chip:
+Each mode and corner has a late and an early view of the one cell ``hxe``.
+The late view's clock-to-output arcs carry the block's latest arrival at
+each output, and the early view's the earliest. The chip reads the late
+view for max and the early view for min, both of the same corner. In
+OpenSTA, with the ``func`` views at both corners in one session::
 
-- Input setup and hold arcs and the latest clock-to-output times agree with
-  the block's own timing (within 1.7 ps on run full-6's ECO database). The
-  clock-to-output arcs hold the latest arrival only, and the views use it
-  for hold as well, so an output can change up to 22.1 ps (SS) and 13.0 ps
-  (FF) earlier than the views say (all 591 timed outputs of that database). The chip must keep that much hold margin on the paths that
-  start at the block's outputs, or time hold flat with ``hxe.v``, the SPEF
-  and the block's SDC.
+   define_corners ss ff
+   read_liberty -corner ss -max views/hxe_func_ss.lib
+   read_liberty -corner ss -min views/hxe_func_ss_early.lib
+   read_liberty -corner ff -max views/hxe_func_ff.lib
+   read_liberty -corner ff -min views/hxe_func_ff_early.lib
+
+With one corner a session, ``read_liberty -max`` and ``read_liberty -min``
+take the pair of that corner. A view must not be read at another corner,
+because the SS arcs at FF hide hold misses. A timing tool that reads one
+library for both sides of the analysis would give the late arrival for
+hold, which is up to 24.8 ps (SS) and 14.1 ps (FF) late.
+
+The early arcs rest on the following:
+
+- Each clock-to-output table is the late view's, moved earlier by the
+  block's latest less its earliest arrival at that output, for the same
+  clock edge and output transition. Both arrivals are read in the session
+  that writes the late view, at one corner, with no derate and no port
+  load. The move is 10.7 to 24.8 ps at SS and 5.8 to 14.1 ps at FF,
+  the same in ``func`` and ``shift``.
+- The table's slope over the load is the late analysis's (the output
+  driver at the input slew of the late analysis) in both views.
+- The output transition tables are the late view's. The block's earliest
+  and latest slew at the outputs differ by less than 0.1 ps.
+- Setup, hold and clock-tree arcs are copied from the late view unchanged,
+  so the input hold margins are as pessimistic as before.
 - The views carry no derate, so the chip's own derate applies to their arcs,
   clock insertion included.
-- In OpenSTA a clock gate whose ``SE`` is held at 1 passes no rising edge.
-  The ``shift`` SDC holds ``scan_en`` at 1, so a flat ``shift`` timing of the
-  netlist leaves every gated flop unclocked. The ``shift`` views were
-  written with the case on each scan flop's ``SE`` pin instead and the clock
-  gates' ``SE`` free, and a flat timing of the chip must do the same.
+
+``make check-views`` reads every view back in OpenSTA. Each must have an
+arc on every port that its mode times. The late and early views of each
+mode are then read together and timed against the block's own netlist and
+parasitics at SS and FF, under the same clocks and loads. The ``func``
+check covers one input and one output of each interface, and the ``shift``
+check the scan ports of each clock and the same three outputs. On the
+two-pass ECO database of run full-9 every compared arc agrees within
+0.9 ps (``runs/views-2.rst``):
+
+.. list-table:: View slack less block slack, ps (both corners alike)
+   :header-rows: 1
+
+   * - Arcs
+     - ``func``
+     - ``shift``
+   * - input setup and hold
+     - 0.0
+     - 0.0
+   * - output, latest change (max)
+     - +0.2 to +0.9
+     - +0.2 to +0.9
+   * - output, earliest change (min)
+     - -0.8 to -0.2
+     - -0.8 to -0.2
+
+A negative ``min`` figure means that the early view changes sooner than
+the block, which is on the safe side for the chip's hold. The positive
+``max`` figures mean that the late view changes up to 0.9 ps sooner than
+the block, which is optimistic for the chip's setup by that much.
+
+In OpenSTA a clock gate whose ``SE`` is held at 1 passes no rising edge.
+The ``shift`` SDC holds ``scan_en`` at 1, so a flat ``shift`` timing of the
+netlist leaves every gated flop unclocked. The ``shift`` views were
+written with the case on each scan flop's ``SE`` pin instead and the clock
+gates' ``SE`` free, and a flat timing of the chip must do the same.

@@ -1383,6 +1383,8 @@ Release 1.0 is commit 32b0c6e (tag ``v1.0``). Its ``make signoff`` and one
 ``signoff run signoff/hxe.toml --release`` both end SIGNOFF PASS (31
 checks passed; frozen, antenna and levels not applicable), on the two-pass
 ECO database of run full-9 (``runs/release-1.rst``). The cell count stays
-above the plan (Cell count by unit), and the views' earliest output arcs
-are optimistic by up to 18.9 ps at SS (``views_output_arcs``).
+above the plan (Cell count by unit). The hand-off adds an early timing view
+to each late one, whose clock-to-output arcs carry the block's earliest
+arrival, so that the chip's hold no longer rests on the latest
+(``runs/views-2.rst``).
 

@@ -70,8 +70,8 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
 | `make eco` | two ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) repairs slew, setup and hold and splits long nets; the second (`build/flow/eco/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
-| `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
-| `make check-views` | reads the `func` views back in OpenSTA at SS and FF and times a few port arcs against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on a view of the wrong corner |
+| `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, late and early Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
+| `make check-views` | reads the late and early views of each mode back in OpenSTA at SS and FF and times a few port arcs, min and max, against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on views of the wrong corner and on the late view read as the early one |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the ECO database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
 | `make check-clock-tree-bad` | shows that check failing on a hand-written bad input (`tests/clock/bad_figures.txt`) |
 | `make fourstate` | the four-state reset check in Icarus |
@@ -169,6 +169,13 @@ Closed:
   edge; the ECO's second pass gives such a net a BUFx24 driver for its far
   loads on the first pass's routed extraction (`runs/full-9.rst`).
 - Hand-off views (`make views`, `make check-views`, `flow/views.mk`).
+- Early timing views beside the late ones: `write_timing_model` builds each
+  clock-to-output arc from the latest arrival only, and
+  `flow/views_early.py` moves each table to the block's earliest arrival
+  (10.7 to 24.8 ps at SS, 5.8 to 14.1 ps at FF). `make check-views` reads
+  each pair together, and every compared arc of both modes agrees with the
+  block within 0.9 ps at SS and FF (`runs/views-2.rst`). `make signoff`
+  stops on a failing `check-views`.
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
   clock net is left unannotated, and is seen to fail on its bad input in CI.
@@ -177,19 +184,9 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- `make check-views` still fails on 3 of 24 arcs (below); `make signoff`
-  prints that and goes on.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found.
-- The views' clock-to-output arcs hold the latest arrival only
-  (`write_timing_model` builds no table from the earliest), so on the routed
-  design an output's earliest change is 15.3 to 18.9 ps (SS) and 7.9 to 11.2
-  ps (FF) later in the view than in the block (`make check-views` on run
-  full-9's ECO database, 3 of 24 compared arcs over the tolerance), which is
-  optimistic for the chip's hold (`views_output_arcs`, `runs/views-1.rst`).
-  The latest arrivals agree within 1 ps since the views are written without
-  the SDC's port loads, which a routed output net had counted twice.
 - The placed cell count is above the planned 48,000; the specification
   gives the count by unit (Cell count by unit).
 - Two mutants survive (28 of 30 caught, 20 of 20 in control logic): a lost
