@@ -397,3 +397,14 @@ modes; its DRC column is the router's and sign-off's count.
      - as release 1.0
      - as release 1.0
      - `Release 1.0 <release-1.rst>`_
+   * - views-2
+     - 1b57c89 (commit aaf024f, flow f0daa04)
+     - early views beside the late ones on release 1.0's database (make views check-views check-views-bad, no flow stage): every compared arc of func and shift within 0.9 ps, min and max, at SS and FF
+     - as release 1.0 (same database)
+     - 0
+     - as release 1.0
+     - 0
+     - 0 (router)
+     - as release 1.0
+     - as release 1.0
+     - `Early timing views <views-2.rst>`_
