@@ -220,4 +220,7 @@ Not done
   logic was not judged.
 - Gating the 2,531 flops that have no clock gate (3.03 mW, 1.2 uW each
   against 0.2 uW behind a gate) needs an RTL change and a run from
-  synthesis, and was not tried.
+  synthesis, and was not tried. The largest groups are the packer's
+  ``slot_next`` and ``free_slot`` arrays (384 flops each, 0.43 mW each),
+  then the unpacker's result entries (80), the receive FIFO's
+  ``sop_column`` (64) and the halo banks' ``slot_index`` (64).
