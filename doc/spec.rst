@@ -1382,9 +1382,20 @@ Release 1.0
 Release 1.0 is commit 32b0c6e (tag ``v1.0``). Its ``make signoff`` and one
 ``signoff run signoff/hxe.toml --release`` both end SIGNOFF PASS (31
 checks passed; frozen, antenna and levels not applicable), on the two-pass
-ECO database of run full-9 (``runs/release-1.rst``). The cell count stays
-above the plan (Cell count by unit). The hand-off adds an early timing view
-to each late one, whose clock-to-output arcs carry the block's earliest
-arrival, so that the chip's hold no longer rests on the latest
-(``runs/views-2.rst``).
+ECO database of run full-9. The same ``make signoff`` from a clean clone
+and an empty build folder (run full-10) gives the same verdict and
+figures (``runs/release-1.rst``). The cell count stays above the plan (Cell
+count by unit).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 71ae1ad (tag ``v1.0.1``): the layout of release
+1.0 with an early timing view beside each late one, whose clock-to-output
+arcs carry the block's earliest arrival, so that the chip's hold no longer
+rests on the latest (``runs/views-2.rst``). One ``signoff run
+signoff/hxe.toml --release`` at that commit ends SIGNOFF PASS (31 checks,
+ten rebuilt views), and ``make check-views`` passes min and max arcs at SS
+and FF in both modes (``runs/release-1.rst``). The row
+``views_output_arcs`` is closed; ``cell_count`` stays open.
 

@@ -388,7 +388,7 @@ modes; its DRC column is the router's and sign-off's count.
      - `Release 1.0 <release-1.rst>`_
    * - full-10
      - 1b57c89 (commit dd02858, flow f0daa04)
-     - clean clone, empty build folder and HOME, make signoff: global route, detailed route and both ECO passes give databases with the same SHA-256 as the released ones; views and sign-off not read
+     - clean clone, empty build folder and HOME, make signoff: global route, detailed route and both ECO passes give databases with the same SHA-256 as the released ones on this machine; finished at tag v1.0 on the same build folder: SIGNOFF PASS (31 passed), clock-tree check as the README, check-views 3 of 24 arcs over
      - as release 1.0 (same database)
      - 0
      - as release 1.0
@@ -408,3 +408,14 @@ modes; its DRC column is the router's and sign-off's count.
      - as release 1.0
      - as release 1.0
      - `Early timing views <views-2.rst>`_
+   * - release 1.0.1
+     - 1b57c89 (commit 71ae1ad, flow f0daa04)
+     - signoff --release at the release commit, beside the lock folder, on full-10's build folder (release 1.0's database): SIGNOFF PASS (31 passed, 10 rebuilt views); check-views passes min and max, both modes, SS and FF
+     - +12.4 at SS (func)
+     - 0
+     - +7.4 at FF (both modes)
+     - 0
+     - 0; sign-off's routing, DRC and LVS pass
+     - 72,868 standard cells
+     - 12,642 (standard cells)
+     - `Release 1.0 <release-1.rst>`_

@@ -18,18 +18,19 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **signed off** at release 1.0, commit 32b0c6e (tag `v1.0`):
-its `make signoff` and one `signoff run signoff/hxe.toml --release` both
-end SIGNOFF PASS, 31 checks passed, lock included, on the two-pass ECO
-database of run full-9 (flow of commit f0daa04): setup +12.4 ps at SS and
+The design is **signed off** at release 1.0.1, commit 71ae1ad (tag
+`v1.0.1`): release 1.0's layout, the two-pass ECO database of run full-9,
+with an early timing view beside each late one. One `signoff run
+signoff/hxe.toml --release` at that commit ends SIGNOFF PASS, 31 checks
+passed, lock and the ten rebuilt views included: setup +12.4 ps at SS and
 hold +7.4 ps at FF in both modes, slew, routing, LVS, DRC, IR drop, power,
-the function checks, mutants and the SDC checks (`runs/release-1.rst`).
-Those runs reused run full-9's build folder; run full-10, the release's
-flow from an empty build folder, rebuilt the signed-off ECO database bit
-for bit (same SHA-256); its own sign-off was not read. The clock-tree
-check passes every target (clk_core 65.3 ps skew, 288.8 ps latest). The
-RTL is frozen at commit e54a155, with four timing changes since (see
-below).
+the function checks, mutants and the SDC checks, and `make check-views`
+passes min and max arcs at SS and FF in both modes (`runs/release-1.rst`).
+Release 1.0 is commit 32b0c6e (tag `v1.0`). Its `make signoff` from a clean
+clone and an empty build folder (run full-10) ends SIGNOFF PASS with the
+same figures. The clock-tree check passes every target (clk_core 65.3 ps
+skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with four
+timing changes since (see below).
 
 ## Targets and results
 
