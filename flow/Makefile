@@ -190,26 +190,36 @@ ECO_SPEF_DIR = $(SIGNOFF_OUT)/eco-in/parasitics
 $(ECO_SPEF_DIR)/SS.spef: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb
 	$(SIGNOFF) run $(CONFIG) -D layout=final --only parasitics -j $(JOBS) --out $(SIGNOFF_OUT)/eco-in
 
+# One ECO pass: stage, input database, settings. A session whose detailed
+# route stops with DRT-1231 exits with status 3 and leaves its database and
+# counts, and a new session routes from them (flow/eco_route.tcl).
+ECO_RUN = mkdir -p $(FLOW_DIR)/$(1) && rm -f $(FLOW_DIR)/$(1)/resume.tcl && \
+  for attempt in 0 1 2 3 4; do \
+    if [ $$attempt = 0 ]; then input=$(2); resume=; log=eco.log; \
+    else input=$(FLOW_DIR)/$(1)/$(DESIGN_TOP).groute.odb; resume=ECO_RESUME=1; log=eco_resume_$$attempt.log; fi; \
+    status=0; env STAGE_DIR=$(FLOW_DIR)/$(1) INPUT_DB=$$input $(3) $$resume THREADS=$(ROUTE_THREADS) \
+      $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/$(1)/$$log flow/eco.tcl || status=$$?; \
+    [ $$status = 3 ] || exit $$status; \
+  done; echo "eco: ERROR detailed route stopped with DRT-1231 in every session"; exit 1
+
 # First pass (eco1), on the final database with sign-off's parasitics.
 $(FLOW_DIR)/eco1/inputs.sha256: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(ECO_SPEF_DIR)/SS.spef FORCE
-	@$(STAMP) $@ $< $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(COMMON_FILES) flow/eco.tcl flow/extract.tcl \
+	@$(STAMP) $@ $< $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
 	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
 	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
-	$(call STAGE_RUN,eco1) INPUT_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1 THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/eco1/eco.log flow/eco.tcl
+	$(call ECO_RUN,eco1,$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1)
 
 # Second pass (eco), on the first pass's routed database with its
 # extraction; its database is the one signed off.
 $(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/eco1/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/extract.tcl \
+	@$(STAMP) $@ $< $(FLOW_DIR)/eco1/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
 	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
 	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco/inputs.sha256
-	$(call STAGE_RUN,eco) INPUT_DB=$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2 THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl
+	$(call ECO_RUN,eco,$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb
 	$(KLAYOUT) -b -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/eco/$(DESIGN_TOP).def -rd out_gds=$@ \

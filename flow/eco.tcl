@@ -15,20 +15,23 @@ if {$pass ni {1 2}} {
   puts "eco: ERROR ECO_PASS is '$pass', not 1 or 2"
   exit 1
 }
-foreach {corner name} {ss SS ff FF} {
-  if {$pass == 1} {
-    set spef $::env(ECO_SPEF_DIR)/$name.spef
-  } else {
-    set spef $::env(ECO_SPEF)
+set resume [info exists ::env(ECO_RESUME)]
+if {!$resume} {
+  foreach {corner name} {ss SS ff FF} {
+    if {$pass == 1} {
+      set spef $::env(ECO_SPEF_DIR)/$name.spef
+    } else {
+      set spef $::env(ECO_SPEF)
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  regexp {Found (\d+) unannotated drivers} $text -> unannotated
+  puts "eco: pass $pass, $unannotated drivers without parasitics"
 }
-sta::redirect_string_begin
-report_parasitic_annotation
-set text [sta::redirect_string_end]
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
-puts "eco: pass $pass, $unannotated drivers without parasitics"
 
 # FIGURES
 # Worst setup and hold slack, failing hold endpoints and pins over the slew
@@ -64,6 +67,19 @@ proc timing_figures {} {
       [worst_slack max $corner] [worst_slack min $corner] [failing_endpoints min $corner] [slew_violations $corner]]
   }
   return $lines
+}
+
+# RESUMED ROUTE
+# A detailed route that stopped with DRT-1231 goes on in a new session, from
+# the database and counts that the stopped session left (flow/eco_route.tcl).
+# Started again within one session, the router kept its first view of the
+# design and left 1,177 violations, mostly shorts on the new nets (run
+# full-11's first pass).
+if {$resume} {
+  source $::env(STAGE_DIR)/resume.tcl
+  hold_clock_cells
+  source flow/eco_route.tcl
+  exit
 }
 
 set figures_before [timing_figures]
@@ -342,77 +358,7 @@ check_clock_cells eco
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).groute.odb
 
-# DETAILED ROUTE
-# An untouched net can end on a pin that has lost its access point in the
-# new placement, and the router then stops with DRT-1231 naming that pin.
-# Such nets lose their wires too, and the route is started again.
 set route_start [clock seconds]
 set attempts 0
 set untouched 0
-while 1 {
-  set log $::env(STAGE_DIR)/detailed_route_$attempts.log
-  utl::teeFileBegin $log
-  set failed [catch {
-    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -save_guide_updates -verbose 1 \
-      -droute_end_iter $::env(ROUTE_END_ITERATIONS)
-  } message]
-  utl::teeFileEnd
-  if {!$failed} break
-  incr attempts
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 3} {
-    puts "eco: ERROR detailed route stopped ($message)"
-    exit 1
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts "eco: ERROR no net found for pin $pin"
-      exit 1
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr untouched
-      puts "eco: wires of [[$iterm getNet] getName] removed for pin $pin"
-    }
-  }
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set violations 0
-if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
-  set violations [regexp -all {violation type} [exec cat $::env(STAGE_DIR)/drc.rpt]]
-}
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-connect_supplies
-check_placement -verbose
-puts "eco: [rename_nets_apart] nets renamed apart from instances"
-check_clock_cells eco
-
-# ECO DATABASE AND DEF
-write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.odb
-write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
-write_verilog $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.v
-file delete $::env(STAGE_DIR)/$::env(DESIGN_TOP).groute.odb
-
-# REPORTS ON EXTRACTED PARASITICS
-extract_and_annotate $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
-set figures_after [timing_figures]
-set report [open $::env(STAGE_DIR)/eco.rpt w]
-puts $report "cells added $added (hold buffers $added_hold), removed $removed, resized $resized, moved $moved"
-puts $report "nets rerouted [expr {$destroyed + $untouched + $new_nets}] ($destroyed changed, $untouched for DRT-1231 in $attempts restarts, $new_nets new)"
-puts $report [format "detailed route %.1f min, %d violations" $route_minutes $violations]
-puts $report [format "stage %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-puts $report [expr {$pass == 1 ? "before, sign-off parasitics:" : "before, first pass extraction:"}]
-puts $report [join $figures_before \n]
-puts $report "after, flow extraction:"
-puts $report [join $figures_after \n]
-close $report
-puts [read [open $::env(STAGE_DIR)/eco.rpt]]
-source flow/report.tcl
-source flow/corners.tcl
-source flow/clock_report.tcl
-report_clock_tree $::env(STAGE_DIR)/clock_tree.rpt
+source flow/eco_route.tcl
