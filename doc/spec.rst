@@ -1093,6 +1093,12 @@ cts-1).
 - Each macro clock pin (25 fF) has a tree buffer of its own beside the pin
   on the first level above the leaf drivers, so it is clocked when the leaf
   drivers are, one leaf stage ahead of the flops: this is the early tap.
+- The buffers are sized by level for power. Leaf buffers and level 1 are
+  BUFx6f, level 2 is BUFx12f, and the levels above, the port buffer and
+  each macro pin's buffer are BUFx16f, all SLVT. The gate copies are ICGx4.
+  Against BUFx16f and BUFx12 throughout, this took 2.8 mW off the standard
+  cells under the workload, with the latest insertion within 2 ps (runs
+  power-1 and full-11).
 - ``clk_fab`` gets delay buffers at its root while ``clk_core``'s mean flop
   arrival is 35 ps or more later than its own at the tree stage. The
   placement estimate reads the large ``clk_core`` tree late against its

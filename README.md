@@ -53,6 +53,7 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
 | Static IR drop | <= 3% per rail | 1.46% (10.2 mV), worst rail | full-9 two-pass ECO sign-off |
 | Power | recorded | 136.14 mW in the sign-off workload | full-9 two-pass ECO sign-off |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.06 mW with the smaller tree buffers; release 1.0: 23.86 mW | full-11 sign-off (commit b20fc16), `runs/full-11.rst` |
 | Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
@@ -185,9 +186,21 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
+- Release 1.1 (standard-cell power) is not made yet. Run full-11, the
+  smaller tree buffers from an empty build folder, meets the power goal
+  (21.06 mW) and every other sign-off check but setup, which it misses by
+  2.3 ps at SS on two clock-gate enables. The cause was the ECO's first
+  pass, whose route restart within one session left 1,177 violations and a
+  broken extraction for the second pass to repair on. The flow now restarts
+  such a route in a new session (commit 4ac44b3), and run full-12 reruns
+  both ECO passes on full-11's final database (`runs/full-11.rst`). The
+  rows `rebuilt` and `record` in `signoff/pending` stand for the views and
+  the record of the run that signs off.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
-  of that; the cause is not found.
+  of that; the cause is not found. The wires keep their length (51,126 to
+  51,320 um, 1,590 nets exactly), so the clock wire's power is set by the
+  clock-routing stage (`runs/power-1.rst`).
 - The placed cell count is above the planned 48,000; the specification
   gives the count by unit (Cell count by unit).
 - Two mutants survive (28 of 30 caught, 20 of 20 in control logic): a lost
