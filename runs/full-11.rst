@@ -148,6 +148,13 @@ The saving is where run power-1 put it. Level 1 keeps 0.2 mW of its old
 power in the 32 BUFx16f at the macro clock pins, and the gate copies take
 0.09 mW more from the slower edge of their level-1 drivers.
 
+.. figure:: full-11-units.png
+
+   The ECO database of run full-11 (``make image-units
+   UNITS_DB=build/flow/eco/hxe.eco.odb``, reduced to 640 pixels and 64
+   colours with ImageMagick): macros by memory, standard cells by unit. The
+   placement is release 1.0's, since the stages before the trees are.
+
 Not checked
 -----------
 
