@@ -419,3 +419,25 @@ modes; its DRC column is the router's and sign-off's count.
      - 72,868 standard cells
      - 12,642 (standard cells)
      - `Release 1.0 <release-1.rst>`_
+   * - power-1
+     - 1b57c89 (commit 5c727f6)
+     - tree buffers resized in place on release 1.0's routed database, timed at SS and FF on sign-off's parasitics and read with its workload activity at TT (make power-estimate): c7 (BUFx6f level 1 and leaves, BUFx12f level 2) 20.75 against 23.75 mW, latest insertion 288.9 ps, skew 63.0 / 66.9 / 41.9 ps
+     - setup +14.4 at SS (estimate)
+     - not read
+     - +4.9 at FF (estimate)
+     - not routed again
+     - not routed again
+     - 72,868 standard cells
+     - not read
+     - `Tree buffer sizes <power-1.rst>`_
+   * - full-11
+     - 1b57c89 (commit b20fc16)
+     - clean clone, empty build folder and HOME, make signoff: standard cells 21.06 mW (goal 21.4); clock-tree check passes; sign-off misses setup (ECO first pass left 1,177 route violations in its same-session restart)
+     - -2.3 at SS (func, 2 endpoints)
+     - -0.004
+     - +4.5 at FF (flow extraction)
+     - 0
+     - 0 (router, second ECO pass); sign-off's routing, DRC and LVS pass
+     - 73,037 standard cells
+     - 12,581.1 (standard cells)
+     - `Eleventh full run <full-11.rst>`_
