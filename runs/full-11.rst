@@ -117,11 +117,27 @@ Clock tree and sign-off
      - 72,868, 12,642.5 um2
      - 73,037, 12,581.1 um2
 
-The sign-off run at b20fc16 fails setup by 2.3 ps and was expected to fail
-rebuilt and record, whose pending rows the commit carries::
+The sign-off run at b20fc16 (05:02 to 05:41) fails setup by 2.3 ps, and
+rebuilt and record are open on the pending rows that the commit carries::
 
     FAIL  slack        35 of 36 items passed, 307 s
             fail setup/func/SS: -0.00226 ns (at least 0), rx_enable/QN to u_halo.g_bank[1].g_slot[1].u_slot_gate.u_icg_clone_3/ENA; 2 of 43130 endpoints miss, by 0.004357 ns in all
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL hxe (not signed off): 28 passed; failed: slack; open: rebuilt, record; not applicable: frozen, antenna, levels
+
+Every other check passes, DRC, LVS, routing, IR drop (1.45%), gate-level
+simulation and mutants among them. Slack by corner (ps):
+
+=========  ===============  ===============  ===============
+mode       SS setup / hold  TT setup / hold  FF setup / hold
+=========  ===============  ===============  ===============
+func       -2.3 / +19.5     +185.4 / +9.4    +252.5 / +1.7
+shift      +624.2 / +19.5   +744.8 / +9.4    +811.2 / +1.7
+=========  ===============  ===============  ===============
+
+Release 1.0 read +12.4 / +25.3, +188.0 / +14.7 and +247.4 / +7.4 in
+func. Total power is 133.33 mW (136.14), clock power 8.27 mW (11.05),
+1,108,758 um of wire (1,114,220).
 
 Its power table (``power/instances.tsv``, the workload at TT) gives 21.06
 mW in the standard cells, against 23.86 mW in release 1.0, so the goal of
