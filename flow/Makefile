@@ -211,15 +211,27 @@ $(FLOW_DIR)/eco1/inputs.sha256: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(ECO_
 $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
 	$(call ECO_RUN,eco1,$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1)
 
-# Second pass (eco), on the first pass's routed database with its
-# extraction; its database is the one signed off.
-$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/eco1/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
-	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
-	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+# Second pass (eco2), on the first pass's routed database with its
+# extraction, and a third (eco) in the same way on the second's; the third's
+# database is the one signed off. The second pass repairs on the first
+# pass's parasitics, and the nets that it changes are timed on wire-load
+# models until they are routed (EST-0027): run full-11 read +18.1 ps after
+# its setup repair and -2.3 ps once routed, on two clock-gate enables.
+ECO_LATE_STAMP = @$(STAMP) $@ $< $(FLOW_DIR)/$(1)/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
+  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
+  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+
+$(FLOW_DIR)/eco2/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
+	$(call ECO_LATE_STAMP,eco1)
+
+$(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco2/inputs.sha256
+	$(call ECO_RUN,eco2,$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2)
+
+$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb FORCE
+	$(call ECO_LATE_STAMP,eco2)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco/inputs.sha256
-	$(call ECO_RUN,eco,$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2)
+	$(call ECO_RUN,eco,$(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco2/$(DESIGN_TOP).spef ECO_PASS=2)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb
 	$(KLAYOUT) -b -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/eco/$(DESIGN_TOP).def -rd out_gds=$@ \
@@ -237,7 +249,7 @@ ci-flow: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
 	  $(FLOW_DIR)/gplace $(FLOW_DIR)/stitch $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts \
-	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco $(FLOW_DIR)/ci
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb
