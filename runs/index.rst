@@ -441,3 +441,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 73,037 standard cells
      - 12,581.1 (standard cells)
      - `Eleventh full run <full-11.rst>`_
+   * - full-12
+     - 1b57c89 (commits 4ac44b3 and eb7c024)
+     - the ECO again on full-11's final database: route restart in a new session (first pass 0 violations, -42.0 ps), second pass -2.3 ps, third pass one pin swap read as +18.2 ps, no net changed, -5.3 ps
+     - -5.3 at SS (flow extraction)
+     - not read
+     - +4.5 at FF (flow extraction)
+     - not routed again
+     - 0 (router, every pass)
+     - 73,037 standard cells
+     - not read
+     - `Twelfth full run <full-12.rst>`_

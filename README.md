@@ -189,13 +189,14 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 - Release 1.1 (standard-cell power) is not made yet. Run full-11, the
   smaller tree buffers from an empty build folder, meets the power goal
   (21.06 mW) and every other sign-off check but setup, which it misses by
-  2.3 ps at SS on two clock-gate enables. The cause was the ECO's first
-  pass, whose route restart within one session left 1,177 violations and a
-  broken extraction for the second pass to repair on. The flow now restarts
-  such a route in a new session (commit 4ac44b3), and run full-12 reruns
-  both ECO passes on full-11's final database (`runs/full-11.rst`). The
-  rows `rebuilt` and `record` in `signoff/pending` stand for the views and
-  the record of the run that signs off.
+  2.3 ps at SS on two clock-gate enables (row `slack`). Run full-12 ran the
+  ECO again on its final database with the route restart in a new session
+  (commit 4ac44b3) and a third pass (eb7c024): the first pass now routes
+  clean, but the later passes time the nets they change on wire-load
+  models, take a pin swap for 20 ps, and leave the miss (-5.3 ps after the
+  third pass). Leaving pin swaps out of the ECO's setup repair is the next
+  change (`runs/full-12.rst`). The rows `rebuilt` and `record` stand for
+  the views and the record of the run that signs off.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found. The wires keep their length (51,126 to
