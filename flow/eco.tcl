@@ -284,9 +284,13 @@ if {$pass == 1} {
 }
 # Setup left short at global route (run full-6: -32.3 ps, the reset into the
 # halo slot-gate enables) is repaired here on extracted parasitics, bounded
-# in iterations, before hold takes its share.
+# in iterations, before hold takes its share. Pin swaps are left out: a net
+# that one changes loses its extracted parasitics and is timed on wire-load
+# models (EST-0027), and in run full-12 a single swap read -2.3 ps as +18.2
+# ps, so the pass changed nothing and the miss stayed.
 repair_vt $::env(SETUP_REPAIR_VT)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+  -skip_pin_swap
 repair_vt $::env(REPAIR_VT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 

@@ -71,11 +71,17 @@ so the swap did not reach the database's connectivity either, and the
 pass ended where it began.
 
 The next change (flow/eco.tcl, ``-skip_pin_swap`` in the ECO's setup
-repair) was tried in a scratch run of the third pass on the same ``eco2``
-database: the repair then chose one Vt swap on the shared path. Its routed
-result is given below if it ended before this record was committed.
+repair, commit after this record) was tried in a scratch run of the third
+pass on the same ``eco2`` database, outside the stamps: the repair then
+chose one Vt swap on the cell that the nine paths share and read +17.9 ps.
+A Vt swap keeps the footprint and the pins, so the extracted parasitics
+stay valid. Its routed and extracted result was not in when this record
+was committed, so the change is not proven.
 
-Sign-off of this run had not ended when this record was committed.
+The views of the third pass's database were written with the early views
+of release 1.0.1, and ``make check-views`` passes them in both modes at SS
+and FF, min and max; ``make check-views-bad`` still fails on its bad
+inputs. Sign-off of this run had not ended when this record was committed.
 
 Not checked
 -----------
