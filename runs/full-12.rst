@@ -81,7 +81,11 @@ was committed, so the change is not proven.
 The views of the third pass's database were written with the early views
 of release 1.0.1, and ``make check-views`` passes them in both modes at SS
 and FF, min and max; ``make check-views-bad`` still fails on its bad
-inputs. Sign-off of this run had not ended when this record was committed.
+inputs. Sign-off's slack check on the third pass's database, at eb7c024
+(the rest of that run had not ended when this record was committed)::
+
+    FAIL  slack        35 of 36 items passed, 204 s
+            fail setup/func/SS: -0.005315 ns (at least 0), rx_enable/QN to u_halo.g_bank[1].g_slot[1].u_slot_gate.u_icg_clone_3/ENA; 5 of 43130 endpoints miss, by 0.01303 ns in all
 
 Not checked
 -----------
