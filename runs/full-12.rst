@@ -75,8 +75,17 @@ repair, commit after this record) was tried in a scratch run of the third
 pass on the same ``eco2`` database, outside the stamps: the repair then
 chose one Vt swap on the cell that the nine paths share and read +17.9 ps.
 A Vt swap keeps the footprint and the pins, so the extracted parasitics
-stay valid. Its routed and extracted result was not in when this record
-was committed, so the change is not proven.
+stay valid, and the routed result agrees with the estimate::
+
+    cells added 0 (hold buffers 0), removed 0, resized 1, moved 0
+    detailed route 24.5 min, 0 violations
+    after, flow extraction:
+    ss setup 17.9 ps hold 30.5 ps failing hold endpoints 0 slew violations 0
+    ff setup 249.8 ps hold 4.5 ps failing hold endpoints 0 slew violations 0
+
+That scratch database was not signed off, views were not written from it,
+and the change has not yet run through the stamped flow. Since it changes
+flow/eco.tcl, all three ECO passes will run again.
 
 The views of the third pass's database were written with the early views
 of release 1.0.1, and ``make check-views`` passes them in both modes at SS

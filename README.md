@@ -194,8 +194,10 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   (commit 4ac44b3) and a third pass (eb7c024): the first pass now routes
   clean, but the later passes time the nets they change on wire-load
   models, take a pin swap for 20 ps, and leave the miss (-5.3 ps after the
-  third pass). Leaving pin swaps out of the ECO's setup repair is the next
-  change (`runs/full-12.rst`). The rows `rebuilt` and `record` stand for
+  third pass). With pin swaps left out of the ECO's setup repair (commit
+  2e4274b), a scratch third pass on the same database chose one Vt swap and
+  read +17.9 ps at SS once routed and extracted; that change has not run
+  through the stamped flow or sign-off yet (`runs/full-12.rst`). The rows `rebuilt` and `record` stand for
   the views and the record of the run that signs off.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
