@@ -46,8 +46,9 @@ clock-figures: $(CLOCK_FIGURES)
 $(CLOCK_FIGURES): $(LAYOUT_DB) scripts/clock_figures.tcl flow/extract.tcl flow/clock_report.tcl
 	INPUT_DB=$< FIGURES_OUT=$@ $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/clock_figures.log scripts/clock_figures.tcl
 
+# A miss passes only where signoff/pending has a clock_tree: row for it.
 check-clock-tree: $(CLOCK_FIGURES)
-	$(PYTHON) scripts/check_clock_tree.py $<
+	$(PYTHON) scripts/check_clock_tree.py $< --pending signoff/pending
 
 # The check must fail on a hand-written input that breaks every target.
 check-clock-tree-bad:
@@ -58,7 +59,13 @@ check-clock-tree-bad:
 	@for item in "FAIL clk_core skew" "FAIL clk_core insertion" "FAIL clk_core to clk_fab" "FAIL hold-buffer share" \
 	  "FAIL SLVT share" "FAIL clock-net drivers without extracted parasitics" "FAIL figure clk_lnk_skew_ps missing" "line not understood"; do \
 	  grep -q "$$item" build/check_clock_tree_bad.log || { echo "check-clock-tree-bad: FAIL no '$$item'"; exit 1; }; done
-	@echo "check-clock-tree-bad: PASS every broken target was caught"
+	@if $(PYTHON) scripts/check_clock_tree.py tests/clock/bad_figures.txt --pending tests/clock/bad_pending.txt \
+	  > build/check_clock_tree_pending.log 2>&1; then \
+	  cat build/check_clock_tree_pending.log; echo "check-clock-tree-bad: FAIL the check passed with one miss listed"; exit 1; fi
+	@cat build/check_clock_tree_pending.log
+	@for item in "LISTED clk_core skew" "FAIL clk_core insertion" "FAIL pending row clock_tree:clk_fab_skew lists no miss"; do \
+	  grep -q "$$item" build/check_clock_tree_pending.log || { echo "check-clock-tree-bad: FAIL no '$$item'"; exit 1; }; done
+	@echo "check-clock-tree-bad: PASS every broken target was caught, a listed miss was accepted and a stale row failed"
 
 # STANDARD-CELL POWER BY CELL CLASS AND UNIT
 # From a sign-off run's own power table (power-breakdown), or from POWER_DB
@@ -107,14 +114,13 @@ ci: check-cases fourstate fourstate-fault function check-clock-tree-bad check-sp
 
 # FULL SIGN-OFF
 # From an empty build folder to the ECO stage's GDS, then the project's own
-# checks, the hand-off views and the whole sign-off. A miss of the clock-tree
-# check is printed and listed in signoff/pending, and does not stop the
-# sign-off run that follows. A failing view or read-back of the views stops
-# it. The views are built before that run, which compares the committed LEF
-# and Liberty with them.
+# checks, the hand-off views and the whole sign-off. Each own check stops it
+# on a failure. The clock-tree check lets a miss through only where
+# signoff/pending has a clock_tree: row for it. The views are built before
+# the sign-off run, which compares the committed LEF and Liberty with them.
 signoff: eco fourstate fourstate-fault check-clock-tree-bad
 	$(MAKE) scan-shift scan-shift-fault SCAN_DATABASE=$(LAYOUT_DB)
-	-$(MAKE) check-clock-tree
+	$(MAKE) check-clock-tree
 	$(MAKE) views
 	$(MAKE) check-views check-views-bad
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/full

@@ -15,6 +15,11 @@ them to the targets of the specification (Clock tree and hold):
 Lines that start with # are comments. Every item prints PASS or FAIL. A missing key, a line that does not parse,
 a clock without flops or a figure that is not a number is a FAIL, never a
 pass. Exits 1 on any FAIL.
+
+With --pending, a target miss whose key (clock_tree:ITEM, ITEM as printed in
+brackets) has a row in that file is printed as listed and does not fail the
+check. A missing or unparsed figure can't be listed, and a row under which
+nothing fails is itself a FAIL.
 """
 import argparse
 import sys
@@ -40,6 +45,20 @@ def read_figures(path, failures):
     return figures
 
 
+def read_pending(path, failures):
+    listed = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        failures.append(f"cannot read {path}: {error}")
+        return listed
+    for line in lines:
+        parts = line.split(None, 1)
+        if parts and parts[0].startswith("clock_tree:"):
+            listed[parts[0][len("clock_tree:"):]] = parts[1].strip() if len(parts) > 1 else ""
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("figures")
@@ -48,10 +67,12 @@ def main():
     parser.add_argument("--core-fab-ps", type=float, default=40.0)
     parser.add_argument("--hold-share-pct", type=float, default=10.0)
     parser.add_argument("--slvt-share-pct", type=float, default=25.0)
+    parser.add_argument("--pending", help="pending list whose clock_tree: rows name accepted misses")
     args = parser.parse_args()
 
     failures = []
     figures = read_figures(args.figures, failures)
+    listed = read_pending(args.pending, failures) if args.pending else {}
     results = []
 
     def number(key):
@@ -64,50 +85,58 @@ def main():
             failures.append(f"figure {key} is not a number: {figures[key]!r}")
             return None
 
-    def judge(name, value, passed, limit):
+    def judge(item, name, value, passed, limit):
         if value is None:
-            results.append(("FAIL", name, "no figure"))
+            results.append(("FAIL", item, name, "no figure"))
+        elif passed:
+            results.append(("PASS", item, name, f"{value:.1f} ({limit})"))
+        elif item in listed:
+            results.append(("LISTED", item, name, f"{value:.1f} ({limit}), pending: {listed[item]}"))
         else:
-            results.append(("PASS" if passed else "FAIL", name, f"{value:.1f} ({limit})"))
+            results.append(("FAIL", item, name, f"{value:.1f} ({limit})"))
 
     for clock in CLOCKS:
         flops = number(f"{clock}_flops")
         if flops is not None and flops < 1:
             failures.append(f"{clock} has no flops")
         skew = number(f"{clock}_skew_ps")
-        judge(f"{clock} skew with macro clock pins, ps", skew,
+        judge(f"{clock}_skew", f"{clock} skew with macro clock pins, ps", skew,
               skew is not None and skew <= args.skew_ps, f"at most {args.skew_ps:g}")
         insertion = number(f"{clock}_insertion_max_ps")
-        judge(f"{clock} insertion, ps", insertion,
+        judge(f"{clock}_insertion", f"{clock} insertion, ps", insertion,
               insertion is not None and insertion <= args.insertion_ps, f"at most {args.insertion_ps:g}")
 
     core = number("clk_core_flop_mean_ps")
     fab = number("clk_fab_flop_mean_ps")
     difference = None if core is None or fab is None else abs(core - fab)
-    judge("clk_core to clk_fab mean insertion difference, ps", difference,
+    judge("core_fab_match", "clk_core to clk_fab mean insertion difference, ps", difference,
           difference is not None and difference <= args.core_fab_ps, f"at most {args.core_fab_ps:g}")
 
     area = number("standard_cell_area_um2")
     hold = number("hold_buffer_area_um2")
     share = None if not area or hold is None else 100.0 * hold / area
-    judge("hold-buffer share of standard-cell area, %", share,
+    judge("hold_buffer_share", "hold-buffer share of standard-cell area, %", share,
           share is not None and share < args.hold_share_pct, f"under {args.hold_share_pct:g}")
 
     cells = number("standard_cells")
     slvt = number("slvt_cells")
     share = None if not cells or slvt is None else 100.0 * slvt / cells
-    judge("SLVT share of standard cells, %", share,
+    judge("slvt_share", "SLVT share of standard cells, %", share,
           share is not None and share <= args.slvt_share_pct, f"at most {args.slvt_share_pct:g}")
 
     unannotated = number("unannotated_clock_drivers")
-    judge("clock-net drivers without extracted parasitics", unannotated,
+    judge("clock_parasitics", "clock-net drivers without extracted parasitics", unannotated,
           unannotated is not None and unannotated == 0, "none")
 
-    for verdict, name, detail in results:
-        print(f"check_clock_tree: {verdict} {name}: {detail}")
+    missed = {item for verdict, item, _, _ in results if verdict in ("FAIL", "LISTED")}
+    for item in listed:
+        if item not in missed:
+            failures.append(f"pending row clock_tree:{item} lists no miss")
+    for verdict, item, name, detail in results:
+        print(f"check_clock_tree: {verdict} {name} [{item}]: {detail}")
     for failure in failures:
         print(f"check_clock_tree: FAIL {failure}")
-    failed = failures or any(verdict == "FAIL" for verdict, _, _ in results)
+    failed = failures or any(verdict == "FAIL" for verdict, _, _, _ in results)
     print(f"check_clock_tree: {'FAIL' if failed else 'PASS'} {args.figures}")
     return 1 if failed else 0
 

@@ -67,7 +67,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: case check, bench, coverage and mutants, the clock-tree check on its bad input, flow through global placement with its checks, and `signoff --early` |
-| `make signoff` | from an empty build folder to the ECO stage's GDS, then the scan-shift simulation, the clock-tree check, the hand-off views and their check on the ECO database, and `signoff run signoff/hxe.toml` in full (both modes, every corner, all checks) into `build/signoff-runs/full`; started early in a session, outside CI |
+| `make signoff` | from an empty build folder to the ECO stage's GDS, then the scan-shift simulation, the clock-tree check (which stops it on a miss that has no `clock_tree:` row in `signoff/pending`), the hand-off views and their check on the ECO database, and `signoff run signoff/hxe.toml` in full (both modes, every corner, all checks) into `build/signoff-runs/full`; started early in a session, outside CI |
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
@@ -189,12 +189,12 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 - Release 1.1 (standard-cell power) is not made yet. Run full-11, the
   smaller tree buffers from an empty build folder, meets the power goal
   (21.06 mW) and every other sign-off check but setup, which it misses by
-  2.3 ps at SS on two clock-gate enables (row `slack`). Run full-12 ran the
+  2.3 ps at SS on two clock-gate enables. Run full-12 ran the
   ECO again on its final database with the route restart in a new session
   (commit 4ac44b3) and a third pass (eb7c024): the first pass now routes
   clean, but the later passes time the nets they change on wire-load
   models, take a pin swap for 20 ps, and leave the miss (-5.3 ps after the
-  third pass). With pin swaps left out of the ECO's setup repair (commit
+  third pass, row `slack:setup/func/SS`). With pin swaps left out of the ECO's setup repair (commit
   2e4274b), a scratch third pass on the same database chose one Vt swap and
   read +17.9 ps at SS once routed and extracted; that change has not run
   through the stamped flow or sign-off yet (`runs/full-12.rst`). The rows `rebuilt` and `record` stand for
