@@ -48,7 +48,6 @@ module hxe_unpacker (
   logic       cut;
   logic       row_take;
   logic [2:0] row_count;
-  logic       lookup_busy;
   logic       error_pending;
   logic [1:0] errors_now;
   logic [1:0] errors_total;
@@ -56,12 +55,12 @@ module hxe_unpacker (
   assign header_rows = flit_data[11:8];
   assign header_good = (flit_data[7:0] == 8'h01) & (header_rows != 4'd0) & ~header_rows[3];
 
-  // A start of packet inside a packet waits until the rows ahead of it have
-  // drained and the lookups of the cut packet are done, and then discards their
-  // leftover results.
+  // A start of packet inside a packet waits only for the rows ahead of it to
+  // leave the row queue, so that every whole row of the cut packet is written.
+  // The cut packet's remaining lookups and results are dropped as it is taken.
   always_comb begin
     if (flit_sop) begin
-      flit_ready = header_free & (~in_packet | ((row_count == 3'd0) & ~lookup_busy));
+      flit_ready = in_packet ? (row_count == 3'd0) : header_free;
     end else begin
       flit_ready = ~in_packet | (row_count != 3'(ROW_SLOTS));
     end
@@ -124,7 +123,6 @@ module hxe_unpacker (
   logic         l2_valid;
 
   assign header_free = lookups_left == 3'd0;
-  assign lookup_busy = l1_valid | l2_valid;
 
   assign lookups_in_flight = result_count + {3'd0, l1_valid} + {3'd0, l2_valid};
   assign lookup_room       = ~map_wr_valid & (lookups_in_flight < 4'(RESULT_SLOTS));
@@ -132,15 +130,15 @@ module hxe_unpacker (
   // The first ID is looked up straight from the flit, a cycle ahead of the
   // header register, to keep row 0 within the receive latency.
   assign issue_from_flit     = header_take & header_good & lookup_room;
-  assign issue_from_register = ~header_free & lookup_room & ~flush;
+  assign issue_from_register = ~header_free & lookup_room & ~flush & ~header_take;
   assign issue               = issue_from_flit | issue_from_register;
   assign header_load         = (header_take & header_good) | issue_from_register;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       lookups_left <= '0;
-    end else if (header_take & header_good) begin
-      lookups_left <= header_rows[2:0] - {2'd0, issue_from_flit};
+    end else if (header_take) begin
+      lookups_left <= header_good ? header_rows[2:0] - {2'd0, issue_from_flit} : 3'd0;
     end else if (issue_from_register) begin
       lookups_left <= lookups_left - 3'd1;
     end
@@ -204,7 +202,7 @@ module hxe_unpacker (
       l2_valid <= 1'b0;
     end else begin
       l1_valid <= issue;
-      l2_valid <= l1_valid;
+      l2_valid <= l1_valid & ~cut;
     end
   end
 
