@@ -126,10 +126,15 @@ module hxe_fab_if (
   logic offer_taken;
   logic out_clock;
 
-  assign out_take = offer_valid && (!fab_out_valid || fab_out_ready) && !core_rst && !fab_rst_c;
+  logic out_rst;
+
+  // Every reset that clears the valid also closes the data gate, so the data
+  // never moves while the valid is held low.
+  assign out_rst = fab_side_rst || core_rst || fab_rst_c;
+  assign out_take = offer_valid && (!fab_out_valid || fab_out_ready) && !out_rst;
 
   always_ff @(posedge clk_fab) begin
-    if (fab_side_rst || core_rst || fab_rst_c) begin
+    if (out_rst) begin
       fab_out_valid <= 1'b0;
       offer_taken <= 1'b0;
     end else begin
