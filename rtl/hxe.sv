@@ -112,6 +112,7 @@ module hxe #(
   logic         status_last;
   logic [63:0]  status_data;
   logic         status_ready;
+  logic         status_taken;
 
   hxe_fab_if u_fab_if (
     .clk_core        (clk_core),
@@ -149,7 +150,8 @@ module hxe #(
     .status_valid    (status_valid),
     .status_last     (status_last),
     .status_data     (status_data),
-    .status_ready    (status_ready)
+    .status_ready    (status_ready),
+    .status_taken    (status_taken)
   );
 
   // CONFIGURATION AND STATUS
@@ -198,6 +200,7 @@ module hxe #(
     .status_last    (status_last),
     .status_data    (status_data),
     .status_ready   (status_ready),
+    .status_taken   (status_taken),
     .list_write     (list_write),
     .list_buffer    (list_buffer),
     .list_address   (list_address),

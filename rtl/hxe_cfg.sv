@@ -14,6 +14,7 @@ module hxe_cfg (
   output logic         status_last,
   output logic [63:0]  status_data,
   input  logic         status_ready,
+  input  logic         status_taken,
 
   output logic         list_write,
   output logic         list_buffer,
@@ -491,7 +492,9 @@ module hxe_cfg (
 
   // STATUS PACKETS
   // Requests and refusals queue up to four deep, and a batch completion has a
-  // flag of its own. A status packet cut by a fabric reset is sent again whole.
+  // flag of its own. A report leaves its queue only when the fabric takes the
+  // last beat of its packet. A fabric reset before that sends the packet again
+  // whole, so the completion flag is set again if the cut packet carried it.
   // The completion flag follows the registered event, so that its packet
   // already carries the new batch count.
   localparam int REPORT_DEPTH = 4;
@@ -504,18 +507,23 @@ module hxe_cfg (
   logic       report_pop;
   logic [9:0] report_new;
   logic       complete_pending;
-  logic       complete_pop;
   logic [2:0] status_beat;
+  logic       status_wait;            // last beat offered, not yet taken
   logic       from_complete;
   logic [1:0] reason;
   logic [7:0] refused_opcode;
-  logic       packet_done;
+  logic       packet_start;
+  logic       packet_offered;
+  logic       packet_cut;
 
   assign report_push = (refuse || do_status) && (report_count != 3'(REPORT_DEPTH));
   assign report_new = refuse ? {REASON_REFUSED, opcode} : {REASON_REQUEST, 8'd0};
-  assign packet_done = status_ready && (status_beat == 3'd4);
-  assign report_pop = packet_done && !from_complete;
-  assign complete_pop = packet_done && from_complete;
+  assign packet_start = status_ready && (status_beat == 3'd0) && !fab_rst_c;
+  assign packet_offered = status_ready && (status_beat == 3'd4);
+  assign report_pop = status_taken && status_wait && !from_complete;
+
+  // A take reported in the first cycle of a fabric reset was made before it
+  assign packet_cut = fab_rst_c && !(status_taken && status_wait);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -539,29 +547,32 @@ module hxe_cfg (
     end
   end
 
+  // A completion that arrives while its flag is in a packet sets it again
   always_ff @(posedge clk) begin
     if (core_rst) begin
       complete_pending <= 1'b0;
-    end else if (complete_event) begin
+    end else if (complete_event || (packet_cut && from_complete)) begin
       complete_pending <= 1'b1;
-    end else if (complete_pop) begin
+    end else if (packet_start) begin
       complete_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || fab_rst_c) begin
+    if (core_rst || fab_rst_c || (status_taken && status_wait)) begin
       status_beat <= 3'd0;
+      status_wait <= 1'b0;
       from_complete <= 1'b0;
     end else if (status_ready) begin
-      if (status_beat == 3'd0) begin
+      if (packet_start) begin
         from_complete <= complete_pending;
       end
       status_beat <= (status_beat == 3'd4) ? 3'd0 : status_beat + 3'd1;
+      status_wait <= packet_offered;
     end
   end
 
-  assign status_valid = (status_beat != 3'd0) || complete_pending || (report_count != 3'd0);
+  assign status_valid = (status_beat != 3'd0) || (!status_wait && (complete_pending || (report_count != 3'd0)));
   assign status_last = (status_beat == 3'd4);
   assign reason = complete_pending ? REASON_COMPLETE : report_entry[report_head][9:8];
   assign refused_opcode = complete_pending ? 8'd0 : report_entry[report_head][7:0];

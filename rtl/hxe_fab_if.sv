@@ -40,7 +40,8 @@ module hxe_fab_if (
   input  logic         status_valid,
   input  logic         status_last,
   input  logic [63:0]  status_data,
-  output logic         status_ready
+  output logic         status_ready,
+  output logic         status_taken
 );
 
   // FABRIC DOMAIN
@@ -127,6 +128,7 @@ module hxe_fab_if (
   logic out_clock;
 
   logic out_rst;
+  logic status_done;
 
   // Every reset that clears the valid also closes the data gate, so the data
   // never moves while the valid is held low.
@@ -137,9 +139,11 @@ module hxe_fab_if (
     if (out_rst) begin
       fab_out_valid <= 1'b0;
       offer_taken <= 1'b0;
+      status_done <= 1'b0;
     end else begin
       fab_out_valid <= out_take || (fab_out_valid && !fab_out_ready);
       offer_taken <= out_take;
+      status_done <= fab_out_valid && fab_out_ready && fab_out_type && fab_out_last;
     end
   end
 
@@ -225,6 +229,7 @@ module hxe_fab_if (
   logic offer_clock;
 
   assign offer_open = !fab_edge_next && (!offer_valid || offer_taken);
+  assign status_taken = !fab_edge_next && status_done;
   assign status_ready = offer_open && status_valid;
   assign request_ready = offer_open && !status_valid;
   assign offer_load = status_ready || (request_ready && request_valid);
