@@ -144,9 +144,12 @@ interrupted by another packet.
 
 On receive the block checks each header. A packet is malformed when its
 type is not ``8'h01``, its row count is 0 or above 7, or a flit with ``sop``
-set arrives before the packet's last flit. A malformed packet is dropped up to
-the next flit with ``sop`` set, and ``RX_ERRORS`` counts it once. A flit with
-``sop`` set that cuts a packet short is itself taken as a new header. After
+set arrives before the packet's last flit. ``RX_ERRORS`` counts a malformed
+packet once. A packet with a bad header is dropped up to the next flit with
+``sop`` set. Every row of a packet cut short that arrived whole before the
+cut is handled like a row of a well-formed packet (see `Receive operation`_),
+and a row cut between its two flits is not written. A flit with ``sop`` set
+that cuts a packet short is itself taken as a new header. After
 any flush of the receive FIFO, flits are dropped until one with ``sop`` set.
 The destination peer and source chip of a received header are not checked.
 

@@ -183,7 +183,8 @@ Resets. Inside the block they come about as follows.
   outbound offer and the tracker's request register. The tracker then walks
   its entries at one a cycle and counts every live one in ``FAB_DROPPED``,
   which marks the epoch broken. It starts its drain, and ``hxe_cfg`` waits for
-  ``fab_in_sop`` as above. The walker and dedup stage hold until the tracker
+  ``fab_in_sop`` as above and sends again, from beat 0, a status packet whose
+  last beat the fabric has not taken. The walker and dedup stage hold until the tracker
   takes entries again. No macro and no configuration register is touched.
 - ``rst_lnk_n`` clears the receive port registers and the link side of both
   FIFOs, and both FIFOs flush. On the transmit side the core reports the
@@ -368,7 +369,14 @@ Configuration beats never lower it.
 
 The outbound offer is a core register loaded at mid edges. Status beats win
 over read requests, so a status packet that has started stays whole.
-``fab_out_valid`` holds its beat until ``fab_out_ready``.
+``fab_out_valid`` holds its beat until ``fab_out_ready``. Every reset that
+clears ``fab_out_valid`` (``fab_rst_f``, ``core_rst_f``, ``fab_rst_c`` and
+``core_rst``) also holds off the clock gate of ``fab_out_data``, so the data
+moves only with a beat that raises the valid. The fabric register
+``status_done`` marks each take of a status packet's last beat. It has the
+reset of ``fab_out_valid``, so a take at an edge where the fabric side
+already sees a reset does not count, and the core reads it once as
+``status_taken``.
 
 cfg
 ~~~
@@ -391,8 +399,15 @@ packet:
 A start batch takes effect once the data beats queued ahead of it have been
 written, so a list loaded just before its start command is complete when the
 walker reads it. Up to four status requests and refusals wait for their
-status packets, and a batch completion has a flag of its own. A status packet
-cut by a fabric reset is sent again whole.
+status packets, and a batch completion has a flag of its own. A report stays
+at the head of its queue until ``status_taken`` shows that the fabric has
+taken the last beat of its packet. Once the last beat is offered, no other
+status packet starts until then, and read requests may use the port. A
+``fab_rst_c`` before the take restarts the packet from beat 0, so a status
+packet cut by a fabric reset after any number of beats is sent again whole.
+The completion flag is cleared when its packet starts and set again if that
+packet is cut, so a batch that completes while the packet is on its way gets
+a packet of its own. A core reset clears the queue and the flag.
 
 It owns the registers, counters and the status packet builder. The epoch is
 marked broken by a core reset, by a read counted in ``FAB_DROPPED``, by a
@@ -533,8 +548,11 @@ unpacker
 The unpacker takes one flit a cycle from the receive FIFO. After any flush it
 drops flits until one with start of packet. It checks each header, counts a
 malformed packet once in ``RX_ERRORS`` and drops it up to the next start of
-packet. A start of packet inside a packet cuts it, and the cut packet's
-queued rows and lookups are discarded.
+packet. A start of packet inside a packet cuts it. The new header waits only
+for the flits ahead of it to leave the row queue, so every row of the cut
+packet that arrived whole is written as usual. As the header is taken, the
+cut packet's remaining lookups, those in the lookup pipeline and their
+results are dropped.
 
 The ID lookup runs one ID a cycle from the header, ahead of the rows. The
 first ID goes to the mapping macros straight from the flit, a cycle before the
@@ -1381,6 +1399,36 @@ the unpacker's fire condition through the receive FIFO's flush (15 levels and
 +192.6 ps in that run, against 16 levels and +244.4 ps with the frozen RTL).
 No placement or routing has been run on the changed RTL, so the routed slack
 of these paths is not measured yet.
+
+Three later changes repair behaviour at the ports, each against a rule of
+"Bentbill-HXE interface" or of this specification that a port-level case
+broke. They were checked with the bench, coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason (the failing case)
+     - Commit
+   * - Status packets: a report, or the completion flag, is released when the
+       fabric takes the packet's last beat (``status_taken``), and a fabric
+       reset before that sends the packet again from beat 0 (see `cfg`_)
+     - a status packet cut by a fabric reset after three or four taken beats
+       was never sent again, because its report left the queue when the last
+       beat entered the outbound offer
+     - ``f459b43``
+   * - Unpacker: a header that cuts a packet waits only for the row queue and
+       drops the cut packet's remaining lookups (see `unpacker`_)
+     - after a header with six or seven IDs was cut at once, the next packet's
+       row became readable one cycle after the deadline of the aggregation
+       read port, because the cutting header waited for every remaining lookup
+     - ``5c474b8``
+   * - Outbound data gate (``out_take``) held off by ``fab_rst_f`` and
+       ``core_rst_f`` as well (see `fab_if`_)
+     - ``fab_out_data`` changed one ``clk_fab`` cycle before
+       ``fab_out_valid`` rose after a fabric or core reset, because the core
+       side of each reset is released about 3 ns before the fabric side
+     - ``392859f``
 
 Release 1.0
 -----------
