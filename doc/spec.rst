@@ -1386,6 +1386,10 @@ The synthesized netlist after each change, from ``make synth``:
      - 52,139
      - 19,430
      - 8,726.9 um2
+   * - port repairs (below)
+     - 52,066
+     - 19,432
+     - 8,733.1 um2
 
 The outline of `Outline`_ is unchanged, because the core height is rounded
 to whole rows and every standard-cell area from 8,683 to 9,333 um2 gives the
