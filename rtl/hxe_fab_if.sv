@@ -40,7 +40,8 @@ module hxe_fab_if (
   input  logic         status_valid,
   input  logic         status_last,
   input  logic [63:0]  status_data,
-  output logic         status_ready
+  output logic         status_ready,
+  output logic         status_taken
 );
 
   // FABRIC DOMAIN
@@ -126,15 +127,23 @@ module hxe_fab_if (
   logic offer_taken;
   logic out_clock;
 
-  assign out_take = offer_valid && (!fab_out_valid || fab_out_ready) && !core_rst && !fab_rst_c;
+  logic out_rst;
+  logic status_done;
+
+  // Every reset that clears the valid also closes the data gate, so the data
+  // never moves while the valid is held low.
+  assign out_rst = fab_side_rst || core_rst || fab_rst_c;
+  assign out_take = offer_valid && (!fab_out_valid || fab_out_ready) && !out_rst;
 
   always_ff @(posedge clk_fab) begin
-    if (fab_side_rst || core_rst || fab_rst_c) begin
+    if (out_rst) begin
       fab_out_valid <= 1'b0;
       offer_taken <= 1'b0;
+      status_done <= 1'b0;
     end else begin
       fab_out_valid <= out_take || (fab_out_valid && !fab_out_ready);
       offer_taken <= out_take;
+      status_done <= fab_out_valid && fab_out_ready && fab_out_type && fab_out_last;
     end
   end
 
@@ -220,6 +229,7 @@ module hxe_fab_if (
   logic offer_clock;
 
   assign offer_open = !fab_edge_next && (!offer_valid || offer_taken);
+  assign status_taken = !fab_edge_next && status_done;
   assign status_ready = offer_open && status_valid;
   assign request_ready = offer_open && !status_valid;
   assign offer_load = status_ready || (request_ready && request_valid);
