@@ -163,7 +163,9 @@ module hxe #(
   logic         epoch_clear;
   logic         clearing;
   logic         dedup_idle;
-  logic         tracker_idle;
+  logic         batch_parity;
+  logic [1:0]   reads_busy;
+  logic [1:0]   claims_busy;
   logic         packer_idle;
   logic         send_flush;
   logic [2:0]   chip_id;
@@ -208,7 +210,9 @@ module hxe #(
     .epoch_clear    (epoch_clear),
     .clearing       (clearing),
     .dedup_idle     (dedup_idle),
-    .tracker_idle   (tracker_idle),
+    .batch_parity   (batch_parity),
+    .reads_busy     (reads_busy),
+    .claims_busy    (claims_busy),
     .packer_idle    (packer_idle),
     .send_flush     (send_flush),
     .chip_id        (chip_id),
@@ -282,6 +286,7 @@ module hxe #(
   logic [12:0]  row_node;
   logic [7:0]   row_mask;
   logic [511:0] row_data;
+  logic         row_batch;
   logic         row_ready;
 
   hxe_tracker #(
@@ -295,6 +300,7 @@ module hxe #(
     .fetch_valid     (fetch_valid),
     .fetch_node      (fetch_node),
     .fetch_mask      (fetch_mask),
+    .fetch_batch     (batch_parity),
     .fetch_ready     (fetch_ready),
     .request_valid   (request_valid),
     .request_tag     (request_tag),
@@ -309,8 +315,9 @@ module hxe #(
     .row_node        (row_node),
     .row_mask        (row_mask),
     .row_data        (row_data),
+    .row_batch       (row_batch),
     .row_ready       (row_ready),
-    .tracker_idle    (tracker_idle),
+    .batch_busy      (reads_busy),
     .stale_return    (stale_return),
     .fab_dropped     (fab_dropped)
   );
@@ -330,6 +337,7 @@ module hxe #(
     .row_node    (row_node),
     .row_mask    (row_mask),
     .row_data    (row_data),
+    .row_batch   (row_batch),
     .row_ready   (row_ready),
     .send_flush  (send_flush),
     .chip_id     (chip_id),
@@ -340,6 +348,7 @@ module hxe #(
     .tx_wr_sop   (),
     .tx_wr_eop   (tx_wr_eop),
     .tx_wr_data  (tx_wr_data),
+    .claim_busy  (claims_busy),
     .packer_idle (packer_idle),
     .rows_sent   (rows_sent),
     .packet_sent (packet_sent),

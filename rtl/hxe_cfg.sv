@@ -27,7 +27,9 @@ module hxe_cfg (
   output logic         epoch_clear,
   input  logic         clearing,
   input  logic         dedup_idle,
-  input  logic         tracker_idle,
+  output logic         batch_parity,
+  input  logic [1:0]   reads_busy,
+  input  logic [1:0]   claims_busy,
   input  logic         packer_idle,
   output logic         send_flush,
 
@@ -78,6 +80,10 @@ module hxe_cfg (
   logic epoch_broken;
   logic batch_complete;
   logic writes_busy;
+  logic tail_pending;                 // a completed batch still has rows to place
+  logic tail_parity;
+  logic tail_settle;
+  logic tail_flush;
 
   // COMMAND FIELDS
   logic [7:0]  opcode;
@@ -119,17 +125,18 @@ module hxe_cfg (
   logic units_idle;
   logic engine_idle;
 
-  // The units hold work only while a batch runs, so the idle flag can be a
-  // cycle old here. It keeps the unit idle logic out of the decoder's paths.
+  // The idle flag can be a cycle old here, since a batch end keeps the tail
+  // pending until its rows are in the pack slots. It keeps the unit idle
+  // logic out of the decoder's paths.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       units_idle <= 1'b1;
     end else begin
-      units_idle <= dedup_idle && tracker_idle && packer_idle;
+      units_idle <= dedup_idle && (reads_busy == 2'b00) && packer_idle;
     end
   end
 
-  assign engine_idle = !batch_running && units_idle;
+  assign engine_idle = !batch_running && !tail_pending && units_idle;
 
   assign header_beat = config_valid && beat_sop;
   assign data_beat = config_valid && !beat_sop && !hunting && ((body == BODY_LIST) || (body == BODY_MAPPING));
@@ -378,32 +385,53 @@ module hxe_cfg (
   assign writes_busy = (queue_count != 3'd0) || list_write || map_wr_valid;
 
   // BATCH CONTROL
-  // A batch starts once the writes queued ahead of its command have landed
+  // A batch starts once the writes queued ahead of its command have landed,
+  // and completes once the tracker holds all its reads. Its last rows are
+  // then placed and sent while the next batch runs. Reads and rows carry the
+  // batch parity, so its short packets wait for exactly its own rows. The
+  // next batch completes only after that flush, which keeps two parities
+  // enough.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       batch_running <= 1'b0;
       batch_buffer <= 1'b0;
+      batch_parity <= 1'b0;
       start_pending <= 1'b0;
       walk_start <= 1'b0;
+      tail_pending <= 1'b0;
+      tail_parity <= 1'b0;
+      tail_settle <= 1'b0;
       send_flush <= 1'b0;
     end else begin
       walk_start <= start_pending && !writes_busy;
       if (do_start) begin
         batch_running <= 1'b1;
         batch_buffer <= argument_a[0];
+        batch_parity <= !batch_parity;
         start_pending <= 1'b1;
       end else if (!writes_busy) begin
         start_pending <= 1'b0;
       end
       if (batch_complete) begin
         batch_running <= 1'b0;
+        tail_parity <= batch_parity;
       end
-      send_flush <= batch_running && !start_pending && !walk_start && !walking && dedup_idle && tracker_idle;
+      if (batch_complete) begin
+        tail_pending <= 1'b1;
+      end else if (tail_flush) begin
+        tail_pending <= 1'b0;
+      end
+      tail_settle <= batch_complete;
+      send_flush <= tail_flush;
     end
   end
 
+  // The busy flags are registered, so one settling cycle lets them see the
+  // batch's last read.
+  assign tail_flush = tail_pending && !tail_settle && !reads_busy[tail_parity] && !claims_busy[tail_parity];
+
   assign walk_buffer = batch_buffer;
-  assign batch_complete = batch_running && !start_pending && !walk_start && !walking && dedup_idle && tracker_idle && packer_idle;
+  assign batch_complete = batch_running && !start_pending && !walk_start && !walking && dedup_idle && !tail_pending;
 
   // EPOCH
   always_ff @(posedge clk) begin

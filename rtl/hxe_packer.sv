@@ -8,6 +8,7 @@ module hxe_packer (
   input  logic [12:0]  row_node,
   input  logic [7:0]   row_mask,
   input  logic [511:0] row_data,
+  input  logic         row_batch,
   output logic         row_ready,
 
   input  logic         send_flush,
@@ -21,6 +22,7 @@ module hxe_packer (
   output logic         tx_wr_eop,
   output logic [255:0] tx_wr_data,
 
+  output logic [1:0]   claim_busy,
   output logic         packer_idle,
   output logic [2:0]   rows_sent,
   output logic         packet_sent,
@@ -112,6 +114,7 @@ module hxe_packer (
   logic [7:0]   claim_mask;
   logic [511:0] claim_row;
   logic [2:0]   claim_peer;
+  logic         claim_batch;
   logic [7:0]   claim_rest;
   logic         claim_write;
   logic         claim_clock;
@@ -146,6 +149,7 @@ module hxe_packer (
     if (claim_load) begin
       claim_node <= row_node;
       claim_mask <= row_mask;
+      claim_batch <= row_batch;
     end else if (claim_write) begin
       claim_mask <= claim_rest;
     end
@@ -160,6 +164,15 @@ module hxe_packer (
 
   always_ff @(posedge claim_clock) begin
     claim_row <= row_data;
+  end
+
+  // Registered with the tracker's batch flags, see there
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      claim_busy <= 2'b00;
+    end else begin
+      claim_busy <= {claim_valid && claim_batch, claim_valid && !claim_batch};
+    end
   end
 
   // PACK BUFFERS
@@ -285,14 +298,47 @@ module hxe_packer (
   // can have gained one row since, which the row count below picks up.
   logic [7:0] peer_full;
 
+  // FLUSH AT A BATCH END
+  // A flush marks every row that a peer holds at that moment, and the peer
+  // stays eligible until the packets started since have taken them all. Rows
+  // of a packet already being popped are not marked again.
+  logic [6:0] flush_left [PEERS];
+  logic [6:0] flush_base [PEERS];
+  logic [6:0] flush_next [PEERS];
+  logic [2:0] start_rows [PEERS];
+  logic [2:0] popping_left;
+
+  assign popping_left = prep_rows - prep_index;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      flush_base[p] = flush_left[p];
+      if (send_flush) begin
+        flush_base[p] = peer_count[p];
+        if (popping && (prep_peer == 3'(p))) begin
+          flush_base[p] = peer_count[p] - {4'd0, popping_left};
+        end
+      end
+      start_rows[p] = 3'd0;
+      if ((prep_state == PREP_IDLE) && any_eligible && (chosen_peer == 3'(p))) begin
+        start_rows[p] = peer_full[p] ? 3'(PACKET_ROWS) : peer_count[p][2:0];
+      end
+      flush_next[p] = (flush_base[p] > {4'd0, start_rows[p]}) ? flush_base[p] - {4'd0, start_rows[p]} : 7'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       eligible <= 8'd0;
       peer_full <= 8'd0;
+      for (int p = 0; p < PEERS; p++) begin
+        flush_left[p] <= 7'd0;
+      end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         peer_full[p] <= (peer_count[p] >= 7'(PACKET_ROWS));
-        eligible[p] <= (peer_count[p] >= 7'(PACKET_ROWS)) || (send_flush && (peer_count[p] != 7'd0));
+        eligible[p] <= (peer_count[p] >= 7'(PACKET_ROWS)) || ((flush_next[p] != 7'd0) && (peer_count[p] != 7'd0));
+        flush_left[p] <= flush_next[p];
       end
     end
   end

@@ -12,6 +12,7 @@ module hxe_tracker #(
   input  logic         fetch_valid,
   input  logic [12:0]  fetch_node,
   input  logic [7:0]   fetch_mask,
+  input  logic         fetch_batch,
   output logic         fetch_ready,
 
   output logic         request_valid,
@@ -29,9 +30,10 @@ module hxe_tracker #(
   output logic [12:0]  row_node,
   output logic [7:0]   row_mask,
   output logic [511:0] row_data,
+  output logic         row_batch,
   input  logic         row_ready,
 
-  output logic         tracker_idle,
+  output logic [1:0]   batch_busy,
   output logic         stale_return,
   output logic         fab_dropped
 );
@@ -43,7 +45,7 @@ module hxe_tracker #(
 
   // ENTRIES
   logic [ENTRIES-1:0] live;
-  logic [20:0]        entry_fields [ENTRIES];  // {mask, node}
+  logic [21:0]        entry_fields [ENTRIES];  // {batch, mask, node}
 
   // ALLOCATION
   logic       free_ok;
@@ -121,7 +123,7 @@ module hxe_tracker #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        load;
     logic        entry_clock;
-    logic [20:0] stored;
+    logic [21:0] stored;
 
     assign load = allocate && (free_tag == 7'(i));
 
@@ -133,7 +135,7 @@ module hxe_tracker #(
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= {fetch_mask, fetch_node};
+      stored <= {fetch_batch, fetch_mask, fetch_node};
     end
 
     assign entry_fields[i] = stored;
@@ -243,9 +245,9 @@ module hxe_tracker #(
 
   // RETURN MATCH
   logic        match_valid;
-  logic [20:0] match_fields;
+  logic [21:0] match_fields;
   logic        tag_live;
-  logic [20:0] tag_fields;
+  logic [21:0] tag_fields;
   logic        return_hit;
 
   always_comb begin
@@ -253,7 +255,7 @@ module hxe_tracker #(
     tag_fields = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       tag_live = tag_live | (live[i] && (beat_tag == 7'(i)));
-      tag_fields = tag_fields | (entry_fields[i] & {21{beat_tag == 7'(i)}});
+      tag_fields = tag_fields | (entry_fields[i] & {22{beat_tag == 7'(i)}});
     end
   end
 
@@ -301,7 +303,7 @@ module hxe_tracker #(
   // SKID QUEUE
   // The row data is still held by the fabric capture register when the match
   // stage pushes, so the row goes straight from there into the queue.
-  logic [532:0] queue_entry [QUEUE_DEPTH];
+  logic [533:0] queue_entry [QUEUE_DEPTH];
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
@@ -330,7 +332,7 @@ module hxe_tracker #(
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic         load;
     logic         entry_clock;
-    logic [532:0] stored;
+    logic [533:0] stored;
 
     assign load = queue_push && (queue_tail == 2'(i));
 
@@ -351,10 +353,47 @@ module hxe_tracker #(
   assign row_valid = (queue_count != 3'd0);
   assign row_node = queue_entry[queue_head][12:0];
   assign row_mask = queue_entry[queue_head][20:13];
-  assign row_data = queue_entry[queue_head][532:21];
+  assign row_batch = queue_entry[queue_head][21];
+  assign row_data = queue_entry[queue_head][533:22];
   assign return_count = queue_count;
 
-  assign tracker_idle = (live == '0) && !queue_push && (queue_count == 3'd0);
+  // BATCH TAIL
+  // A batch's rows are still in the tracker while one of its reads is live or
+  // one of its returns is in the match stage or the skid queue. The flag is
+  // registered in the same cycle as the packer's claim flag, so a row moving
+  // between the two is seen in exactly one of them.
+  logic [1:0] live_batch;
+  logic [1:0] queued_batch;
+  logic [1:0] queue_offset [QUEUE_DEPTH];
+
+  always_comb begin
+    live_batch = 2'b00;
+    for (int i = 0; i < ENTRIES; i++) begin
+      live_batch[1] = live_batch[1] | (live[i] && entry_fields[i][21]);
+      live_batch[0] = live_batch[0] | (live[i] && !entry_fields[i][21]);
+    end
+  end
+
+  always_comb begin
+    queued_batch = 2'b00;
+    queued_batch[1] = match_valid && match_fields[21];
+    queued_batch[0] = match_valid && !match_fields[21];
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_offset[i] = 2'(i) - queue_head;
+      if ({1'b0, queue_offset[i]} < queue_count) begin
+        queued_batch[1] = queued_batch[1] | queue_entry[i][21];
+        queued_batch[0] = queued_batch[0] | !queue_entry[i][21];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      batch_busy <= 2'b00;
+    end else begin
+      batch_busy <= live_batch | queued_batch;
+    end
+  end
 
   // The fabric-side ready counts every return in flight and the queue never overflows
   assert property (@(posedge clk) disable iff (core_rst) !(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))));
