@@ -353,8 +353,10 @@ Status packets
 A status packet has five 64-bit beats. It is sent after a status request,
 after a refused command and when a batch completes. At most four status
 packets wait to be sent; an event that finds four waiting is still counted,
-but sends no packet of its own. A batch completes when
-every row of it has been written to the transmit FIFO as part of a packet.
+but sends no packet of its own. A batch runs from its accepted start batch
+until it completes. It completes once its walker has read its last entry and
+every read that it needs has been queued for the fabric. Its last reads,
+returns and packets then finish while the next batch may run.
 Counters are 16 bits wide, wrap around, and are cleared only by a core reset.
 
 .. list-table::
@@ -371,7 +373,7 @@ Counters are 16 bits wide, wrap around, and are cleared only by a core reset.
      - opcode of the refused command, else 0
    * - 0
      - ``[16]``
-     - walker busy (a batch is running)
+     - batch running
    * - 0
      - ``[17]``
      - epoch broken
@@ -483,16 +485,19 @@ peer survives, the node's row is read from the fabric once and sent to every
 surviving peer.
 
 Each peer's rows go out in packets of up to seven rows. A packet is sent as
-soon as its peer has seven rows. When a batch has no more reads to make and
-every return has arrived, each peer's remaining rows are sent as a short
-packet. Within one peer, rows leave in the order in which their returns were
+soon as its peer has seven rows. Once every return of a completed batch has
+arrived and its rows are in the pack slots, each peer's remaining rows are
+sent as one short packet, together with any rows of the next batch that are
+there by then. Within one peer, rows leave in the order in which their returns were
 taken at the fabric port. No row is sent twice to a peer in one epoch, and
 with no reset and no refused command every surviving pair is sent exactly
 once. The order of packets between peers is free.
 
 Sending sustains at least 443 rows per 1,000 ``clk_lnk`` cycles when
 ``lnk_tx_ready`` is always high, the fabric returns every read 96 ns after its
-request, and each entry has one peer.
+request, and each entry has one peer. This holds across batches when each
+start batch follows the previous batch-complete status at once and the next
+list is loaded while a batch runs.
 
 Receive operation
 -----------------
@@ -532,7 +537,9 @@ Places where requests meet
      - Refused, as above.
    * - New epoch while a batch runs, reads are outstanding or rows wait to be
        sent
-     - Refused, as above. Software waits for the batch-complete status.
+     - Refused, as above. A new epoch sent right after the batch-complete
+       status is usually refused, because the batch's last reads are still
+       outstanding; software sends it again after the refusal status.
    * - Configuration beat against a read return
      - Beats are taken in stream order; each type keeps its own order.
    * - Two rows for one peer against its pack slots

@@ -398,7 +398,18 @@ packet:
 
 A start batch takes effect once the data beats queued ahead of it have been
 written, so a list loaded just before its start command is complete when the
-walker reads it. Up to four status requests and refusals wait for their
+walker reads it. The batch completes once the walker has passed its last entry
+and the dedup stage has handed every surviving node to the tracker. Its reads,
+returns and rows then finish while the next batch may start. Each read carries
+the batch parity (``batch_parity``, toggled by every accepted start batch),
+which the tracker keeps in the entry and the skid queue, and the packer's
+claim stage with the row. When no live entry, queued return or claim of the
+completed batch's parity is left (``reads_busy`` and ``claims_busy``,
+registered in the same cycle, so a row moving between the two is seen in
+exactly one), ``send_flush`` pulses. The next batch completes only after that
+pulse, so two parities are enough. Overlapping batches keep the link busy
+across a batch boundary, because the next batch's reads follow the last ones
+of the batch before without waiting for its returns. Up to four status requests and refusals wait for their
 status packets, and a batch completion has a flag of its own. A report stays
 at the head of its queue until ``status_taken`` shows that the fabric has
 taken the last beat of its packet. Once the last beat is offered, no other
@@ -462,7 +473,7 @@ tracker
 ~~~~~~~
 
 ``GATHER_ENTRIES`` entries (56, legal 32 to 96). An entry holds the node, its
-surviving mask and a live bit, and its index is the tag. Allocation is a
+surviving mask, the batch parity and a live bit, and its index is the tag. Allocation is a
 registered two-level find-first-free over groups of eight. The request
 address is ``ROW_BASE`` + node. A return reads its entry by tag in one stage,
 clears the live bit and pushes the row, node and mask into the skid queue in
@@ -483,11 +494,15 @@ slot numbers, and each peer keeps a linked list of its slots in claim order.
   peer a cycle, lowest peer first. Both pack-buffer macros are written in the
   same cycle. With no free slot the claim waits, and the skid queue fills
   behind it.
-- Packet. A peer is eligible with 7 rows, or with at least one row once the
-  batch has no more rows coming. Eligible peers are served round robin, so the
-  order of packets between peers is free. The chosen peer's slots are popped
-  one a cycle, and their global IDs (``NODE_BASE`` + node) are built for the
-  header while the previous packet is still being sent.
+- Packet. A peer is eligible with 7 rows, or while it holds rows marked by a
+  batch-end flush. The flush marks every row that each peer holds at that
+  moment (less those of a packet being popped), and the peer stays eligible
+  until the packets started since have taken them all. A peer therefore sends
+  one short packet at a batch end, which may carry rows of the next batch.
+  Eligible peers are served round robin, so the order of packets between peers
+  is free. The chosen peer's slots are popped one a cycle, and their global
+  IDs (``NODE_BASE`` + node) are built for the header while the previous
+  packet is still being sent.
 - Launch. A packet starts only when ``tx_space`` covers its 3 to 15 flits plus
   every flit still owed by the packet before and one more. It is then written
   one flit a cycle with no gap. The next packet is prepared meanwhile (peer
@@ -1407,7 +1422,7 @@ the unpacker's fire condition through the receive FIFO's flush (15 levels and
 No placement or routing has been run on the changed RTL, so the routed slack
 of these paths is not measured yet.
 
-Three later changes repair behaviour at the ports, each against a rule of
+Five later changes repair behaviour at the ports, each against a rule of
 "Bentbill-HXE interface" or of this specification that a port-level case
 broke. They were checked with the bench, coverage and mutants.
 
@@ -1436,6 +1451,19 @@ broke. They were checked with the bench, coverage and mutants.
        ``fab_out_valid`` rose after a fabric or core reset, because the core
        side of each reset is released about 3 ns before the fabric side
      - ``392859f``
+   * - Batch overlap: a batch completes once the tracker holds all its reads,
+       and the next start batch is taken while its last reads, returns and
+       rows finish, each tagged with the batch parity (see `cfg`_)
+     - six back-to-back batches of 512 entries to one peer, each started
+       right after the batch-complete status before it, sent 406 rows per
+       1,000 link cycles against 443, because the link idled for 160 to 270
+       cycles at each boundary while the next batch's first reads came back
+     - ``b37bcbd``
+   * - Batch-end flush once the batch's last claim has landed, and then for
+       the rows each peer holds at that moment (see `packer`_)
+     - a peer got two one-row packets at a batch end, because the flush made
+       peers eligible while the claim stage still held the last row
+     - ``b37bcbd``
 
 Release 1.0
 -----------
