@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # CLOCK GATES
-# LVT gates keep the insertion delay under the limit from the north pins to
+# SLVT gates keep the insertion delay under the limit from the north pins to
 # the far corners. Each gate also drives a leaf group of flops, so it takes
 # the size of a leaf buffer.
 foreach gate [get_cells -filter "ref_name == ICGx2_ASAP7_75t_R"] {
