@@ -331,8 +331,13 @@ straps. The block's ``hxe_pg.v`` names the two nets ``VDD`` and ``VSS``.
 
 The limit of 3% static drop per rail covers the chip's grid and the block's
 together, since their drops add. The block's own drop is measured with
-every M7 strap held at the supply, at the sign-off workload's power and with
-the macros at the specified 1.2 mW (256x128, 64x256) and 0.6 mW (others).
+every M7 strap held at the supply and at the sign-off workload's power.
+Sign-off takes each macro's power as its model's Liberty power plus the
+specified 1.2 mW (256x128, 64x256) or 0.6 mW (others). The block power below
+therefore holds 112.28 mW of macros (89.48 mW from the models' Liberty and
+22.8 mW specified) and 23.86 mW of standard cells, and the drop rests on the
+same basis, which is above the specified macro power alone. At the SS supply
+of 0.63 V, at which the requirements state their targets, the 3% is 18.9 mV.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +349,10 @@ the macros at the specified 1.2 mW (256x128, 64x256) and 0.6 mW (others).
      - 136.14 mW
      - full-9 two-pass ECO sign-off
    * - block's own static drop, worst rail
-     - 1.46% (10.2 mV of 0.7 V, worst rail)
+     - 1.46% (9.2 mV at 0.63 V)
      - full-9 two-pass ECO sign-off
    * - left to the chip's grid, to the M7 pins
-     - 1.54% (10.8 mV)
+     - 1.54% (9.7 mV at 0.63 V)
      -
 
 Clock tree figures

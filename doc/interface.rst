@@ -42,8 +42,9 @@ toggle register of its own.
 Each reset must be held low for at least 16 ns (16 cycles of ``clk_core`` or
 ``clk_lnk``, 8 of ``clk_fab``) with all three clocks running. That covers
 three stages of synchronization in the slowest clock that sees the reset
-(6 ns), the two-stage flush request into the other side of each link FIFO and
-its acknowledgement (about 6 ns), and margin. A shorter pulse is not
+(8 ns, since a first stage that resolves late adds a period), the flush
+request into the other side of each link FIFO and its acknowledgement (12 ns
+from the pin), and margin. A shorter pulse is not
 supported. The resets may be asserted in any order and at any time, and may
 overlap.
 
@@ -63,7 +64,8 @@ After a reset ends, each port becomes ready within a fixed bound:
      - 8 ``clk_core`` cycles
 
 The link transmit side needs a longer bound after a core reset, because it
-first finishes the packet that it has started (see `Resets`_).
+first finishes the packet at ``lnk_tx`` and, if it has read the next packet's
+header, that packet too (see `Resets`_).
 
 Link transmit and receive (``clk_lnk``)
 ---------------------------------------
@@ -151,6 +153,7 @@ cut is handled like a row of a well-formed packet (see `Receive operation`_),
 and a row cut between its two flits is not written. A flit with ``sop`` set
 that cuts a packet short is itself taken as a new header. After
 any flush of the receive FIFO, flits are dropped until one with ``sop`` set.
+Flits without ``sop`` outside a packet are dropped and not counted.
 The destination peer and source chip of a received header are not checked.
 
 Fabric inbound stream (``clk_fab``)
@@ -249,7 +252,9 @@ order in which their first beats are taken.
 
 A packet whose opcode is not in the table, whose beat count does not match
 its opcode, or whose first beat lacks ``sop`` is dropped and counted in
-``CFG_ERRORS``. After a core or fabric reset, configuration beats are dropped
+``CFG_ERRORS``. A send-list or mapping packet that runs past four data beats,
+or is cut short by a first beat, is counted once in ``CFG_ERRORS``, and its
+data beats up to that point are written. After a core or fabric reset, configuration beats are dropped
 without count until a beat with ``sop`` set arrives, so the remains of a packet
 cut by the reset are never decoded as commands.
 
@@ -257,7 +262,7 @@ Send-list entries are 32 bits: node index in ``[12:0]``, peer mask in
 ``[20:13]`` (bit p is peer p), last flag in ``[21]``, and zeros above. Data beat
 k of a send-list packet holds entries n to n + 15 of the buffer, entry n + j in
 bits ``[32*j+31:32*j]``, with n = 16 x (B[4:0] + k). Each buffer holds 512
-entries.
+entries. Entry and set numbers wrap at 512 and 256.
 
 Each data beat of a mapping packet holds two sets, the lower set in bits
 ``[255:0]``. A set is four 64-bit ways, way w in bits ``[64*w+63:64*w]`` of its
@@ -306,7 +311,9 @@ Registers
        after the write's beat is taken
 
 Writes to other addresses are ignored and counted in ``CFG_ERRORS``. All
-registers lose their values at a core reset only.
+registers lose their values at a core reset only. Software writes
+``CHIP_ID``, ``NODE_BASE`` and ``ROW_BASE`` only while no batch runs and no
+row of an earlier batch is in flight, as after an accepted new epoch.
 
 Fabric outbound stream (``clk_fab``)
 ------------------------------------
@@ -352,8 +359,10 @@ Status packets
 
 A status packet has five 64-bit beats. It is sent after a status request,
 after a refused command and when a batch completes. At most four status
-packets wait to be sent; an event that finds four waiting is still counted,
-but sends no packet of its own. A batch runs from its accepted start batch
+requests and refusals, and one batch completion, wait to be sent. An event
+that finds its place taken is still counted, but sends no packet of its own.
+Each beat reports its fields as they stand when the beat is formed for
+sending, at or after the event. A batch runs from its accepted start batch
 until it completes. It completes once its walker has read its last entry and
 every read that it needs has been queued for the fabric. Its last reads,
 returns and packets then finish while the next batch may run.
@@ -439,11 +448,13 @@ ignored and get no response. ``agg_rsp_data`` is undefined while
 ``agg_rsp_valid`` is low. Reads always win their bank, so they never wait.
 
 A half-row of a received row can be read, with its new data, by a request
-made 12 core cycles or more after the row's last flit has been taken at
-``lnk_rx``, plus 2 ``clk_lnk`` cycles, unless requests to the same bank
-(``row[1:0]``) were made in the cycles between. This holds while the receive
-FIFO holds no earlier flits, which is always the case when ``clk_lnk`` is no
-faster than ``clk_core``. A request made earlier returns
+present at the pins in a core cycle that begins 12 core cycles or more after
+the row's last flit has been taken at ``lnk_rx``, plus 2 ``clk_lnk`` cycles,
+unless requests to the same bank (``row[1:0]``) were made in the cycles
+between. This holds while the unpacker takes each flit as it arrives, which
+is the case when ``clk_lnk`` is no faster than ``clk_core``, no mapping
+packet is being written and no row waits for a bank whose three write places
+are full. A request made earlier returns
 either the old or the new data. A request for a row that no received row has
 written since the last core reset returns undefined data.
 
@@ -561,8 +572,9 @@ Resets
        are forgotten. The epoch is marked broken, ``RX_ENABLE`` is clear, and
        the contents of the send lists, mapping table and sent bits are
        undefined until software writes them and starts a new epoch. Both link
-       FIFOs are flushed: the link side of the transmit FIFO first finishes a
-       packet that it has started. After the reset, no read is issued for
+       FIFOs are flushed: the link side of the transmit FIFO first finishes the
+       packet at ``lnk_tx`` and, if it has read the next packet's header, that
+       packet too. After the reset, no read is issued for
        2,048 core cycles, ``fab_in_ready`` stays high, and every read return
        in that time is dropped and counted as stale.
    * - ``rst_fab_n``
@@ -573,8 +585,9 @@ Resets
        Configuration state, send lists, mapping table and sent bits survive.
    * - ``rst_lnk_n``
      - Clears the link port registers and flushes both link FIFOs. Flits
-       already in the transmit FIFO are lost, counted in ``TX_FLUSHED`` and
-       mark the epoch broken; rows in pack slots are sent afterwards. Partly
+       already in the transmit FIFO are lost, counted in ``TX_FLUSHED`` (not
+       those of a packet that the link side is finishing after a core reset)
+       and mark the epoch broken; rows in pack slots are sent afterwards. Partly
        received packets are dropped. Configuration state, send lists, mapping
        table and sent bits survive.
 

@@ -175,7 +175,8 @@ Resets. Inside the block they come about as follows.
 
 - ``rst_core_n`` clears every core queue, pipeline, list and counter. Both link
   FIFOs flush through the handshake below. The link side of the transmit FIFO
-  first sends the rest of a packet that it has started. The tracker starts
+  first finishes the packet at ``lnk_tx`` and, if it has read the next
+  packet's header, that packet too. The tracker starts
   its drain, and ``hxe_cfg`` drops configuration beats until one with
   ``fab_in_sop`` set. The macros keep their contents, but the sent bits, send
   lists and mapping table count as undefined, so the epoch is marked broken.
@@ -205,7 +206,8 @@ reset of either side, or of both, flushes both sides.
 2. The other side sees the request through two stages, clears its pointers and
    answers with its acknowledgement. It stays in flush while it sees the
    request. On the transmit FIFO after a core reset, the link side answers
-   only once it has sent the packet that it had started.
+   only once it has sent the packet at ``lnk_tx`` and, if it had read the
+   next packet's header, that packet too.
 3. When its reset has ended and the acknowledgement has been seen, the reset
    side drops its request two cycles later. It has cleared its published
    pointer by then, so the other side never leaves flush on a stale pointer.
@@ -223,9 +225,9 @@ flush handshake that the reset starts has been acknowledged, before the pin
 is released. The release then needs only the fixed bounds of the interface.
 
 Times below count from the pin's falling edge. A synchronizer's first stage
-can go metastable once, so a three-stage reset synchronizer asserts within
-three periods of its clock, and a two-stage ``hxe_sync`` passes a level within
-two periods of the receiving clock.
+that resolves late adds a period, so a three-stage reset synchronizer asserts
+within four periods of its clock, and a two-stage ``hxe_sync`` passes a level
+within three periods of the receiving clock.
 
 .. list-table::
    :header-rows: 1
@@ -235,27 +237,26 @@ two periods of the receiving clock.
      - Handshake acknowledged
      - Longest
    * - ``rst_core_n``
-     - ``clk_core`` 3 ns, ``clk_fab`` 6 ns
-     - 3 + 1 + 2 + 1 + 2 = 9 ns (receive FIFO)
-     - 9 ns
+     - ``clk_core`` 4 ns, ``clk_fab`` 8 ns
+     - 4 + 1 + 3 + 1 + 3 = 12 ns (receive FIFO)
+     - 12 ns
    * - ``rst_fab_n``
-     - ``clk_core`` 3 ns, ``clk_fab`` 6 ns
+     - ``clk_core`` 4 ns, ``clk_fab`` 8 ns
      - none
-     - 6 ns
+     - 8 ns
    * - ``rst_lnk_n``
-     - ``clk_lnk`` 3 ns
-     - 3 + 1 + 2 + 1 + 2 = 9 ns (both FIFOs)
-     - 9 ns
+     - ``clk_lnk`` 4 ns
+     - 4 + 1 + 3 + 1 + 3 = 12 ns (both FIFOs)
+     - 12 ns
 
 The handshake sum is the synchronizer, the request register, two stages into
 the other clock, the acknowledgement register and two stages back. The longest
-case is 9 ns. Adding the slowest synchronizer (6 ns) to a full round trip
-(about 6 ns) instead gives 12 ns, so 16 ns leaves at least 4 ns of margin in
-either count. Core pipelines need one cycle of the synchronized reset and add
+case is 12 ns, so 16 ns leaves 4 ns of margin. Core pipelines need one cycle of the synchronized reset and add
 nothing. The transmit FIFO after a core reset is the exception. Its link side
-acknowledges only after finishing a started packet, which depends on
-``lnk_tx_ready``, so the transmit side is ready again only after that
-packet has gone out.
+acknowledges only after finishing the packet at ``lnk_tx`` and, if it has
+read the next packet's header, that packet too. This depends on
+``lnk_tx_ready``, so the transmit side is ready again only after those
+packets have gone out.
 
 Ports at reset entry
 ~~~~~~~~~~~~~~~~~~~~
@@ -273,19 +274,19 @@ traffic that the reset cuts. The testbench uses this 10 ns bound.
      - Low within
    * - ``fab_in_ready``, ``fab_out_valid``
      - ``rst_core_n`` or ``rst_fab_n``
-     - 5 ns (core synchronizer, then the next fabric edge)
+     - 6 ns (core synchronizer, then the next fabric edge)
    * - ``agg_ready``, ``agg_rsp_valid``
      - ``rst_core_n``
-     - 4 ns
+     - 5 ns
    * - ``lnk_rx_ready``
      - ``rst_lnk_n``
-     - 4 ns
+     - 5 ns
    * - ``lnk_rx_ready``
      - ``rst_core_n``
-     - 8 ns (flush request into ``clk_lnk``, space register, ready register)
+     - 10 ns (flush request into ``clk_lnk``, space register, ready register)
    * - ``lnk_tx_valid``
      - ``rst_lnk_n``
-     - 4 ns
+     - 5 ns
 
 Fabric tags after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,8 +543,8 @@ side in Gray code.
   start-of-packet column. The FIFO's output register drives the
   ``lnk_tx_*`` pins.
 
-Publishing whole packets lets the link side finish a started packet after a
-core reset, since the flits are already in the macros and the length is
+Publishing whole packets lets the link side finish the packets that it has
+started reading after a core reset, since the flits are already in the macros and the length is
 already known.
 
 link_if

@@ -23,7 +23,9 @@ The design is **signed off** at release 1.0.1, commit 71ae1ad (tag
 with an early timing view beside each late one. One `signoff run
 signoff/hxe.toml --release` at that commit ends SIGNOFF PASS, 31 checks
 passed, lock and the ten rebuilt views included: setup +12.4 ps at SS and
-hold +7.4 ps at FF in both modes, slew, routing, LVS, DRC, IR drop, power,
+hold +7.4 ps at FF in both modes (estimates, like the clock figures below,
+because the SRAM macros have a typical view only, timed at SS and FF with a
+10% derate), slew, routing, LVS, DRC, IR drop, power,
 the function checks, mutants and the SDC checks, and `make check-views`
 passes min and max arcs at SS and FF in both modes (`runs/release-1.rst`).
 Release 1.0 is commit 32b0c6e (tag `v1.0`). Its `make signoff` from a clean
@@ -41,17 +43,17 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | +12.4 ps at SS in `func`, +628.2 ps in `shift`; full-9 one-pass ECO: +12.1 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 two-pass ECO sign-off |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | setup and hold pass at every corner in both modes; hold +7.4 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 two-pass ECO sign-off; full-9 ECO stage |
-| Skew per domain, macro clock pins included | <= 80 ps | 65.3 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 two-pass ECO, `make check-clock-tree` |
-| Insertion delay per domain | <= 350 ps | latest 288.8 / 289.4 / 165.5 ps, mean 260.2 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 two-pass ECO, `make check-clock-tree` |
-| clk_core to clk_fab insertion | within 40 ps | 16.0 ps (clk_fab later, mean) | full-9 two-pass ECO, `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
-| Hold buffers | < 10% of standard-cell area | 4.3% (7,506 buffers, 547.2 of 12,642.5 um2; 7,428 from the tree stage, 77 from the first ECO pass, 1 from the second) | full-9 two-pass ECO, `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.4 ps at SS in `func`, +628.2 ps in `shift`; full-9 one-pass ECO: +12.1 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 two-pass ECO sign-off |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; hold +7.4 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 two-pass ECO sign-off; full-9 ECO stage |
+| Skew per domain, macro clock pins included | <= 80 ps | estimate: 65.3 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 two-pass ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | estimate: latest 288.8 / 289.4 / 165.5 ps, mean 260.2 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 two-pass ECO, `make check-clock-tree` |
+| clk_core to clk_fab insertion | within 40 ps | estimate: 16.0 ps (clk_fab later, mean) | full-9 two-pass ECO, `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | estimate: 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
+| Hold buffers | < 10% of standard-cell area | estimate: 4.3% (7,506 buffers, 547.2 of 12,642.5 um2; 7,428 from the tree stage, 77 from the first ECO pass, 1 from the second) | full-9 two-pass ECO, `make check-clock-tree` |
 | SLVT cells | <= 25% | 3.0% (2,165 of 72,868) | full-9 two-pass ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
 | Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
-| Static IR drop | <= 3% per rail | 1.46% (10.2 mV), worst rail | full-9 two-pass ECO sign-off |
+| Static IR drop | <= 3% per rail | 1.46% (9.2 mV at 0.63 V), worst rail, macros at their Liberty power plus the specified figure | full-9 two-pass ECO sign-off |
 | Power | recorded | 136.14 mW in the sign-off workload | full-9 two-pass ECO sign-off |
 | Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.06 mW with the smaller tree buffers; release 1.0: 23.86 mW | full-11 sign-off (commit b20fc16), `runs/full-11.rst` |
 | Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
