@@ -397,6 +397,8 @@ module hxe_tb;
   longint     tx_last_flit_cycle;
   int         tx_peer_packets [0:7];
   int         expect_peer_packets [0:7];
+  int         expect_peer_rows [0:7];
+  bit         packets_exact;                 // no batch started while rows of an earlier one were on their way
 
   task automatic clear_epoch();
     for (int node = 0; node < NODES; node++) begin
@@ -431,6 +433,7 @@ module hxe_tb;
     for (int peer = 0; peer < 8; peer++) begin
       packets_expected += int'(packet_words[8 * batch + peer]);
       expect_peer_packets[peer] += int'(packet_words[8 * batch + peer]);
+      expect_peer_rows[peer] += peer_rows[peer];
       rows_expected += peer_rows[peer];
     end
   endtask
@@ -1075,6 +1078,13 @@ module hxe_tb;
 
   task automatic start_batch(input int buffer, input int batch);
     send_command(OP_START, 8'(buffer));
+    note_batch_start(batch);
+  endtask
+
+  // A batch may complete with rows still on their way, and the next batch's rows may then
+  // join its peers' short packets, so packet counts are exact only while no batch overlaps.
+  task automatic note_batch_start(input int batch);
+    if (tx_rows_since_reset != rows_expected || tx_in_packet) packets_exact = 1'b0;
     expect_batch(batch);
     batches_expected++;
   endtask
@@ -1087,7 +1097,7 @@ module hxe_tb;
     if (status[16]) fail("batch-complete status with the walker busy");
     if (exact_epoch && rows_sent_exact) begin
       check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
-      check_field("ROWS_SENT at batch end", longint'(status[95:64]), rows_expected, rows_expected);
+      check_field("ROWS_SENT at batch end", longint'(status[95:64]), tx_rows_since_reset, rows_expected);
     end
   endtask
 
@@ -1095,7 +1105,7 @@ module hxe_tb;
   task automatic wait_tx_idle(input int quiet_cycles = 200, input real timeout_ns = 40000.0);
     realtime limit;
     limit = now_ns() + timeout_ns;
-    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet) begin
+    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet || outstanding_count != 0) begin
       if (now_ns() > limit) begin
         fail("transmit link did not go idle");
         return;
@@ -1107,12 +1117,24 @@ module hxe_tb;
   task automatic check_sends(input string where);
     check_epoch_complete(where);
     if (reads_taken != reads_expected) fail($sformatf("%s: %0d fabric reads, expected %0d", where, reads_taken, reads_expected));
-    if (tx_packets_since_reset != packets_expected) begin
-      fail($sformatf("%s: %0d packets sent, expected %0d", where, tx_packets_since_reset, packets_expected));
+    if (packets_exact) begin
+      if (tx_packets_since_reset != packets_expected) begin
+        fail($sformatf("%s: %0d packets sent, expected %0d", where, tx_packets_since_reset, packets_expected));
+      end
+      for (int peer = 0; peer < 8; peer++) begin
+        if (tx_peer_packets[peer] != expect_peer_packets[peer]) begin
+          fail($sformatf("%s: peer %0d got %0d packets, expected %0d", where, peer, tx_peer_packets[peer], expect_peer_packets[peer]));
+        end
+      end
+      return;
     end
+
+    // overlapping batches: no fewer packets than the rows need, no more than one short packet per batch end
     for (int peer = 0; peer < 8; peer++) begin
-      if (tx_peer_packets[peer] != expect_peer_packets[peer]) begin
-        fail($sformatf("%s: peer %0d got %0d packets, expected %0d", where, peer, tx_peer_packets[peer], expect_peer_packets[peer]));
+      if (tx_peer_packets[peer] < (expect_peer_rows[peer] + 6) / 7 || tx_peer_packets[peer] > expect_peer_packets[peer]) begin
+        fail($sformatf("%s: peer %0d got %0d packets for %0d rows, expected %0d to %0d with batches overlapping",
+                       where, peer, tx_peer_packets[peer], expect_peer_rows[peer], (expect_peer_rows[peer] + 6) / 7,
+                       expect_peer_packets[peer]));
       end
     end
   endtask
@@ -1137,7 +1159,9 @@ module hxe_tb;
     for (int peer = 0; peer < 8; peer++) begin
       tx_peer_packets[peer] = 0;
       expect_peer_packets[peer] = 0;
+      expect_peer_rows[peer] = 0;
     end
+    packets_exact = 1'b1;
   endtask
 
   // LINK RECEIVE DRIVER
@@ -1775,6 +1799,10 @@ module hxe_tb;
     check_field("REFUSED", longint'(status[207:192]), refused_expected, refused_expected);
     check_field("CFG_ERRORS", longint'(status[223:208]), config_errors_expected, config_errors_expected);
     check_field("STALE_RETURNS", longint'(status[239:224]), stale_expected, stale_expected + stale_slack);
+    if (exact_epoch && rows_sent_exact) begin
+      check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
+      check_field("ROWS_SENT with the link idle", longint'(status[95:64]), rows_expected, rows_expected);
+    end
     if (exact_receive) check_rx_counters(status);
     check_no_stray_status();
   endtask
