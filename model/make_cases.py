@@ -138,7 +138,17 @@ def make_workload(rng):
     run_batch(model, listing, 0)
     load(model, listing, 1, lists[3])
     run_batch(model, listing, 1)
+    back_to_back(model, listing, lambda batch, node: (batch + node) % hm.PEERS)
     return listing
+
+
+def back_to_back(model, listing, peer_of):
+    """Six batches of 512 entries in a new epoch, entry i of batch b for node 512 x b + i."""
+    model.new_epoch()
+    for batch in range(6):
+        load(model, listing, batch % 2,
+             ordered_list(512 * batch, 512, lambda node, batch=batch: peer_of(batch, node)))
+        run_batch(model, listing, batch % 2)
 
 
 def make_single_peer(rng):
@@ -148,6 +158,7 @@ def make_single_peer(rng):
     load(model, listing, 1, ordered_list(4608, 512, lambda node: 3))
     run_batch(model, listing, 0)
     run_batch(model, listing, 1)
+    back_to_back(model, listing, lambda batch, node: 3)
     return listing
 
 

@@ -159,8 +159,8 @@ module hxe_tb;
 
   // CASE FILES
 
-  logic [31:0]  list_words [0:4095];
-  logic [31:0]  expect_words [0:4095];
+  logic [31:0]  list_words [0:8191];
+  logic [31:0]  expect_words [0:8191];
   logic [31:0]  packet_words [0:127];        // packets of each peer in each batch
   logic [343:0] rx_lines [0:511];
   logic [63:0]  map_words [0:1023];
@@ -177,7 +177,7 @@ module hxe_tb;
 
   task automatic read_lists(input string name);
     int position;
-    for (int index = 0; index < 4096; index++) begin
+    for (int index = 0; index < 8192; index++) begin
       list_words[index] = 32'hFFFF_FFFF;
       expect_words[index] = 32'hFFFF_FFFF;
     end
@@ -506,6 +506,7 @@ module hxe_tb;
   realtime     tx_first_sop_time;
   longint      tx_first_sop_cycle;
   int          tx_flits;
+  longint      tx_longest_gap;               // idle link cycles between flits since tx_first_sop_time was cleared
 
   task automatic tx_flit(input logic sop, input logic [255:0] data);
     logic [31:0] global_id;
@@ -588,6 +589,9 @@ module hxe_tb;
         end
       end
       if (taken) begin
+        if (tx_first_sop_time >= 0 && lnk_cycle - tx_last_flit_cycle - 1 > tx_longest_gap) begin
+          tx_longest_gap = lnk_cycle - tx_last_flit_cycle - 1;
+        end
         tx_flit(lnk_tx_sop, lnk_tx_data);
         tx_flits++;
         tx_last_flit_cycle = lnk_cycle;
@@ -674,6 +678,11 @@ module hxe_tb;
   logic [319:0] status_bits;
   logic [319:0] status_queue [$];
   bit          prefer_config;
+  int          chain_buffer [$];             // start batch sent right after the next batch-complete status
+  int          chain_batch [$];
+  int          chain_started [$];
+  bit          chain_due;
+  int          chain_waits;                  // fabric cycles a chained start waited beyond the first
 
   function automatic logic [63:0] now_ps();
     return 64'(longint'(now_ns() * 1000.0));
@@ -730,9 +739,23 @@ module hxe_tb;
       end
       status_queue.push_back(status_bits);
       status_beat_index = 0;
+      if (int'(status_bits[7:0]) == REASON_COMPLETE && chain_batch.size() != 0) chain_due = 1'b1;
     end else begin
       status_beat_index++;
     end
+  endtask
+
+  task automatic present_chained_start();
+    config_beat_t beat;
+    beat = '0;
+    beat.sop = 1'b1;
+    beat.last = 1'b1;
+    beat.data = 512'(command(OP_START, 8'(chain_buffer.pop_front()), 16'h0, 32'h0));
+    config_queue.push_front(beat);
+    config_pushed++;
+    chain_started.push_back(chain_batch.pop_front());
+    chain_due = 1'b0;
+    present_config();
   endtask
 
   task automatic fabric_return_taken(input fabric_return_t read);
@@ -905,6 +928,7 @@ module hxe_tb;
       fab_out_ready = !fab_out_hold_low && ($urandom_range(99) < fab_out_ready_percent);
       if (fab_in_source != 0 && !in_taken) begin
         // beat held until taken
+        if (chain_due) chain_waits++;
       end else begin
         fab_in_idle();
         if (config_hold > 0) begin
@@ -913,7 +937,9 @@ module hxe_tb;
           config_hold = int'(config_queue[0].hold);
           config_queue[0].hold = '0;
         end
-        if (fab_in_gap_percent != 0 && $urandom_range(99) < fab_in_gap_percent) begin
+        if (chain_due && !config_in_packet) begin
+          present_chained_start();
+        end else if (fab_in_gap_percent != 0 && $urandom_range(99) < fab_in_gap_percent) begin
           // idle cycle
         end else if (config_in_packet) begin
           if (config_available()) present_config();
@@ -926,6 +952,7 @@ module hxe_tb;
           end
           prefer_config = !prefer_config;
         end
+        if (chain_due) chain_waits++;
       end
     end
   end
@@ -1695,6 +1722,7 @@ module hxe_tb;
     tx_first_sop_time = -1.0;
     tx_first_sop_cycle = 0;
     tx_flits = 0;
+    tx_longest_gap = 0;
     fab_latency_ns = 96;
     fab_extra_ns = 0;
     latency_salt = 32'h0;
@@ -1733,6 +1761,11 @@ module hxe_tb;
     status_beat_index = 0;
     status_bits = '0;
     prefer_config = 1'b0;
+    chain_buffer.delete();
+    chain_batch.delete();
+    chain_started.delete();
+    chain_due = 1'b0;
+    chain_waits = 0;
     refused_expected = 0;
     config_errors_expected = 0;
     rx_source = 0;
@@ -1842,6 +1875,72 @@ module hxe_tb;
     start_batch(buffer, batch);
   endtask
 
+  task automatic set_link_period(input real period);
+    lnk_period = period;
+    drive_lnk = 0.2 * period;
+  endtask
+
+  // The start batch that the fabric model sent right after a batch-complete status.
+  task automatic note_chained_start();
+    realtime limit;
+    limit = now_ns() + 2000.0;
+    while (chain_started.size() == 0 && now_ns() < limit) @(posedge clk_fab);
+    if (chain_started.size() == 0) begin
+      fail("chained start batch was never sent");
+      return;
+    end
+    batch_first_row[chain_started[0]] = tx_rows;
+    note_batch_start(chain_started.pop_front());
+  endtask
+
+  // Six batches of 512 entries from list and batch `first` on, in a new epoch. Each next list is
+  // loaded while a batch runs, and each start batch follows the last beat of the previous
+  // batch-complete status in the next fabric cycle. The rate counts every row from the first
+  // flit to the last, boundaries included, with clk_lnk at 1.0 GHz.
+  task automatic run_back_to_back(input int first, input string figure);
+    int first_rows;
+    int rows;
+    int expected_rows;
+    longint cycles;
+    real saved_period;
+    saved_period = lnk_period;
+    set_link_period(core_period);
+    new_epoch();
+    repeat (2100) @(posedge clk_core);
+    load_list(first, 0);
+    wait_config_taken();
+    tx_first_sop_time = -1.0;
+    tx_longest_gap = 0;
+    chain_waits = 0;
+    first_rows = tx_rows;
+    expected_rows = 0;
+    run_batch(0, first);
+    load_list(first + 1, 1);
+    /* verilator unroll_disable */
+    for (int step = 1; step < 6; step++) begin
+      chain_buffer.push_back(step % 2);
+      chain_batch.push_back(first + step);
+      wait_batch_complete((step - 1) % 2);
+      note_chained_start();
+      if (step < 5) load_list(first + step + 1, (step + 1) % 2);
+    end
+    wait_batch_complete(1);
+    wait_tx_idle();
+    /* verilator unroll_disable */
+    for (int batch = first; batch < first + 6; batch++) expected_rows += batch_rows(batch);
+    rows = tx_rows - first_rows;
+    cycles = tx_last_flit_cycle - tx_first_sop_cycle + 1;
+    $display("INFO back-to-back batches: %0d rows in %0d link cycles, longest idle gap %0d link cycles, chained starts waited %0d fabric cycles",
+             rows, cycles, tx_longest_gap, chain_waits);
+    if (rows != expected_rows) fail($sformatf("back-to-back batches sent %0d rows, expected %0d", rows, expected_rows));
+    $display("FIGURE %s %0d", figure, longint'(rows) * 1000 / cycles);
+    if (longint'(rows) * 1000 / cycles < 443) begin
+      fail($sformatf("%s is %0d rows per 1,000 link cycles over six back-to-back batches, below 443: the send rate must hold across batch boundaries",
+                     figure, longint'(rows) * 1000 / cycles));
+    end
+    set_link_period(saved_period);
+  endtask
+
   task automatic test_workload();
     read_lists("workload");
     read_stream("workload");
@@ -1869,8 +1968,12 @@ module hxe_tb;
     wait_tx_idle();
     wait_rx_idle();
     check_sends("workload");
-    report_rate("tx_rows_per_kcycle", 0, 4);
+    report_rate("tx_batch_rows_per_kcycle", 0, 4);
     $display("INFO most reads outstanding %0d", max_outstanding);
+
+    // the same rate across batch boundaries, one peer per node over all eight
+    run_back_to_back(4, "tx_rows_per_kcycle");
+    check_sends("workload, back-to-back batches");
     repeat (LANDED_CYCLES) @(posedge clk_core);
     agg_mode = AGG_IDLE;
     scan_halo(0, HALF_ROWS);
@@ -1891,7 +1994,9 @@ module hxe_tb;
     wait_batch_complete(1);
     wait_tx_idle();
     check_sends("single peer");
-    report_rate("tx_single_peer_rows_per_kcycle", 0, 2);
+    report_rate("tx_single_peer_batch_rows_per_kcycle", 0, 2);
+    run_back_to_back(2, "tx_single_peer_rows_per_kcycle");
+    check_sends("single peer, back-to-back batches");
     final_status_check(1'b0);
   endtask
 
