@@ -316,6 +316,7 @@ def make_flush(rng):
         random_masks_list(rng, range(6200, 6300), 3),
         slot_bound_tail(),
         ordered_list(6700, 24, lambda node: node % hm.PEERS),
+        [hm.entry(40, 0x1E), hm.entry(41, 0xE0), hm.entry(42, 0xB2, True)],
     ]
     for index, entries in enumerate(lists):
         load(model, listing, index % 2, entries)

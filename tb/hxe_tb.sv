@@ -2120,7 +2120,53 @@ module hxe_tb;
       fail($sformatf("packets of 3 rows at a batch end left %0d idle link cycles between them", idle));
     end
     check_sends("flush");
+    batch_end_one_packet(6);
     final_status_check(1'b0);
+  endtask
+
+  // Three entries whose returns arrive in consecutive fabric cycles while the link is stopped;
+  // the link opens 6 ns after the last return, as the claims of the last row are landing.
+  // Each peer's rows of the batch end must leave as one short packet.
+  task automatic batch_end_one_packet(input int batch);
+    int packets_before [0:7];
+    int first_return;
+    longint return_cycles [0:2];
+    int seen;
+    int got;
+    realtime limit;
+    load_list(batch, 0);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int peer = 0; peer < 8; peer++) packets_before[peer] = tx_peer_packets[peer];
+    first_return = returns_taken;
+    tx_ready_mode = 2;
+    run_batch(0, batch);
+    limit = now_ns() + 5000.0;
+    seen = 0;
+    while (seen < 3 && now_ns() < limit) begin
+      @(posedge clk_fab);
+      #(0.5);
+      while (seen < returns_taken - first_return && seen < 3) begin
+        return_cycles[seen] = fab_cycle;
+        seen++;
+      end
+    end
+    if (returns_taken < first_return + 3) fail("batch-end returns never arrived");
+    #(6.0);
+    tx_ready_mode = 0;
+    $display("INFO batch-end returns in fabric cycles %0d, %0d, %0d", return_cycles[0], return_cycles[1], return_cycles[2]);
+    if (return_cycles[2] - return_cycles[0] != 2) fail("batch-end returns were not taken in consecutive fabric cycles");
+    wait_batch_complete(0);
+    wait_tx_idle();
+    /* verilator unroll_disable */
+    for (int peer = 0; peer < 8; peer++) begin
+      got = tx_peer_packets[peer] - packets_before[peer];
+      if (got != int'(packet_words[8 * batch + peer])) begin
+        fail($sformatf("peer %0d got %0d packets for its rows of one batch end, expected %0d: the remaining rows of a batch leave as one short packet",
+                       peer, got, packet_words[8 * batch + peer]));
+      end
+    end
+    check_sends("flush, batch end with claims landing");
   endtask
 
   task automatic test_config();
