@@ -466,6 +466,16 @@ def make_receive(rng, plan, folder):
     for ids in chunks(hits[40:80], rng, (5, 7)):
         packets.append(packet_of(model, ids, 3, rng=rng))
 
+    # segment 6: a header of six or seven mapped IDs cut at once by a one-row packet, whose
+    # row has not been written before; the headers take their fields from a generator of
+    # their own, so the other segments stay as they were
+    model.rx_enable = True
+    cut_rng = random.Random(6)
+    for index in range(8):
+        cut_ids = plan.stream[200 + 7 * index:206 + 7 * index + index % 2]
+        packets.append(packet_of(model, cut_ids, 6, flits=1, cut=True, rng=cut_rng))
+        packets.append(packet_of(model, [plan.stream[300 + index]], 6, rng=cut_rng))
+
     write_stream(folder, "receive", packets)
     expected = []
     for row in range(hm.HALO_ROWS):

@@ -1371,6 +1371,7 @@ module hxe_tb;
   realtime check_queue_due [$];
   bit stream_checks;
   int strict_checks;
+  string strict_note;
 
   // A packet counts once its last flit has been taken at lnk_rx.
   task automatic rx_packet_taken(input int packet, input realtime taken);
@@ -1444,6 +1445,7 @@ module hxe_tb;
   localparam int AGG_STREAM = 2;
   localparam int AGG_SCAN = 3;
   localparam int AGG_BANK = 4;
+  localparam int AGG_CHECK = 5;              // scheduled checks only, each at its deadline
 
   typedef struct packed {
     logic        valid;
@@ -1518,8 +1520,9 @@ module hxe_tb;
       2'd1: begin
         agg_checked++;
         if (!match_a && !match_new) begin
-          fail($sformatf("agg_rsp_data of row %0d half %0d is not the row of ID %08h%s", half / 2, half % 2, entry.id_a,
-                         entry.strict ? " written 12 core cycles and 2 link cycles before the request" : ""));
+          fail($sformatf("agg_rsp_data of row %0d half %0d is not the row of ID %08h%s%s", half / 2, half % 2, entry.id_a,
+                         entry.strict ? " written 12 core cycles and 2 link cycles before the request" : "",
+                         entry.strict ? strict_note : ""));
         end else if (entry.strict && match_a && half_state[half] == HALF_PENDING && half_new_id[half] == entry.id_a) begin
           half_state[half] = HALF_KNOWN;
           half_id[half] = entry.id_a;
@@ -1560,6 +1563,14 @@ module hxe_tb;
         end
         agg_filler = (agg_filler + 1) % 256;
         return 2 * (4 * (agg_filler / 2) + 3) + agg_filler % 2;
+      end
+      AGG_CHECK: begin
+        if (check_queue_half.size() != 0 && check_queue_due[0] <= made - drive_core) begin
+          half = check_queue_half.pop_front();
+          void'(check_queue_due.pop_front());
+          return half;
+        end
+        return -1;
       end
       AGG_BANK: begin
         agg_filler = (agg_filler + 1) % 256;
@@ -1781,6 +1792,7 @@ module hxe_tb;
     for (int bank = 0; bank < 4; bank++) bank_last_request[bank] = -1.0e9;
     stream_checks = 1'b0;
     strict_checks = 0;
+    strict_note = "";
     for (int slot = 0; slot < 8; slot++) agg_slots[slot] = '0;
     agg_mode = AGG_IDLE;
     agg_percent = 0;
@@ -2262,6 +2274,39 @@ module hxe_tb;
     end
   endtask
 
+  // A header cut at once by a one-row packet, then one read of that row at its deadline and
+  // no other aggregation read. The pairs are spaced unevenly, so the read meets the deadline
+  // at several phases of clk_lnk.
+  task automatic read_after_cut();
+    int checks;
+    int errors_before;
+    int pair;
+    checks = strict_checks;
+    errors_before = errors;
+    strict_note = ", in a one-row packet right after a packet cut by a new header";
+    stream_checks = 1'b1;
+    agg_mode = AGG_CHECK;
+    pair = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index + 1 < rx_packet_count; index++) begin
+      if (stream_segment(index) == 6 && rx_lines[index][333:326] == 8'd1) begin
+        queue_packet(index, 20 + 13 * pair);
+        queue_packet(index + 1, 0);
+        wait_rx_idle();
+        while (check_queue_half.size() != 0) @(posedge clk_core);
+        repeat (8) @(posedge clk_core);
+        pair++;
+      end
+    end
+    stream_checks = 1'b0;
+    agg_mode = AGG_IDLE;
+    strict_note = "";
+    $display("INFO %0d rows read at the deadline after a cut packet, %0d of them with the new data", pair, strict_checks - checks);
+    if (pair == 0) fail("receive stream has no cut-header segment");
+    if (strict_checks - checks + errors - errors_before < pair) fail("a row after a cut packet was not read at its deadline");
+    strict_checks = checks;
+  endtask
+
   task automatic test_receive();
     logic [319:0] status;
     longint first_cycle;
@@ -2284,6 +2329,7 @@ module hxe_tb;
     load_map();
     wait_config_taken();
     repeat (40) @(posedge clk_core);
+    read_after_cut();
 
     // bank 3 rows and special sets at a slow pace
     queue_segment(0, 12);
