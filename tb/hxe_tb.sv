@@ -674,10 +674,12 @@ module hxe_tb;
   bit          fab_out_reset_seen;
   int          fab_out_idle_state;
   logic [72:0] fab_out_held_beat;
+  bit          fab_out_data_known;           // a beat has been shown since power-on
   int          status_beat_index;
   logic [319:0] status_bits;
   logic [319:0] status_queue [$];
   bit          prefer_config;
+  int          status_stop_beats;            // beats of a status packet taken before fab_out_ready is held low, or -1
   int          chain_buffer [$];             // start batch sent right after the next batch-complete status
   int          chain_batch [$];
   int          chain_started [$];
@@ -743,6 +745,7 @@ module hxe_tb;
     end else begin
       status_beat_index++;
     end
+    if (status_stop_beats > 0 && status_beat_index == status_stop_beats) fab_out_hold_low = 1'b1;
   endtask
 
   task automatic present_chained_start();
@@ -879,10 +882,18 @@ module hxe_tb;
         if (fab_out_idle_state == OUT_HELD && {fab_out_type, fab_out_tag, fab_out_last, fab_out_data} != fab_out_held_beat) begin
           fail("fab_out outputs changed while fab_out_valid was low");
         end
+
+        // fab_out_data is not reset, so it too keeps the last beat until the next one.
+        if (fab_out_idle_state == OUT_CLEARED && fab_out_data_known && fab_out_data != fab_out_held_beat[63:0]) begin
+          fail($sformatf("fab_out_data changed from %016h to %016h while fab_out_valid was low after a core or fabric reset; it must keep the last beat",
+                         fab_out_held_beat[63:0], fab_out_data));
+          fab_out_held_beat[63:0] = fab_out_data;
+        end
       end
       if (fab_out_valid) begin
         fab_out_idle_state = OUT_HELD;
         fab_out_held_beat = {fab_out_type, fab_out_tag, fab_out_last, fab_out_data};
+        fab_out_data_known = 1'b1;
       end
       if (out_taken) begin
         if (fab_out_type == 1'b0) begin
@@ -1769,9 +1780,11 @@ module hxe_tb;
     fab_out_reset_seen = 1'b1;
     fab_out_idle_state = OUT_UNKNOWN;
     fab_out_held_beat = '0;
+    fab_out_data_known = 1'b0;
     status_beat_index = 0;
     status_bits = '0;
     prefer_config = 1'b0;
+    status_stop_beats = -1;
     chain_buffer.delete();
     chain_batch.delete();
     chain_started.delete();
@@ -2652,7 +2665,57 @@ module hxe_tb;
     if (stale_expected == 0) fail("no late return reached the engine after the fabric reset");
     check_broken("fabric reset");
     replay(0, 1, "fabric reset replay");
+
+    // status packets cut by a fabric reset, idle block and clean epoch
+    wait_rx_idle();
+    /* verilator unroll_disable */
+    for (int beats = 0; beats < 5; beats++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 4; offset++) cut_status(beats, 0.1 + 0.5 * offset);
+    end
     end_reset_run(0);
+  endtask
+
+  // The fabric takes `beats` beats of a requested status packet and then holds fab_out_ready
+  // low. A fabric reset starts `offset` ns after a clk_fab edge, and the port is ready again
+  // from its release. The packet must come again whole, and fab_out_data must keep the beat
+  // that waited until fab_out_valid rises.
+  task automatic cut_status(input int beats, input real offset);
+    realtime limit;
+    bit sent;
+    status_stop_beats = beats;
+    fab_out_hold_low = (beats == 0);
+    send_command(OP_STATUS);
+    limit = now_ns() + 2000.0;
+    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) fail($sformatf("status packet never waited at fab_out after %0d beats", beats));
+    repeat (3) @(posedge clk_fab);
+    #(offset);
+    assert_reset(FAB);
+    status_stop_beats = -1;
+    fab_out_hold_low = 1'b0;
+    #(MIN_RESET_NS);
+    release_reset(FAB);
+    fork
+      check_ready_after(0);
+    join_none
+    sent = 1'b0;
+    limit = now_ns() + 5000.0;
+    while (!sent && now_ns() < limit) begin
+      @(posedge clk_fab);
+      /* verilator unroll_disable */
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (!sent && status_queue[index][15:0] == 16'(REASON_REQUEST)) begin
+          sent = 1'b1;
+          status_queue.delete(index);
+        end
+      end
+    end
+    if (!sent) begin
+      fail($sformatf("status packet cut by a fabric reset %0.1f ns after a clk_fab edge, with %0d beats taken, was not sent again whole within 5,000 ns",
+                     offset, beats));
+    end
+    repeat (10) @(posedge clk_fab);
   endtask
 
   task automatic test_reset_core();
