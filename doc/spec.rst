@@ -1172,11 +1172,15 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
    * - ``workload``
      - sustained send, one peer per node over all eight peers, link always
        ready, 96 ns fabric latency, the next send list loaded during the
-       window, prints ``FIGURE tx_rows_per_kcycle`` (at least 443), activity
-       for power
+       window, prints ``FIGURE tx_batch_rows_per_kcycle`` inside batches;
+       then six back-to-back batches of 512 entries at ``clk_lnk`` 1.0 GHz,
+       each start batch in the fabric cycle after the previous
+       batch-complete status, prints ``FIGURE tx_rows_per_kcycle`` from the
+       first flit to the last; both at least 443; activity for power
    * - ``single_peer``
-     - every row to one peer, prints ``FIGURE tx_single_peer_rows_per_kcycle``
-       (at least 443)
+     - every row to one peer, the same two measurements, prints
+       ``FIGURE tx_single_peer_batch_rows_per_kcycle`` and
+       ``FIGURE tx_single_peer_rows_per_kcycle`` (at least 443)
    * - ``dedup``
      - same-word runs, A-B-A word patterns, repeated pairs, a second list in
        one epoch with half its pairs served
@@ -1191,21 +1195,26 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
        n + 4, when each received row becomes readable (timed from its own
        last flit), lookups while the mapping table is written, mapping miss,
        misses and rows for three banks taken at link rate while reads keep
-       the fourth bank's queue full, ``RX_ENABLE`` clear, malformed packets
+       the fourth bank's queue full, ``RX_ENABLE`` clear, malformed packets,
+       a row right after a header cut by the next packet read once at its
+       deadline
    * - ``backpressure``
      - random ready patterns on the link and fabric streams
    * - ``reset_core``, ``reset_fab``, ``reset_lnk``
      - each reset alone in mid-traffic (mid-packet both ways, mid
        configuration packet), late returns, framing recovery, broken epoch,
        new epoch and replay until every pair arrives, an access on each port
-       in the first cycle after the reset, no transfer accepted in reset
+       in the first cycle after the reset, no transfer accepted in reset;
+       in ``reset_fab`` also a status packet cut after 0 to 4 beats, sent
+       again whole, with ``fab_out_data`` held while ``fab_out_valid`` is low
    * - ``reset_all``
      - all resets together at 16 ns from a random start state, and a 16 ns
        pulse placed in each cycle of a transmit and a receive crossing
    * - ``flush``
      - partial packets at batch end, the slot and skid cases behind the send
        rate, packets of three rows at a batch end with no idle link cycle
-       between them
+       between them, one short packet per peer when the link opens as the
+       last claims of a batch land
 
 Scripts of our own cover what ``signoff`` does not measure:
 
