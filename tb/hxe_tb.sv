@@ -399,6 +399,7 @@ module hxe_tb;
   int         expect_peer_packets [0:7];
   int         expect_peer_rows [0:7];
   bit         packets_exact;                 // no batch started while rows of an earlier one were on their way
+  int         rows_at_last_start;            // rows seen at lnk_tx when the last batch was started
 
   task automatic clear_epoch();
     for (int node = 0; node < NODES; node++) begin
@@ -685,6 +686,7 @@ module hxe_tb;
   int          chain_started [$];
   bit          chain_due;
   int          chain_waits;                  // fabric cycles a chained start waited beyond the first
+  int          chain_late;                   // chained starts queued behind configuration beats
 
   function automatic logic [63:0] now_ps();
     return 64'(longint'(now_ns() * 1000.0));
@@ -741,7 +743,16 @@ module hxe_tb;
       end
       status_queue.push_back(status_bits);
       status_beat_index = 0;
-      if (int'(status_bits[7:0]) == REASON_COMPLETE && chain_batch.size() != 0) chain_due = 1'b1;
+      if (int'(status_bits[7:0]) == REASON_COMPLETE && chain_batch.size() != 0) begin
+        if (config_queue.size() == 0) begin
+          chain_due = 1'b1;
+        end else begin
+          // A list still being loaded goes first, so the start waits behind it.
+          push_beat(1'b1, 1'b1, 512'(command(OP_START, 8'(chain_buffer.pop_front()), 16'h0, 32'h0)));
+          chain_started.push_back(chain_batch.pop_front());
+          chain_late++;
+        end
+      end
     end else begin
       status_beat_index++;
     end
@@ -1123,6 +1134,7 @@ module hxe_tb;
   // join its peers' short packets, so packet counts are exact only while no batch overlaps.
   task automatic note_batch_start(input int batch);
     if (tx_rows_since_reset != rows_expected || tx_in_packet) packets_exact = 1'b0;
+    rows_at_last_start = tx_rows_since_reset;
     expect_batch(batch);
     batches_expected++;
   endtask
@@ -1135,7 +1147,7 @@ module hxe_tb;
     if (status[16]) fail("batch-complete status with the walker busy");
     if (exact_epoch && rows_sent_exact) begin
       check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
-      check_field("ROWS_SENT at batch end", longint'(status[95:64]), tx_rows_since_reset, rows_expected);
+      check_field("ROWS_SENT at batch end", longint'(status[95:64]), rows_at_last_start, rows_expected);
     end
   endtask
 
@@ -1200,6 +1212,7 @@ module hxe_tb;
       expect_peer_rows[peer] = 0;
     end
     packets_exact = 1'b1;
+    rows_at_last_start = 0;
   endtask
 
   // LINK RECEIVE DRIVER
@@ -1790,6 +1803,7 @@ module hxe_tb;
     chain_started.delete();
     chain_due = 1'b0;
     chain_waits = 0;
+    chain_late = 0;
     refused_expected = 0;
     config_errors_expected = 0;
     rx_source = 0;
@@ -1937,6 +1951,7 @@ module hxe_tb;
     tx_first_sop_time = -1.0;
     tx_longest_gap = 0;
     chain_waits = 0;
+    chain_late = 0;
     first_rows = tx_rows;
     expected_rows = 0;
     run_batch(0, first);
@@ -1955,8 +1970,8 @@ module hxe_tb;
     for (int batch = first; batch < first + 6; batch++) expected_rows += batch_rows(batch);
     rows = tx_rows - first_rows;
     cycles = tx_last_flit_cycle - tx_first_sop_cycle + 1;
-    $display("INFO back-to-back batches: %0d rows in %0d link cycles, longest idle gap %0d link cycles, chained starts waited %0d fabric cycles",
-             rows, cycles, tx_longest_gap, chain_waits);
+    $display("INFO back-to-back batches: %0d rows in %0d link cycles, longest idle gap %0d link cycles, chained starts waited %0d fabric cycles, %0d behind a list",
+             rows, cycles, tx_longest_gap, chain_waits, chain_late);
     if (rows != expected_rows) fail($sformatf("back-to-back batches sent %0d rows, expected %0d", rows, expected_rows));
     $display("FIGURE %s %0d", figure, longint'(rows) * 1000 / cycles);
     if (longint'(rows) * 1000 / cycles < 443) begin
