@@ -256,8 +256,8 @@ def make_backpressure(rng):
     return listing
 
 
-def make_reset(rng, name, count, max_peers):
-    """A batch that a reset breaks, then its replay in a new epoch."""
+def make_reset(rng, name, count, max_peers, short=None):
+    """A batch that a reset breaks, then its replay in a new epoch, then a short list in buffer 1."""
     model = hm.SendModel()
     listing = ListFile(name)
     nodes = rng.sample(range(hm.NODES), count)
@@ -265,6 +265,10 @@ def make_reset(rng, name, count, max_peers):
     run_batch(model, listing, 0)
     model.new_epoch()
     run_batch(model, listing, 0)
+    if short:
+        model.new_epoch()
+        load(model, listing, 1, short)
+        run_batch(model, listing, 1)
     return listing
 
 
@@ -512,7 +516,7 @@ def main():
         make_workload, make_single_peer, make_dedup, make_tracker, make_config,
         make_backpressure, make_flush, make_reset_all,
         lambda r: make_reset(r, "reset_core", 320, 2),
-        lambda r: make_reset(r, "reset_fab", 320, 2),
+        lambda r: make_reset(r, "reset_fab", 320, 2, [hm.entry(8000, 0x01, True)]),
         lambda r: make_reset(r, "reset_lnk", 320, 2),
     ]
     for builder in builders:

@@ -2686,24 +2686,43 @@ module hxe_tb;
     /* verilator unroll_disable */
     for (int beats = 0; beats < 5; beats++) begin
       /* verilator unroll_disable */
-      for (int offset = 0; offset < 4; offset++) cut_status(beats, 0.1 + 0.5 * offset);
+      for (int offset = 0; offset < 4; offset++) cut_status(beats, 0.1 + 0.5 * offset, REASON_REQUEST);
+    end
+
+    // the batch-complete status of a one-row batch, the batch's only completion notice
+    load_list(1, 1);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int beats = 3; beats < 5; beats++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 4; offset++) begin
+        new_epoch();
+        cut_status(beats, 0.1 + 0.5 * offset, REASON_COMPLETE);
+        wait_tx_idle();
+      end
     end
     end_reset_run(0);
   endtask
 
-  // The fabric takes `beats` beats of a requested status packet and then holds fab_out_ready
-  // low. A fabric reset starts `offset` ns after a clk_fab edge, and the port is ready again
-  // from its release. The packet must come again whole, and fab_out_data must keep the beat
-  // that waited until fab_out_valid rises.
-  task automatic cut_status(input int beats, input real offset);
+  // The fabric takes `beats` beats of a status packet, requested or the completion of a batch
+  // from buffer 1, and then holds fab_out_ready low. A fabric reset starts `offset` ns after a
+  // clk_fab edge, and the port is ready again from its release. The packet must come again
+  // whole, and fab_out_data must keep the beat that waited until fab_out_valid rises.
+  task automatic cut_status(input int beats, input real offset, input int reason);
     realtime limit;
     bit sent;
+    string kind;
     status_stop_beats = beats;
     fab_out_hold_low = (beats == 0);
-    send_command(OP_STATUS);
-    limit = now_ns() + 2000.0;
+    if (reason == REASON_REQUEST) begin
+      send_command(OP_STATUS);
+    end else begin
+      run_batch(1, 2);
+    end
+    limit = now_ns() + 8000.0;
     while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
     if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) fail($sformatf("status packet never waited at fab_out after %0d beats", beats));
+    if (reason == REASON_COMPLETE) $display("INFO batch-complete status waiting at fab_out after %0d beats, %0d reads outstanding", beats, outstanding_count);
     repeat (3) @(posedge clk_fab);
     #(offset);
     assert_reset(FAB);
@@ -2720,15 +2739,16 @@ module hxe_tb;
       @(posedge clk_fab);
       /* verilator unroll_disable */
       for (int index = 0; index < status_queue.size(); index++) begin
-        if (!sent && status_queue[index][15:0] == 16'(REASON_REQUEST)) begin
+        if (!sent && status_queue[index][15:0] == 16'(reason)) begin
           sent = 1'b1;
           status_queue.delete(index);
         end
       end
     end
     if (!sent) begin
-      fail($sformatf("status packet cut by a fabric reset %0.1f ns after a clk_fab edge, with %0d beats taken, was not sent again whole within 5,000 ns",
-                     offset, beats));
+      kind = reason == REASON_REQUEST ? "requested" : "batch-complete";
+      fail($sformatf("%s status packet cut by a fabric reset %0.1f ns after a clk_fab edge, with %0d beats taken, was not sent again whole within 5,000 ns",
+                     kind, offset, beats));
     end
     repeat (10) @(posedge clk_fab);
   endtask
