@@ -1205,8 +1205,9 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
        configuration packet), late returns, framing recovery, broken epoch,
        new epoch and replay until every pair arrives, an access on each port
        in the first cycle after the reset, no transfer accepted in reset;
-       in ``reset_fab`` also a status packet cut after 0 to 4 beats, sent
-       again whole, with ``fab_out_data`` held while ``fab_out_valid`` is low
+       in ``reset_fab`` also a requested and a batch-complete status packet
+       cut after 0 to 4 beats, sent again whole, with ``fab_out_data`` held
+       while ``fab_out_valid`` is low
    * - ``reset_all``
      - all resets together at 16 ns from a random start state, and a 16 ns
        pulse placed in each cycle of a transmit and a receive crossing
