@@ -2827,6 +2827,12 @@ module hxe_tb;
     wait_tx_idle();
     check_epoch_complete("transmit crossing reference");
     delay = tx_first_sop_time - command_time;
+
+    // Without a reference the sweep has no place to start; a negative delay would stop the simulator.
+    if (tx_first_sop_time < 0) begin
+      fail("transmit crossing reference sent no flit");
+      delay = 200.0;
+    end
     /* verilator unroll_disable */
     for (int offset = 0; offset < 16; offset++) begin
       new_epoch(1'b0);
