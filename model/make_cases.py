@@ -138,7 +138,17 @@ def make_workload(rng):
     run_batch(model, listing, 0)
     load(model, listing, 1, lists[3])
     run_batch(model, listing, 1)
+    back_to_back(model, listing, lambda batch, node: (batch + node) % hm.PEERS)
     return listing
+
+
+def back_to_back(model, listing, peer_of):
+    """Six batches of 512 entries in a new epoch, entry i of batch b for node 512 x b + i."""
+    model.new_epoch()
+    for batch in range(6):
+        load(model, listing, batch % 2,
+             ordered_list(512 * batch, 512, lambda node, batch=batch: peer_of(batch, node)))
+        run_batch(model, listing, batch % 2)
 
 
 def make_single_peer(rng):
@@ -148,6 +158,7 @@ def make_single_peer(rng):
     load(model, listing, 1, ordered_list(4608, 512, lambda node: 3))
     run_batch(model, listing, 0)
     run_batch(model, listing, 1)
+    back_to_back(model, listing, lambda batch, node: 3)
     return listing
 
 
@@ -245,8 +256,8 @@ def make_backpressure(rng):
     return listing
 
 
-def make_reset(rng, name, count, max_peers):
-    """A batch that a reset breaks, then its replay in a new epoch."""
+def make_reset(rng, name, count, max_peers, short=None):
+    """A batch that a reset breaks, then its replay in a new epoch, then a short list in buffer 1."""
     model = hm.SendModel()
     listing = ListFile(name)
     nodes = rng.sample(range(hm.NODES), count)
@@ -254,6 +265,10 @@ def make_reset(rng, name, count, max_peers):
     run_batch(model, listing, 0)
     model.new_epoch()
     run_batch(model, listing, 0)
+    if short:
+        model.new_epoch()
+        load(model, listing, 1, short)
+        run_batch(model, listing, 1)
     return listing
 
 
@@ -305,6 +320,7 @@ def make_flush(rng):
         random_masks_list(rng, range(6200, 6300), 3),
         slot_bound_tail(),
         ordered_list(6700, 24, lambda node: node % hm.PEERS),
+        [hm.entry(40, 0x1E), hm.entry(41, 0xE0), hm.entry(42, 0xB2, True)],
     ]
     for index, entries in enumerate(lists):
         load(model, listing, index % 2, entries)
@@ -454,6 +470,16 @@ def make_receive(rng, plan, folder):
     for ids in chunks(hits[40:80], rng, (5, 7)):
         packets.append(packet_of(model, ids, 3, rng=rng))
 
+    # segment 6: a header of six or seven mapped IDs cut at once by a one-row packet, whose
+    # row has not been written before; the headers take their fields from a generator of
+    # their own, so the other segments stay as they were
+    model.rx_enable = True
+    cut_rng = random.Random(6)
+    for index in range(8):
+        cut_ids = plan.stream[200 + 7 * index:206 + 7 * index + index % 2]
+        packets.append(packet_of(model, cut_ids, 6, flits=1, cut=True, rng=cut_rng))
+        packets.append(packet_of(model, [plan.stream[300 + index]], 6, rng=cut_rng))
+
     write_stream(folder, "receive", packets)
     expected = []
     for row in range(hm.HALO_ROWS):
@@ -490,7 +516,7 @@ def main():
         make_workload, make_single_peer, make_dedup, make_tracker, make_config,
         make_backpressure, make_flush, make_reset_all,
         lambda r: make_reset(r, "reset_core", 320, 2),
-        lambda r: make_reset(r, "reset_fab", 320, 2),
+        lambda r: make_reset(r, "reset_fab", 320, 2, [hm.entry(8000, 0x01, True)]),
         lambda r: make_reset(r, "reset_lnk", 320, 2),
     ]
     for builder in builders:

@@ -159,8 +159,8 @@ module hxe_tb;
 
   // CASE FILES
 
-  logic [31:0]  list_words [0:4095];
-  logic [31:0]  expect_words [0:4095];
+  logic [31:0]  list_words [0:8191];
+  logic [31:0]  expect_words [0:8191];
   logic [31:0]  packet_words [0:127];        // packets of each peer in each batch
   logic [343:0] rx_lines [0:511];
   logic [63:0]  map_words [0:1023];
@@ -177,7 +177,7 @@ module hxe_tb;
 
   task automatic read_lists(input string name);
     int position;
-    for (int index = 0; index < 4096; index++) begin
+    for (int index = 0; index < 8192; index++) begin
       list_words[index] = 32'hFFFF_FFFF;
       expect_words[index] = 32'hFFFF_FFFF;
     end
@@ -397,6 +397,9 @@ module hxe_tb;
   longint     tx_last_flit_cycle;
   int         tx_peer_packets [0:7];
   int         expect_peer_packets [0:7];
+  int         expect_peer_rows [0:7];
+  bit         packets_exact;                 // no batch started while rows of an earlier one were on their way
+  int         rows_at_last_start;            // rows seen at lnk_tx when the last batch was started
 
   task automatic clear_epoch();
     for (int node = 0; node < NODES; node++) begin
@@ -431,6 +434,7 @@ module hxe_tb;
     for (int peer = 0; peer < 8; peer++) begin
       packets_expected += int'(packet_words[8 * batch + peer]);
       expect_peer_packets[peer] += int'(packet_words[8 * batch + peer]);
+      expect_peer_rows[peer] += peer_rows[peer];
       rows_expected += peer_rows[peer];
     end
   endtask
@@ -503,6 +507,7 @@ module hxe_tb;
   realtime     tx_first_sop_time;
   longint      tx_first_sop_cycle;
   int          tx_flits;
+  longint      tx_longest_gap;               // idle link cycles between flits since tx_first_sop_time was cleared
 
   task automatic tx_flit(input logic sop, input logic [255:0] data);
     logic [31:0] global_id;
@@ -585,6 +590,9 @@ module hxe_tb;
         end
       end
       if (taken) begin
+        if (tx_first_sop_time >= 0 && lnk_cycle - tx_last_flit_cycle - 1 > tx_longest_gap) begin
+          tx_longest_gap = lnk_cycle - tx_last_flit_cycle - 1;
+        end
         tx_flit(lnk_tx_sop, lnk_tx_data);
         tx_flits++;
         tx_last_flit_cycle = lnk_cycle;
@@ -667,10 +675,18 @@ module hxe_tb;
   bit          fab_out_reset_seen;
   int          fab_out_idle_state;
   logic [72:0] fab_out_held_beat;
+  bit          fab_out_data_known;           // a beat has been shown since power-on
   int          status_beat_index;
   logic [319:0] status_bits;
   logic [319:0] status_queue [$];
   bit          prefer_config;
+  int          status_stop_beats;            // beats of a status packet taken before fab_out_ready is held low, or -1
+  int          chain_buffer [$];             // start batch sent right after the next batch-complete status
+  int          chain_batch [$];
+  int          chain_started [$];
+  bit          chain_due;
+  int          chain_waits;                  // fabric cycles a chained start waited beyond the first
+  int          chain_late;                   // chained starts queued behind configuration beats
 
   function automatic logic [63:0] now_ps();
     return 64'(longint'(now_ns() * 1000.0));
@@ -727,9 +743,33 @@ module hxe_tb;
       end
       status_queue.push_back(status_bits);
       status_beat_index = 0;
+      if (int'(status_bits[7:0]) == REASON_COMPLETE && chain_batch.size() != 0) begin
+        if (config_queue.size() == 0) begin
+          chain_due = 1'b1;
+        end else begin
+          // A list still being loaded goes first, so the start waits behind it.
+          push_beat(1'b1, 1'b1, 512'(command(OP_START, 8'(chain_buffer.pop_front()), 16'h0, 32'h0)));
+          chain_started.push_back(chain_batch.pop_front());
+          chain_late++;
+        end
+      end
     end else begin
       status_beat_index++;
     end
+    if (status_stop_beats > 0 && status_beat_index == status_stop_beats) fab_out_hold_low = 1'b1;
+  endtask
+
+  task automatic present_chained_start();
+    config_beat_t beat;
+    beat = '0;
+    beat.sop = 1'b1;
+    beat.last = 1'b1;
+    beat.data = 512'(command(OP_START, 8'(chain_buffer.pop_front()), 16'h0, 32'h0));
+    config_queue.push_front(beat);
+    config_pushed++;
+    chain_started.push_back(chain_batch.pop_front());
+    chain_due = 1'b0;
+    present_config();
   endtask
 
   task automatic fabric_return_taken(input fabric_return_t read);
@@ -853,10 +893,18 @@ module hxe_tb;
         if (fab_out_idle_state == OUT_HELD && {fab_out_type, fab_out_tag, fab_out_last, fab_out_data} != fab_out_held_beat) begin
           fail("fab_out outputs changed while fab_out_valid was low");
         end
+
+        // fab_out_data is not reset, so it too keeps the last beat until the next one.
+        if (fab_out_idle_state == OUT_CLEARED && fab_out_data_known && fab_out_data != fab_out_held_beat[63:0]) begin
+          fail($sformatf("fab_out_data changed from %016h to %016h while fab_out_valid was low after a core or fabric reset; it must keep the last beat",
+                         fab_out_held_beat[63:0], fab_out_data));
+          fab_out_held_beat[63:0] = fab_out_data;
+        end
       end
       if (fab_out_valid) begin
         fab_out_idle_state = OUT_HELD;
         fab_out_held_beat = {fab_out_type, fab_out_tag, fab_out_last, fab_out_data};
+        fab_out_data_known = 1'b1;
       end
       if (out_taken) begin
         if (fab_out_type == 1'b0) begin
@@ -902,6 +950,7 @@ module hxe_tb;
       fab_out_ready = !fab_out_hold_low && ($urandom_range(99) < fab_out_ready_percent);
       if (fab_in_source != 0 && !in_taken) begin
         // beat held until taken
+        if (chain_due) chain_waits++;
       end else begin
         fab_in_idle();
         if (config_hold > 0) begin
@@ -910,7 +959,9 @@ module hxe_tb;
           config_hold = int'(config_queue[0].hold);
           config_queue[0].hold = '0;
         end
-        if (fab_in_gap_percent != 0 && $urandom_range(99) < fab_in_gap_percent) begin
+        if (chain_due && !config_in_packet) begin
+          present_chained_start();
+        end else if (fab_in_gap_percent != 0 && $urandom_range(99) < fab_in_gap_percent) begin
           // idle cycle
         end else if (config_in_packet) begin
           if (config_available()) present_config();
@@ -923,6 +974,7 @@ module hxe_tb;
           end
           prefer_config = !prefer_config;
         end
+        if (chain_due) chain_waits++;
       end
     end
   end
@@ -1075,6 +1127,14 @@ module hxe_tb;
 
   task automatic start_batch(input int buffer, input int batch);
     send_command(OP_START, 8'(buffer));
+    note_batch_start(batch);
+  endtask
+
+  // A batch may complete with rows still on their way, and the next batch's rows may then
+  // join its peers' short packets, so packet counts are exact only while no batch overlaps.
+  task automatic note_batch_start(input int batch);
+    if (tx_rows_since_reset != rows_expected || tx_in_packet) packets_exact = 1'b0;
+    rows_at_last_start = tx_rows_since_reset;
     expect_batch(batch);
     batches_expected++;
   endtask
@@ -1087,7 +1147,7 @@ module hxe_tb;
     if (status[16]) fail("batch-complete status with the walker busy");
     if (exact_epoch && rows_sent_exact) begin
       check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
-      check_field("ROWS_SENT at batch end", longint'(status[95:64]), rows_expected, rows_expected);
+      check_field("ROWS_SENT at batch end", longint'(status[95:64]), rows_at_last_start, rows_expected);
     end
   endtask
 
@@ -1095,7 +1155,7 @@ module hxe_tb;
   task automatic wait_tx_idle(input int quiet_cycles = 200, input real timeout_ns = 40000.0);
     realtime limit;
     limit = now_ns() + timeout_ns;
-    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet) begin
+    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet || outstanding_count != 0) begin
       if (now_ns() > limit) begin
         fail("transmit link did not go idle");
         return;
@@ -1107,12 +1167,24 @@ module hxe_tb;
   task automatic check_sends(input string where);
     check_epoch_complete(where);
     if (reads_taken != reads_expected) fail($sformatf("%s: %0d fabric reads, expected %0d", where, reads_taken, reads_expected));
-    if (tx_packets_since_reset != packets_expected) begin
-      fail($sformatf("%s: %0d packets sent, expected %0d", where, tx_packets_since_reset, packets_expected));
+    if (packets_exact) begin
+      if (tx_packets_since_reset != packets_expected) begin
+        fail($sformatf("%s: %0d packets sent, expected %0d", where, tx_packets_since_reset, packets_expected));
+      end
+      for (int peer = 0; peer < 8; peer++) begin
+        if (tx_peer_packets[peer] != expect_peer_packets[peer]) begin
+          fail($sformatf("%s: peer %0d got %0d packets, expected %0d", where, peer, tx_peer_packets[peer], expect_peer_packets[peer]));
+        end
+      end
+      return;
     end
+
+    // overlapping batches: no fewer packets than the rows need, no more than one short packet per batch end
     for (int peer = 0; peer < 8; peer++) begin
-      if (tx_peer_packets[peer] != expect_peer_packets[peer]) begin
-        fail($sformatf("%s: peer %0d got %0d packets, expected %0d", where, peer, tx_peer_packets[peer], expect_peer_packets[peer]));
+      if (tx_peer_packets[peer] < (expect_peer_rows[peer] + 6) / 7 || tx_peer_packets[peer] > expect_peer_packets[peer]) begin
+        fail($sformatf("%s: peer %0d got %0d packets for %0d rows, expected %0d to %0d with batches overlapping",
+                       where, peer, tx_peer_packets[peer], expect_peer_rows[peer], (expect_peer_rows[peer] + 6) / 7,
+                       expect_peer_packets[peer]));
       end
     end
   endtask
@@ -1137,7 +1209,10 @@ module hxe_tb;
     for (int peer = 0; peer < 8; peer++) begin
       tx_peer_packets[peer] = 0;
       expect_peer_packets[peer] = 0;
+      expect_peer_rows[peer] = 0;
     end
+    packets_exact = 1'b1;
+    rows_at_last_start = 0;
   endtask
 
   // LINK RECEIVE DRIVER
@@ -1320,6 +1395,7 @@ module hxe_tb;
   realtime check_queue_due [$];
   bit stream_checks;
   int strict_checks;
+  string strict_note;
 
   // A packet counts once its last flit has been taken at lnk_rx.
   task automatic rx_packet_taken(input int packet, input realtime taken);
@@ -1393,6 +1469,7 @@ module hxe_tb;
   localparam int AGG_STREAM = 2;
   localparam int AGG_SCAN = 3;
   localparam int AGG_BANK = 4;
+  localparam int AGG_CHECK = 5;              // scheduled checks only, each at its deadline
 
   typedef struct packed {
     logic        valid;
@@ -1467,8 +1544,9 @@ module hxe_tb;
       2'd1: begin
         agg_checked++;
         if (!match_a && !match_new) begin
-          fail($sformatf("agg_rsp_data of row %0d half %0d is not the row of ID %08h%s", half / 2, half % 2, entry.id_a,
-                         entry.strict ? " written 12 core cycles and 2 link cycles before the request" : ""));
+          fail($sformatf("agg_rsp_data of row %0d half %0d is not the row of ID %08h%s%s", half / 2, half % 2, entry.id_a,
+                         entry.strict ? " written 12 core cycles and 2 link cycles before the request" : "",
+                         entry.strict ? strict_note : ""));
         end else if (entry.strict && match_a && half_state[half] == HALF_PENDING && half_new_id[half] == entry.id_a) begin
           half_state[half] = HALF_KNOWN;
           half_id[half] = entry.id_a;
@@ -1509,6 +1587,14 @@ module hxe_tb;
         end
         agg_filler = (agg_filler + 1) % 256;
         return 2 * (4 * (agg_filler / 2) + 3) + agg_filler % 2;
+      end
+      AGG_CHECK: begin
+        if (check_queue_half.size() != 0 && check_queue_due[0] <= made - drive_core) begin
+          half = check_queue_half.pop_front();
+          void'(check_queue_due.pop_front());
+          return half;
+        end
+        return -1;
       end
       AGG_BANK: begin
         agg_filler = (agg_filler + 1) % 256;
@@ -1671,6 +1757,7 @@ module hxe_tb;
     tx_first_sop_time = -1.0;
     tx_first_sop_cycle = 0;
     tx_flits = 0;
+    tx_longest_gap = 0;
     fab_latency_ns = 96;
     fab_extra_ns = 0;
     latency_salt = 32'h0;
@@ -1706,9 +1793,17 @@ module hxe_tb;
     fab_out_reset_seen = 1'b1;
     fab_out_idle_state = OUT_UNKNOWN;
     fab_out_held_beat = '0;
+    fab_out_data_known = 1'b0;
     status_beat_index = 0;
     status_bits = '0;
     prefer_config = 1'b0;
+    status_stop_beats = -1;
+    chain_buffer.delete();
+    chain_batch.delete();
+    chain_started.delete();
+    chain_due = 1'b0;
+    chain_waits = 0;
+    chain_late = 0;
     refused_expected = 0;
     config_errors_expected = 0;
     rx_source = 0;
@@ -1724,6 +1819,7 @@ module hxe_tb;
     for (int bank = 0; bank < 4; bank++) bank_last_request[bank] = -1.0e9;
     stream_checks = 1'b0;
     strict_checks = 0;
+    strict_note = "";
     for (int slot = 0; slot < 8; slot++) agg_slots[slot] = '0;
     agg_mode = AGG_IDLE;
     agg_percent = 0;
@@ -1775,6 +1871,10 @@ module hxe_tb;
     check_field("REFUSED", longint'(status[207:192]), refused_expected, refused_expected);
     check_field("CFG_ERRORS", longint'(status[223:208]), config_errors_expected, config_errors_expected);
     check_field("STALE_RETURNS", longint'(status[239:224]), stale_expected, stale_expected + stale_slack);
+    if (exact_epoch && rows_sent_exact) begin
+      check_field("batches completed", longint'(status[63:32]), batches_expected, batches_expected);
+      check_field("ROWS_SENT with the link idle", longint'(status[95:64]), rows_expected, rows_expected);
+    end
     if (exact_receive) check_rx_counters(status);
     check_no_stray_status();
   endtask
@@ -1814,6 +1914,73 @@ module hxe_tb;
     start_batch(buffer, batch);
   endtask
 
+  task automatic set_link_period(input real period);
+    lnk_period = period;
+    drive_lnk = 0.2 * period;
+  endtask
+
+  // The start batch that the fabric model sent right after a batch-complete status.
+  task automatic note_chained_start();
+    realtime limit;
+    limit = now_ns() + 2000.0;
+    while (chain_started.size() == 0 && now_ns() < limit) @(posedge clk_fab);
+    if (chain_started.size() == 0) begin
+      fail("chained start batch was never sent");
+      return;
+    end
+    batch_first_row[chain_started[0]] = tx_rows;
+    note_batch_start(chain_started.pop_front());
+  endtask
+
+  // Six batches of 512 entries from list and batch `first` on, in a new epoch. Each next list is
+  // loaded while a batch runs, and each start batch follows the last beat of the previous
+  // batch-complete status in the next fabric cycle. The rate counts every row from the first
+  // flit to the last, boundaries included, with clk_lnk at 1.0 GHz.
+  task automatic run_back_to_back(input int first, input string figure);
+    int first_rows;
+    int rows;
+    int expected_rows;
+    longint cycles;
+    real saved_period;
+    saved_period = lnk_period;
+    set_link_period(core_period);
+    new_epoch();
+    repeat (2100) @(posedge clk_core);
+    load_list(first, 0);
+    wait_config_taken();
+    tx_first_sop_time = -1.0;
+    tx_longest_gap = 0;
+    chain_waits = 0;
+    chain_late = 0;
+    first_rows = tx_rows;
+    expected_rows = 0;
+    run_batch(0, first);
+    load_list(first + 1, 1);
+    /* verilator unroll_disable */
+    for (int step = 1; step < 6; step++) begin
+      chain_buffer.push_back(step % 2);
+      chain_batch.push_back(first + step);
+      wait_batch_complete((step - 1) % 2);
+      note_chained_start();
+      if (step < 5) load_list(first + step + 1, (step + 1) % 2);
+    end
+    wait_batch_complete(1);
+    wait_tx_idle();
+    /* verilator unroll_disable */
+    for (int batch = first; batch < first + 6; batch++) expected_rows += batch_rows(batch);
+    rows = tx_rows - first_rows;
+    cycles = tx_last_flit_cycle - tx_first_sop_cycle + 1;
+    $display("INFO back-to-back batches: %0d rows in %0d link cycles, longest idle gap %0d link cycles, chained starts waited %0d fabric cycles, %0d behind a list",
+             rows, cycles, tx_longest_gap, chain_waits, chain_late);
+    if (rows != expected_rows) fail($sformatf("back-to-back batches sent %0d rows, expected %0d", rows, expected_rows));
+    $display("FIGURE %s %0d", figure, longint'(rows) * 1000 / cycles);
+    if (longint'(rows) * 1000 / cycles < 443) begin
+      fail($sformatf("%s is %0d rows per 1,000 link cycles over six back-to-back batches, below 443: the send rate must hold across batch boundaries",
+                     figure, longint'(rows) * 1000 / cycles));
+    end
+    set_link_period(saved_period);
+  endtask
+
   task automatic test_workload();
     read_lists("workload");
     read_stream("workload");
@@ -1841,8 +2008,12 @@ module hxe_tb;
     wait_tx_idle();
     wait_rx_idle();
     check_sends("workload");
-    report_rate("tx_rows_per_kcycle", 0, 4);
+    report_rate("tx_batch_rows_per_kcycle", 0, 4);
     $display("INFO most reads outstanding %0d", max_outstanding);
+
+    // the same rate across batch boundaries, one peer per node over all eight
+    run_back_to_back(4, "tx_rows_per_kcycle");
+    check_sends("workload, back-to-back batches");
     repeat (LANDED_CYCLES) @(posedge clk_core);
     agg_mode = AGG_IDLE;
     scan_halo(0, HALF_ROWS);
@@ -1863,7 +2034,9 @@ module hxe_tb;
     wait_batch_complete(1);
     wait_tx_idle();
     check_sends("single peer");
-    report_rate("tx_single_peer_rows_per_kcycle", 0, 2);
+    report_rate("tx_single_peer_batch_rows_per_kcycle", 0, 2);
+    run_back_to_back(2, "tx_single_peer_rows_per_kcycle");
+    check_sends("single peer, back-to-back batches");
     final_status_check(1'b0);
   endtask
 
@@ -1987,7 +2160,53 @@ module hxe_tb;
       fail($sformatf("packets of 3 rows at a batch end left %0d idle link cycles between them", idle));
     end
     check_sends("flush");
+    batch_end_one_packet(6);
     final_status_check(1'b0);
+  endtask
+
+  // Three entries whose returns arrive in consecutive fabric cycles while the link is stopped;
+  // the link opens 6 ns after the last return, as the claims of the last row are landing.
+  // Each peer's rows of the batch end must leave as one short packet.
+  task automatic batch_end_one_packet(input int batch);
+    int packets_before [0:7];
+    int first_return;
+    longint return_cycles [0:2];
+    int seen;
+    int got;
+    realtime limit;
+    load_list(batch, 0);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int peer = 0; peer < 8; peer++) packets_before[peer] = tx_peer_packets[peer];
+    first_return = returns_taken;
+    tx_ready_mode = 2;
+    run_batch(0, batch);
+    limit = now_ns() + 5000.0;
+    seen = 0;
+    while (seen < 3 && now_ns() < limit) begin
+      @(posedge clk_fab);
+      #(0.5);
+      while (seen < returns_taken - first_return && seen < 3) begin
+        return_cycles[seen] = fab_cycle;
+        seen++;
+      end
+    end
+    if (returns_taken < first_return + 3) fail("batch-end returns never arrived");
+    #(6.0);
+    tx_ready_mode = 0;
+    $display("INFO batch-end returns in fabric cycles %0d, %0d, %0d", return_cycles[0], return_cycles[1], return_cycles[2]);
+    if (return_cycles[2] - return_cycles[0] != 2) fail("batch-end returns were not taken in consecutive fabric cycles");
+    wait_batch_complete(0);
+    wait_tx_idle();
+    /* verilator unroll_disable */
+    for (int peer = 0; peer < 8; peer++) begin
+      got = tx_peer_packets[peer] - packets_before[peer];
+      if (got != int'(packet_words[8 * batch + peer])) begin
+        fail($sformatf("peer %0d got %0d packets for its rows of one batch end, expected %0d: the remaining rows of a batch leave as one short packet",
+                       peer, got, packet_words[8 * batch + peer]));
+      end
+    end
+    check_sends("flush, batch end with claims landing");
   endtask
 
   task automatic test_config();
@@ -2083,6 +2302,39 @@ module hxe_tb;
     end
   endtask
 
+  // A header cut at once by a one-row packet, then one read of that row at its deadline and
+  // no other aggregation read. The pairs are spaced unevenly, so the read meets the deadline
+  // at several phases of clk_lnk.
+  task automatic read_after_cut();
+    int checks;
+    int errors_before;
+    int pair;
+    checks = strict_checks;
+    errors_before = errors;
+    strict_note = ", in a one-row packet right after a packet cut by a new header";
+    stream_checks = 1'b1;
+    agg_mode = AGG_CHECK;
+    pair = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index + 1 < rx_packet_count; index++) begin
+      if (stream_segment(index) == 6 && rx_lines[index][333:326] == 8'd1) begin
+        queue_packet(index, 20 + 13 * pair);
+        queue_packet(index + 1, 0);
+        wait_rx_idle();
+        while (check_queue_half.size() != 0) @(posedge clk_core);
+        repeat (8) @(posedge clk_core);
+        pair++;
+      end
+    end
+    stream_checks = 1'b0;
+    agg_mode = AGG_IDLE;
+    strict_note = "";
+    $display("INFO %0d rows read at the deadline after a cut packet, %0d of them with the new data", pair, strict_checks - checks);
+    if (pair == 0) fail("receive stream has no cut-header segment");
+    if (strict_checks - checks + errors - errors_before < pair) fail("a row after a cut packet was not read at its deadline");
+    strict_checks = checks;
+  endtask
+
   task automatic test_receive();
     logic [319:0] status;
     longint first_cycle;
@@ -2105,6 +2357,7 @@ module hxe_tb;
     load_map();
     wait_config_taken();
     repeat (40) @(posedge clk_core);
+    read_after_cut();
 
     // bank 3 rows and special sets at a slow pace
     queue_segment(0, 12);
@@ -2427,7 +2680,77 @@ module hxe_tb;
     if (stale_expected == 0) fail("no late return reached the engine after the fabric reset");
     check_broken("fabric reset");
     replay(0, 1, "fabric reset replay");
+
+    // status packets cut by a fabric reset, idle block and clean epoch
+    wait_rx_idle();
+    /* verilator unroll_disable */
+    for (int beats = 0; beats < 5; beats++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 4; offset++) cut_status(beats, 0.1 + 0.5 * offset, REASON_REQUEST);
+    end
+
+    // the batch-complete status of a one-row batch, the batch's only completion notice
+    load_list(1, 1);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int beats = 3; beats < 5; beats++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 4; offset++) begin
+        new_epoch();
+        cut_status(beats, 0.1 + 0.5 * offset, REASON_COMPLETE);
+        wait_tx_idle();
+      end
+    end
     end_reset_run(0);
+  endtask
+
+  // The fabric takes `beats` beats of a status packet, requested or the completion of a batch
+  // from buffer 1, and then holds fab_out_ready low. A fabric reset starts `offset` ns after a
+  // clk_fab edge, and the port is ready again from its release. The packet must come again
+  // whole, and fab_out_data must keep the beat that waited until fab_out_valid rises.
+  task automatic cut_status(input int beats, input real offset, input int reason);
+    realtime limit;
+    bit sent;
+    string kind;
+    status_stop_beats = beats;
+    fab_out_hold_low = (beats == 0);
+    if (reason == REASON_REQUEST) begin
+      send_command(OP_STATUS);
+    end else begin
+      run_batch(1, 2);
+    end
+    limit = now_ns() + 8000.0;
+    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) fail($sformatf("status packet never waited at fab_out after %0d beats", beats));
+    if (reason == REASON_COMPLETE) $display("INFO batch-complete status waiting at fab_out after %0d beats, %0d reads outstanding", beats, outstanding_count);
+    repeat (3) @(posedge clk_fab);
+    #(offset);
+    assert_reset(FAB);
+    status_stop_beats = -1;
+    fab_out_hold_low = 1'b0;
+    #(MIN_RESET_NS);
+    release_reset(FAB);
+    fork
+      check_ready_after(0);
+    join_none
+    sent = 1'b0;
+    limit = now_ns() + 5000.0;
+    while (!sent && now_ns() < limit) begin
+      @(posedge clk_fab);
+      /* verilator unroll_disable */
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (!sent && status_queue[index][15:0] == 16'(reason)) begin
+          sent = 1'b1;
+          status_queue.delete(index);
+        end
+      end
+    end
+    if (!sent) begin
+      kind = reason == REASON_REQUEST ? "requested" : "batch-complete";
+      fail($sformatf("%s status packet cut by a fabric reset %0.1f ns after a clk_fab edge, with %0d beats taken, was not sent again whole within 5,000 ns",
+                     kind, offset, beats));
+    end
+    repeat (10) @(posedge clk_fab);
   endtask
 
   task automatic test_reset_core();
@@ -2504,6 +2827,12 @@ module hxe_tb;
     wait_tx_idle();
     check_epoch_complete("transmit crossing reference");
     delay = tx_first_sop_time - command_time;
+
+    // Without a reference the sweep has no place to start; a negative delay would stop the simulator.
+    if (tx_first_sop_time < 0) begin
+      fail("transmit crossing reference sent no flit");
+      delay = 200.0;
+    end
     /* verilator unroll_disable */
     for (int offset = 0; offset < 16; offset++) begin
       new_epoch(1'b0);
