@@ -642,12 +642,14 @@ module hxe_tb;
 
   int          fab_latency_ns;
   int          fab_extra_ns;                 // extra latency for out-of-order returns
+  logic [63:0] return_floor_ps;              // no return is due before this time
   logic [31:0] latency_salt;
   int          fab_out_ready_percent;
   int          fab_in_gap_percent;
   bit          fab_out_hold_low;
   bit          outstanding [0:127];
   int          outstanding_count;
+  longint      reads_settled_cycle;          // lnk_cycle of the last return taken or reads forgotten at a reset
   int          max_outstanding;
   int          highest_tag;
   int          tracker_size;                 // learned from a full tracker, 0 until then
@@ -715,6 +717,7 @@ module hxe_tb;
     read.tag = tag;
     read.address = data[31:0];
     read.due_ps = now_ps() + 64'(fab_latency_ns * 1000) + 64'(extra_latency(data[31:0]) * 1000);
+    if (read.due_ps < return_floor_ps) read.due_ps = return_floor_ps;
     read.injected = 1'b0;
     reads_taken++;
 
@@ -774,6 +777,7 @@ module hxe_tb;
 
   task automatic fabric_return_taken(input fabric_return_t read);
     logic [31:0] node;
+    reads_settled_cycle = lnk_cycle;
     // A return taken between a reset pin and its effect may be used or dropped.
     if (read.late && (reset_pin_low[CORE] || reset_pin_low[FAB])) begin
       stale_slack++;
@@ -809,6 +813,7 @@ module hxe_tb;
       outstanding[tag] = 1'b0;
     end
     outstanding_count = 0;
+    reads_settled_cycle = lnk_cycle;
   endtask
 
   function automatic int due_return();
@@ -1151,11 +1156,13 @@ module hxe_tb;
     end
   endtask
 
-  // Waits until the link has taken no flit for a while and no packet is open.
+  // The quiet time counts from the last return as well as from the last flit, because a batch
+  // completes before its last returns and the rows held for its end are packed only after them.
   task automatic wait_tx_idle(input int quiet_cycles = 200, input real timeout_ns = 40000.0);
     realtime limit;
     limit = now_ns() + timeout_ns;
-    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || tx_in_packet || outstanding_count != 0) begin
+    while (lnk_cycle - tx_last_flit_cycle < quiet_cycles || lnk_cycle - reads_settled_cycle < quiet_cycles ||
+           tx_in_packet || lnk_tx_valid || outstanding_count != 0) begin
       if (now_ns() > limit) begin
         fail("transmit link did not go idle");
         return;
@@ -1189,12 +1196,21 @@ module hxe_tb;
     end
   endtask
 
+  // Runs send new epoch only with the transmit side idle, where it must be accepted.
   task automatic new_epoch(input bit wait_clear = 1'b1);
     send_command(OP_NEW_EPOCH);
     wait_config_taken();
     clear_epoch();
     if (wait_clear) begin
       repeat (300) @(posedge clk_core);
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (status_queue[index][15:0] == {OP_NEW_EPOCH, 8'(REASON_REFUSED)}) begin
+          fail($sformatf("new epoch refused with the transmit side idle, walker busy %0d", status_queue[index][16]));
+          status_queue.delete(index);
+          refused_expected++;
+          break;
+        end
+      end
     end
   endtask
 
@@ -1760,6 +1776,7 @@ module hxe_tb;
     tx_longest_gap = 0;
     fab_latency_ns = 96;
     fab_extra_ns = 0;
+    return_floor_ps = '0;
     latency_salt = 32'h0;
     fab_out_ready_percent = 100;
     fab_in_gap_percent = 0;
@@ -1768,6 +1785,7 @@ module hxe_tb;
       outstanding[tag] = 1'b0;
     end
     outstanding_count = 0;
+    reads_settled_cycle = 0;
     max_outstanding = 0;
     highest_tag = -1;
     tracker_size = 0;
@@ -2166,7 +2184,8 @@ module hxe_tb;
 
   // Three entries whose returns arrive in consecutive fabric cycles while the link is stopped;
   // the link opens 6 ns after the last return, as the claims of the last row are landing.
-  // Each peer's rows of the batch end must leave as one short packet.
+  // Each peer's rows of the batch end must leave as one short packet. The three returns share
+  // one due time, because the batch-complete status may pass the last read request at fab_out.
   task automatic batch_end_one_packet(input int batch);
     int packets_before [0:7];
     int first_return;
@@ -2180,6 +2199,7 @@ module hxe_tb;
     for (int peer = 0; peer < 8; peer++) packets_before[peer] = tx_peer_packets[peer];
     first_return = returns_taken;
     tx_ready_mode = 2;
+    return_floor_ps = now_ps() + 64'(500000);
     run_batch(0, batch);
     limit = now_ns() + 5000.0;
     seen = 0;
@@ -2192,6 +2212,7 @@ module hxe_tb;
       end
     end
     if (returns_taken < first_return + 3) fail("batch-end returns never arrived");
+    return_floor_ps = '0;
     #(6.0);
     tx_ready_mode = 0;
     $display("INFO batch-end returns in fabric cycles %0d, %0d, %0d", return_cycles[0], return_cycles[1], return_cycles[2]);
