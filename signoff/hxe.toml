@@ -42,6 +42,13 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # HAND-OFF VIEWS
 # make views writes them from the final database, and make update-views
 # copies them here.
+# The power activity is the workload run's, up to the end of release 1.0's
+# sequence. The back-to-back batches that follow it measure the send rate
+# only, so the power goal keeps its basis.
+[power]
+workload = "test=workload"
+to_ns = "power_window_end_ns"
+
 # Standard-cell power under the workload at TT: release 1.0 read 23.86 mW
 # (power_mw 136.14 less macro_power_mw 112.28, run full-9's two-pass ECO
 # database), and the goal lies 10% below it.

@@ -2028,13 +2028,16 @@ module hxe_tb;
     check_sends("workload");
     report_rate("tx_batch_rows_per_kcycle", 0, 4);
     $display("INFO most reads outstanding %0d", max_outstanding);
+    repeat (LANDED_CYCLES) @(posedge clk_core);
+    agg_mode = AGG_IDLE;
+    scan_halo(0, HALF_ROWS);
+
+    // Sign-off's power window ends here, so that its activity stays that of release 1.0's workload.
+    $display("FIGURE power_window_end_ns %0d", longint'(now_ns()));
 
     // the same rate across batch boundaries, one peer per node over all eight
     run_back_to_back(4, "tx_rows_per_kcycle");
     check_sends("workload, back-to-back batches");
-    repeat (LANDED_CYCLES) @(posedge clk_core);
-    agg_mode = AGG_IDLE;
-    scan_halo(0, HALF_ROWS);
     final_status_check(1'b1);
   endtask
 
