@@ -1280,10 +1280,7 @@ planted by the sign-off's fault check (``tests/faults/bench_*.patch``). Two
 survivors remain, and we found no way to catch them at the ports, because the
 flush handshake of the link FIFOs hides what they change, or leaves a change
 that the interface allows. They are listed by
-place, since their numbers move when the RTL changes. A third survivor,
-``u_cfg.from_complete`` stuck at 0 where a fabric reset sets the completion
-flag again, is caught only by a run that cuts a batch-complete status packet
-with a fabric reset, and no run does that yet.
+place, since their numbers move when the RTL changes.
 
 - Transmit FIFO, released-pointer synchronizer into ``clk_core``
   (``u_tx_fifo.u_released_sync``). The first stage loses its reset and keeps
