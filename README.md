@@ -40,8 +40,8 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 466 | bench `test=workload` (sign-off bench, full-2) |
-| Sending, one peer | >= 443 rows per 1,000 link cycles | 466 | bench `test=single_peer` (full-2) |
+| Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 461 over six back-to-back batches of 512 entries, from first to last flit (`tx_rows_per_kcycle`); 463 inside a batch | bench `test=workload`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
+| Sending, one peer | >= 443 rows per 1,000 link cycles | 464 over six back-to-back batches (`tx_single_peer_rows_per_kcycle`); 466 inside a batch | bench `test=single_peer`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
 | clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.4 ps at SS in `func`, +628.2 ps in `shift`; full-9 one-pass ECO: +12.1 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 two-pass ECO sign-off |
 | Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; hold +7.4 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 two-pass ECO sign-off; full-9 ECO stage |
