@@ -1413,6 +1413,10 @@ The synthesized netlist after each change, from ``make synth``:
      - 52,066
      - 19,432
      - 8,733.1 um2
+   * - batch overlap (below)
+     - 52,931
+     - 19,557
+     - 8,839.8 um2
 
 The outline of `Outline`_ is unchanged, because the core height is rounded
 to whole rows and every standard-cell area from 8,683 to 9,333 um2 gives the
