@@ -452,3 +452,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 73,037 standard cells
      - not read
      - `Twelfth full run <full-12.rst>`_
+   * - full-13
+     - 688afd9 (port repairs and batch overlap)
+     - clean clone, empty build folder and HOME, make signoff: detailed route 52 min with 1 violation; clk_core skew 89.2 ps against 80; the ECO's first pass stopped with DRT-1231 in four sessions
+     - +27.0 at SS (flow extraction, detailed route)
+     - 0.0
+     - -6.8 at FF (flow extraction, detailed route)
+     - 0
+     - 1 (router, detailed route)
+     - 52,931 synthesized with the macros
+     - 8,839.8 (synthesized standard cells)
+     - `Thirteenth full run <full-13.rst>`_

@@ -1,0 +1,148 @@
+Run full-13: the repaired RTL laid out from an empty build folder
+=================================================================
+
+Run full-13 is the first layout of the RTL with the five port repairs and
+the batch overlap (commit 688afd9). It was ``make signoff`` in a clean clone
+beside the lock folder, with an empty build folder and an empty HOME, at the
+flow's thread counts (8, and 14 for the routes), started at 14:42 on
+25 December. The clone took two later commits before the stages that read
+them: a comment in the clock-tree stage (31915ce, before the trees) and the
+bench, documents and pending rows (0fca4c9, before sign-off). No flow input
+changed after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis
+     - 14:43
+     - 52,931 cells with the 24 macros, 19,557 flip-flops, 8,839.8 um2 of
+       standard cells (the port repairs alone: 52,066, 19,432, 8,733.1)
+   * - placement
+     - 14:51
+     - +12.1 ps at SS with ideal clocks (its report as written again at 17:41,
+       see the last item below)
+   * - trees
+     - 14:56
+     - 8,684 hold buffers (5.1% of the standard-cell area); +10.7 / +18.0 /
+       +83.4 ps (core, fabric, link) after repair
+   * - clock routing
+     - 15:31
+     - clk_core 74.3 ps of skew, 268.7 ps latest
+   * - global route and repair
+     - 16:15
+     - no overflow; +43.9 / +70.4 / +68.5 ps; hold +5.7 ps at FF
+   * - detailed route
+     - 17:08
+     - 52 min, 1 violation (M2 spacing at a halo macro pin)
+   * - ECO first pass
+     - not ended
+     - the route stopped with DRT-1231 in four sessions (below)
+
+Synthesis and placement
+-----------------------
+
+The batch overlap adds 865 cells and 125 flip-flops to the port repairs: the
+batch parity in each tracker entry and skid place, the busy flags and the
+flush counters of the eight peers. The standard-cell area stays inside the
+range that gives the outline of release 1.0, so the floorplan is unchanged.
+After the trees the worst clk_core path runs from ``u_cfg.status_beat`` to
+the clock-gate enables of the tracker entries (13 levels, +10.7 ps), since a
+status beat now holds the read requests back until the fabric has taken it.
+
+Clock tree
+----------
+
+The clock figures by stage (``clock_tree.rpt`` of each stage, ps)::
+
+    clock     flop_min flop_mean flop_max macro_min macro_max  offset    skew
+    clk_core    264.2   314.0   377.6   251.1   334.8    25.4   126.5   (tree stage)
+    clk_core    204.6   236.8   268.7   194.3   230.9    25.4    74.3   (clock nets routed alone)
+    clk_core    229.0   264.5   306.7   217.5   262.8    27.5    89.2   (detailed route)
+    clk_fab     236.0   272.1   287.3     0.0     0.0     0.0    51.3   (detailed route)
+    clk_lnk     137.8   160.3   174.6   120.6   127.5    36.2    53.9   (detailed route)
+
+clk_core misses the 80 ps skew target by 9.2 ps after detailed route, where
+run full-11 read 69.3 ps. With the clock nets routed alone, the latest sinks
+are ``u_halo.bank_data`` (268.7 ps, behind ``u_halo.g_data[2]``'s gate
+copies) and the earliest flops sit behind gate copies that drive one flop
+(206.3 ps), with the macro clock pins 10 ps earlier still. Two causes add
+up:
+
+- The tree builder groups sinks by place and does not balance the levels.
+  On this placement the level-3 buffers take 48 to 77 ps, because
+  ``clktree_clk_core_l3_5`` and ``_l3_7`` drive eight level-2 buffers over
+  long wires (41 fF), against 48 ps for ``_l3_6``.
+- The gate copies drive 1 to 16 flops, which spreads the leaf stage from 19
+  to 43 ps.
+
+The signals' route adds 15 ps of skew through coupling on the leaf nets,
+which keep no spacing rule (run full-11: 13 ps). A level-balancing step in
+the tree builder, or one delay cell ahead of the early level-3 branches, is
+the next change. The miss is listed as ``clock_tree:clk_core_skew`` in
+``signoff/pending``.
+
+Timing at detailed route
+------------------------
+
+The flow's extraction after detailed route::
+
+    ss setup wns 27.0 ps
+    ss hold wns 12.0 ps
+    ff setup wns 255.6 ps
+    ff hold wns -6.8 ps
+
+Sign-off's parasitics of the final database, read by the ECO's first pass,
+gave the same setup and -7.3 ps of hold at FF on 13 endpoints, with 51 slew
+violations at SS and 22 at FF. Setup is 24 ps better than in run full-11
+at this point (-5.3 ps by the flow's extraction then).
+
+ECO first pass
+--------------
+
+The first pass split 54 nets for slew and added 277 cells (75 hold
+buffers). Its detailed route stopped with DRT-1231 four times, each time on
+a pin of a different flop that the pass had not moved, and each new session
+removed that net's wires and routed again from the stopped session's
+database (commit 4ac44b3)::
+
+    session 0  stopped at once         u_cfg.g_queue[0].stored[271]/SE
+    session 1  4,565, 193 violations   u_packer.claim_row[81]/SI
+    session 2  4,565, 193 violations   u_packer.claim_row[112]/SI
+    session 3  4,565 violations, ...
+
+The flops are unchanged and FIRM on their clock nets, and each abuts a hold
+buffer or a gate copy. Removing one net a session does not
+converge here: each session routes the same 4,565 violations down to 193
+and then meets another scan pin without an access point. The ECO script
+allows four sessions.
+
+Layout
+------
+
+.. figure:: full-13-units.png
+
+   The final database of run full-13 (``flow/unit_cells.py`` and
+   ``flow/unit_image.py``, reduced to 640 pixels and 64 colours with
+   ImageMagick): macros by memory, standard cells by unit.
+
+Not checked
+-----------
+
+- No sign-off ran on this layout: the ECO did not end before the session
+  had to stop, and neither did the views, ``make check-views``,
+  ``make check-clock-tree`` or the scan-shift simulation.
+- Power was not read. The tree holds 8,684 hold buffers (run full-11:
+  7,702) and the netlist 125 more flops, so the standard-cell power may
+  lie above full-11's 21.06 mW.
+- An image-units make target started on the running build folder at
+  17:32 with THREADS=1 ran the placement, tree and global-route stages
+  again in that folder before it was stopped. Their outputs came out byte
+  for byte the same (the clock-routing and route stamps hold the same
+  hashes of the tree and global-route databases), and the stamps were set
+  back to the flow's thread count, but the logs of those stages are the
+  single-thread ones, and the global-route log was cut short. The figures
+  above come from the stage reports, which are the original ones for global
+  route.

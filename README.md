@@ -32,7 +32,11 @@ Release 1.0 is commit 32b0c6e (tag `v1.0`). Its `make signoff` from a clean
 clone and an empty build folder (run full-10) ends SIGNOFF PASS with the
 same figures. The clock-tree check passes every target (clk_core 65.3 ps
 skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with four
-timing changes since (see below).
+timing changes and five port repairs since (see below). The present RTL,
+with the repairs, is not signed off: its first layout (run full-13) misses
+the clk_core skew target after detailed route and its ECO did not end (see
+Status). The layout figures below are release 1.0's unless a row names
+another run.
 
 ## Targets and results
 
@@ -116,9 +120,16 @@ enables or the configuration table writer. The halo cache's write room and
 the unpacker's queue heads are now registers, the table writer's selects are
 decoded a cycle ahead, and the unpacker sends one push bit for each halo bank
 from one-hot bank registers. Behaviour at the ports and both fixed latencies
-are unchanged. The synthesized netlist has 52,139 cells (52,926 before) and
-gives the same outline. Run full-7 is the first layout of the last change. CI runs the
-bench, coverage and mutants (`make function`) on every submission.
+are unchanged. Five later changes repair behaviour at the ports against
+rules of the interface and the specification, each with a bench check that
+failed before it: status packets are released only when the fabric takes
+their last beat, `fab_out_data` holds while `fab_out_valid` is low after a
+reset, a header that cuts a packet drops its lookups at once, a batch
+completes once the tracker holds its reads so that the next batch starts
+while its last rows are packed, and the batch-end flush waits for the last
+claim. The synthesized netlist has 52,931 cells and gives the same outline.
+Run full-13 is the first layout of these changes. CI runs the bench,
+coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
 
@@ -131,11 +142,12 @@ Closed:
 
 - Specification, interface and review table (`doc/`), integration notes
   (`doc/integration.rst`) with the pin order (`doc/pin_order.rst`).
-- RTL of every unit at full size, frozen, with four timing changes since
-  (RTL freeze, below). Bench (17 items), coverage (99.8% of lines, 99.6% of
-  branches) and mutants (28 of 30, 20 of 20 in control logic) pass on the
-  present RTL (`make function`); four deliberate bench faults are caught
-  (`faults`).
+- RTL of every unit at full size, frozen, with four timing changes and seven
+  port repairs since (RTL freeze, above). Bench (17 items), coverage (99.8%
+  of lines, 99.6% of branches) and mutants (28 of 30, 20 of 20 in control
+  logic) pass on the present RTL (`signoff run --only
+  lock,design,bench,coverage,mutants` at commit 950b6f1); four deliberate
+  bench faults are caught (`faults`, at commit e8898da).
 - The four-state check (`make fourstate`, Icarus): no control output unknown
   after reset, with a deliberate fault that it catches (`make fourstate-fault`).
 - 16 scan chains stitched by location and domain after global placement; the
@@ -188,6 +200,17 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
+- The repaired RTL is not signed off. Its first layout, run full-13
+  (`runs/full-13.rst`), routes clean with +27.0 ps of setup at SS and
+  -6.8 ps of hold at FF before the ECO, but clk_core's skew is 89.2 ps
+  against 80 after detailed route (row `clock_tree:clk_core_skew`): the tree
+  builder does not balance its levels, and on this placement the level-3
+  buffers take 48 to 77 ps. The ECO's first pass stopped with DRT-1231 in
+  four sessions on scan pins of unchanged flops, one net removed per
+  session, so the session ended before the ECO, the views and sign-off.
+  Power on the new layout is not read. The rows `rebuilt`, `record` and
+  `slack:setup/func/SS` still describe the layouts of runs full-9 to
+  full-12.
 - Release 1.1 (standard-cell power) is not made yet. Run full-11, the
   smaller tree buffers from an empty build folder, meets the power goal
   (21.06 mW) and every other sign-off check but setup, which it misses by
