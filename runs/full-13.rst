@@ -38,8 +38,16 @@ changed after synthesis.
      - 17:08
      - 52 min, 1 violation (M2 spacing at a halo macro pin)
    * - ECO first pass
-     - not ended
-     - the route stopped with DRT-1231 in four sessions (below)
+     - 18:34
+     - route 70.6 min in four sessions (three DRT-1231 stops), 0 violations;
+       +29.7 ps at SS, +0.9 ps hold at FF
+   * - ECO second pass
+     - 18:53
+     - 11 cells (3 hold buffers), route 15.1 min, 0 violations; +29.5 ps at
+       SS, +0.9 ps hold at FF, 5 slew violations at SS by the flow's count
+   * - ECO third pass
+     - 19:03
+     - no change
 
 Synthesis and placement
 -----------------------
@@ -103,21 +111,36 @@ ECO first pass
 --------------
 
 The first pass split 54 nets for slew and added 277 cells (75 hold
-buffers). Its detailed route stopped with DRT-1231 four times, each time on
-a pin of a different flop that the pass had not moved, and each new session
-removed that net's wires and routed again from the stopped session's
-database (commit 4ac44b3)::
+buffers). Its detailed route stopped with DRT-1231 three times, each time
+on a pin of a different flop that the pass had not moved, and each new
+session removed that net's wires and routed again from the stopped
+session's database (commit 4ac44b3)::
 
-    session 0  stopped at once         u_cfg.g_queue[0].stored[271]/SE
-    session 1  4,565, 193 violations   u_packer.claim_row[81]/SI
-    session 2  4,565, 193 violations   u_packer.claim_row[112]/SI
-    session 3  4,565 violations, ...
+    session 0  stopped at once               u_cfg.g_queue[0].stored[271]/SE
+    session 1  4,565, 193 violations         u_packer.claim_row[81]/SI
+    session 2  4,565, 193 violations         u_packer.claim_row[112]/SI
+    session 3  4,565, 193, 3, 2, ... 0       routed
 
 The flops are unchanged and FIRM on their clock nets, and each abuts a hold
-buffer or a gate copy. Removing one net a session does not
-converge here: each session routes the same 4,565 violations down to 193
-and then meets another scan pin without an access point. The ECO script
-allows four sessions.
+buffer or a gate copy. Each session routed the same 4,565 violations down to
+193 before it met the next scan pin without an access point, and the fourth
+session, the last but one that the ECO script allows, routed clean. The
+route took 70.6 minutes in all. Its report::
+
+    nets rerouted 503 (223 changed, 3 for DRT-1231 in 3 restarts, 277 new)
+    detailed route 70.6 min, 0 violations
+    before, sign-off parasitics:
+    ss setup 27.0 ps hold 12.0 ps failing hold endpoints 0 slew violations 51
+    ff setup 248.1 ps hold -7.3 ps failing hold endpoints 13 slew violations 22
+    after, flow extraction:
+    ss setup 29.7 ps hold 27.7 ps failing hold endpoints 0 slew violations 5
+    ff setup 260.8 ps hold 0.9 ps failing hold endpoints 0 slew violations 0
+
+Setup and hold both pass by the flow's extraction after the first pass.
+The second pass added 11 cells and routed clean in one session, and the
+third changed nothing. The ECO database reads +29.5 ps of setup at SS and
++0.9 ps of hold at FF by the flow's extraction, and clk_core's skew is
+90.0 ps (307.3 ps latest).
 
 Layout
 ------

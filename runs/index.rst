@@ -454,7 +454,7 @@ modes; its DRC column is the router's and sign-off's count.
      - `Twelfth full run <full-12.rst>`_
    * - full-13
      - 688afd9 (port repairs and batch overlap)
-     - clean clone, empty build folder and HOME, make signoff: detailed route 52 min with 1 violation; clk_core skew 89.2 ps against 80; the ECO's first pass stopped with DRT-1231 in four sessions
+     - clean clone, empty build folder and HOME, make signoff: detailed route 52 min with 1 violation; clk_core skew 89.2 ps against 80; the ECO's first pass routed clean in its fourth session after three DRT-1231 stops (+29.7 ps at SS, +0.9 ps hold at FF)
      - +27.0 at SS (flow extraction, detailed route)
      - 0.0
      - -6.8 at FF (flow extraction, detailed route)
