@@ -142,6 +142,43 @@ third changed nothing. The ECO database reads +29.5 ps of setup at SS and
 +0.9 ps of hold at FF by the flow's extraction, and clk_core's skew is
 90.0 ps (307.3 ps latest).
 
+Clock-tree check
+----------------
+
+``make check-clock-tree`` on the ECO database passes every target but
+clk_core's skew, which it prints as listed under the pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-11
+     - full-13
+   * - clk_core skew / latest ps
+     - 69.1 / 290.7
+     - 90.0 / 307.3 (listed)
+   * - clk_fab skew / latest ps
+     - 67.6 / 261.8
+     - 51.2 / 286.4
+   * - clk_lnk skew / latest ps
+     - 50.2 / 173.3
+     - 53.9 / 174.6
+   * - core-to-fab mean difference ps
+     - 12.6
+     - 6.9
+   * - hold buffers
+     - 7,727, 4.5%
+     - 8,762, 5.0%
+   * - SLVT cells
+     - 3.1%
+     - 3.0% (2,277)
+   * - standard cells, area
+     - 73,037, 12,581.1 um2
+     - 74,757, 12,758.8 um2
+
+The scan-shift simulation on the ECO database passes, and its deliberate
+broken chain is caught.
+
 Layout
 ------
 
