@@ -179,6 +179,74 @@ clk_core's skew, which it prints as listed under the pending row:
 The scan-shift simulation on the ECO database passes, and its deliberate
 broken chain is caught.
 
+Sign-off
+--------
+
+One ``signoff run signoff/hxe.toml`` on the ECO database (its own ``--out``,
+19:12 to 19:46, started while ``make signoff`` built the views) ends::
+
+    FAIL  electrical   11 of 13 items passed, 211 s
+            fail slew/func/SS: 5 pins over; worst _51574_/B 0.3808 ns (at most 0.32), _51573_/B 0.3808 ns (at most 0.32)
+            fail slew/shift/SS: 5 pins over; worst _51574_/B 0.3808 ns (at most 0.32), _51573_/B 0.3808 ns (at most 0.32)
+    FAIL  slack        36 of 37 items passed, 218 s
+            fail pending/setup/func/SS: nothing fails under the pending row hxe:slack:setup/func/SS: remove the row
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail standard_cell_power_mw: 21.951 (at most 21.4)
+    SIGNOFF FAIL hxe (not signed off): 26 passed; failed: slack, electrical, goals; open: rebuilt, record; not applicable: frozen, antenna, levels
+
+Setup and hold pass at every corner in both modes. The slack check fails
+only on the stale row, which is now removed. Slack in func (ps):
+
+=========  ===============  ===============  ===============
+run        SS setup / hold  TT setup / hold  FF setup / hold
+=========  ===============  ===============  ===============
+full-11    -2.3 / +19.5     +185.4 / +9.4    +252.5 / +1.7
+full-13    +29.5 / +32.7    +195.1 / +19.8   +247.6 / +9.0
+=========  ===============  ===============  ===============
+
+Routing, DRC, LVS, IR drop (1.46% on VDD, 1.17% on VSS), gate-level
+simulation, equivalence, the bench, coverage, mutants, faults and the SDC
+checks pass. Total power is 133.33 mW in full-11 and 134.24 mW here.
+
+The five slew misses are the loads of the input ``scan_mode``. The port
+drives four cells from x = 45 to 126 um with no buffer: ``buffer_ports``
+in the resize stage skips an input under case analysis, and the SDCs hold
+``scan_mode`` at 0 or 1. The ECO's slew repair leaves it for the same
+reason. An explicit buffer beside the pin is the fix. Both modes are listed
+as ``electrical:slew`` in ``signoff/pending``.
+
+Standard-cell power is 21.95 mW against the goal of 21.4 mW, with the
+activity of the workload run up to the end of release 1.0's sequence (the
+new ``[power]`` window). By cell class (``make power-breakdown``,
+``runs/power-full-13.rst``), in mW:
+
+=========================== ========= =========
+cell class                  full-11   full-13
+=========================== ========= =========
+tree buffers, level 1       3.594     3.572
+tree buffers, leaf          1.570     1.594
+tree buffers, level 2       0.979     0.974
+tree buffers, above         0.413     0.421
+clock-gate copies           1.711     1.758
+flops behind a gate         3.335     3.591
+flops without a gate        3.017     3.107
+repair buffers              3.698     3.900
+hold buffers                0.329     0.443
+logic                       2.414     2.592
+standard cells              21.06     21.95
+=========================== ========= =========
+
+The trees cost the same. The rise is in the flops behind a gate (the
+netlist has 125 more flops), the repair buffers, the logic and the hold
+buffers; the breakdown does not say how much of it comes from the RTL's
+activity and how much from the new placement. The goal is listed as
+``goals:standard_cell_power_mw``.
+
+``make check-views`` passes min and max arcs at SS and FF in both modes on
+this run's views, and ``make check-views-bad`` catches its two bad cases.
+The views are committed, and ``signoff run --only lock,rebuilt`` then
+passes 10 of 10, so the ``rebuilt`` row is removed.
+
 Layout
 ------
 
@@ -191,12 +259,11 @@ Layout
 Not checked
 -----------
 
-- No sign-off ran on this layout: the ECO did not end before the session
-  had to stop, and neither did the views, ``make check-views``,
-  ``make check-clock-tree`` or the scan-shift simulation.
-- Power was not read. The tree holds 8,684 hold buffers (run full-11:
-  7,702) and the netlist 125 more flops, so the standard-cell power may
-  lie above full-11's 21.06 mW.
+- The sign-off run inside ``make signoff`` was still running when the
+  session had to stop; the figures above are from the run beside it on the
+  same database, which started before the views were built and so read
+  ``rebuilt`` as open.
+- No record was written (``--record``), so ``record`` stays open.
 - An image-units make target started on the running build folder at
   17:32 with THREADS=1 ran the placement, tree and global-route stages
   again in that folder before it was stopped. Their outputs came out byte

@@ -454,12 +454,12 @@ modes; its DRC column is the router's and sign-off's count.
      - `Twelfth full run <full-12.rst>`_
    * - full-13
      - 688afd9 (port repairs and batch overlap)
-     - clean clone, empty build folder and HOME, make signoff: detailed route 52 min with 1 violation; clk_core skew 89.2 ps against 80; the ECO's first pass routed clean in its fourth session after three DRT-1231 stops (+29.7 ps at SS, +0.9 ps hold at FF)
-     - +27.0 at SS (flow extraction, detailed route)
+     - clean clone, empty build folder and HOME, make signoff: the ECO's first pass routed clean in its fourth session after three DRT-1231 stops; sign-off meets timing at every corner, misses clk_core skew (90.0 ps), scan_mode's slew (0.381 ns) and the power goal (21.95 mW)
+     - +29.5 at SS (func)
      - 0.0
-     - -6.8 at FF (flow extraction, detailed route)
+     - +9.0 at FF
      - 0
-     - 1 (router, detailed route)
-     - 52,931 synthesized with the macros
-     - 8,839.8 (synthesized standard cells)
+     - 0 (router, every ECO pass); sign-off's routing, DRC and LVS pass
+     - 74,757 standard cells
+     - 12,758.8 (standard cells)
      - `Thirteenth full run <full-13.rst>`_

@@ -33,10 +33,10 @@ clone and an empty build folder (run full-10) ends SIGNOFF PASS with the
 same figures. The clock-tree check passes every target (clk_core 65.3 ps
 skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with four
 timing changes and five port repairs since (see below). The present RTL,
-with the repairs, is not signed off: its first layout (run full-13) misses
-the clk_core skew target after detailed route and its ECO did not end (see
-Status). The layout figures below are release 1.0's unless a row names
-another run.
+with the repairs, is not signed off: its first layout (run full-13) meets
+timing at every corner but misses the clk_core skew target, the slew limit
+on the input `scan_mode` and the standard-cell power goal (see Status). The
+layout figures below are release 1.0's unless a row names another run.
 
 ## Targets and results
 
@@ -201,16 +201,18 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
 - The repaired RTL is not signed off. Its first layout, run full-13
-  (`runs/full-13.rst`), routes clean with +27.0 ps of setup at SS and
-  -6.8 ps of hold at FF before the ECO, but clk_core's skew is 89.2 ps
-  against 80 after detailed route (row `clock_tree:clk_core_skew`): the tree
-  builder does not balance its levels, and on this placement the level-3
-  buffers take 48 to 77 ps. The ECO's first pass stopped with DRT-1231 in
-  four sessions on scan pins of unchanged flops, one net removed per
-  session, so the session ended before the ECO, the views and sign-off.
-  Power on the new layout is not read. The rows `rebuilt`, `record` and
-  `slack:setup/func/SS` still describe the layouts of runs full-9 to
-  full-12.
+  (`runs/full-13.rst`), meets setup and hold at every corner in both modes
+  (+29.5 ps at SS, +9.0 ps hold at FF, estimates as above), and its
+  sign-off passes routing, DRC, LVS, IR drop, gate-level simulation, the
+  bench, coverage and mutants; `make check-views` passes on its views,
+  which are now the committed ones. Three misses remain, each in
+  `signoff/pending` with its cause: clk_core's skew is 90.0 ps against 80
+  (`clock_tree:clk_core_skew`; the tree builder does not balance its
+  levels), the input `scan_mode` drives its four loads with no buffer and
+  reaches 0.381 ns of slew against 0.32 at SS (`electrical:slew`; port
+  buffering skips an input under case analysis), and standard-cell power is
+  21.95 mW against the goal of 21.4 (`goals:standard_cell_power_mw`). The
+  row `record` stands for the record of the run that signs off.
 - Release 1.1 (standard-cell power) is not made yet. Run full-11, the
   smaller tree buffers from an empty build folder, meets the power goal
   (21.06 mW) and every other sign-off check but setup, which it misses by
