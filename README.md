@@ -59,8 +59,8 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
 | Static IR drop | <= 3% per rail | 1.46% (9.2 mV at 0.63 V), worst rail, macros at their Liberty power plus the specified figure | full-9 two-pass ECO sign-off |
 | Power | recorded | 136.14 mW in the sign-off workload | full-9 two-pass ECO sign-off |
-| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.06 mW with the smaller tree buffers; release 1.0: 23.86 mW | full-11 sign-off (commit b20fc16), `runs/full-11.rst` |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.06 mW with the smaller tree buffers; 21.95 mW on the repaired RTL's layout (missed, listed in `signoff/pending`); release 1.0: 23.86 mW | full-11 sign-off (commit b20fc16), `runs/full-11.rst`; full-13 sign-off, `runs/full-13.rst` |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 74,757 on the repaired RTL's ECO database (full-13) | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
