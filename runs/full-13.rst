@@ -259,10 +259,10 @@ Layout
 Not checked
 -----------
 
-- The sign-off run inside ``make signoff`` was still running when the
-  session had to stop; the figures above are from the run beside it on the
-  same database, which started before the views were built and so read
-  ``rebuilt`` as open.
+- The figures above are from the sign-off run beside ``make signoff`` on
+  the same database. The run inside ``make signoff`` (to 19:56) ends with the
+  same verdict and figures; both read the pending rows and views of their
+  start, so both list ``rebuilt`` as open and fail on the stale slack row.
 - No record was written (``--record``), so ``record`` stays open.
 - An image-units make target started on the running build folder at
   17:32 with THREADS=1 ran the placement, tree and global-route stages
