@@ -132,6 +132,21 @@ ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
 # nets' new route.
 ECO_SLEW_FIX_PS      = 300
 ECO_SLEW_DRIVER      = BUFx24_ASAP7_75t_R
+# First pass: each clock-tree cell takes the slowest of RVT and LVT that
+# keeps every flop below it no later than its clock's latest flop, and every
+# macro clock pin ECO_CLOCK_MACRO_AHEAD ps ahead of that, and that leaves no
+# sink below it with less than ECO_CLOCK_SETUP_FLOOR ps of setup slack on
+# the paths that it launches or ECO_CLOCK_HOLD_FLOOR ps of hold slack on
+# those that it captures, on sign-off's parasitics (flow/clock_vt.tcl). The
+# hold repair that follows takes the hold misses. Trials on run full-13's
+# final database (clk_core skew 89.2 ps, setup +27.0 ps at SS, hold -7.3 ps
+# at FF):
+#   macro ahead, setup, hold floor   clk_core skew   setup   hold   macro offset
+#   30 ps, 15 ps, 0 ps                   78.7 ps     +15.0   -5.1     29.8 ps
+#   25 ps, 10 ps, -10 ps                 69.1 ps     +17.5   -3.0     29.2 ps
+ECO_CLOCK_MACRO_AHEAD = 25
+ECO_CLOCK_SETUP_FLOOR = 10
+ECO_CLOCK_HOLD_FLOOR  = -10
 
 # FINISHING
 FILL_CELLS      = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -85,17 +85,38 @@ if {$resume} {
 set figures_before [timing_figures]
 puts "eco: before\n[join $figures_before \n]"
 
+# CLOCK-TREE THRESHOLD VOLTAGES (first pass)
+# Each tree cell gets the slowest threshold voltage that keeps its branch
+# inside its clock's latest arrival (flow/clock_vt.tcl), before the clock
+# cells are held, with sign-off's parasitics loaded. A swap keeps the
+# cell's layout, so the clock nets keep their wires (FOOTPRINT below).
+if {$pass == 1} {
+  source flow/clock_vt.tcl
+  foreach clock {clk_core clk_fab clk_lnk} {
+    clock_vt_balance $clock $::env(ECO_CLOCK_MACRO_AHEAD) $::env(ECO_CLOCK_SETUP_FLOOR) $::env(ECO_CLOCK_HOLD_FLOOR)
+  }
+}
+
 # CLOCK CELLS
 # Clock nets and the cells on them stay as the clock-routing stage left them.
 hold_clock_cells
 
 # SNAPSHOT
-# Each cell's master and place, and each net's pins, to find afterwards what
-# the repairs and the legalization changed.
+# Each cell's footprint and place, and each net's pins, to find afterwards
+# what the repairs and the legalization changed.
+# FOOTPRINT: a master's name without its threshold-voltage suffix. The
+# RVT, LVT and SLVT cells of one name have the same layout but for the
+# threshold-voltage layers (the kit's LEF), so a cell that only changed its
+# threshold voltage keeps its place and its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set master [[$inst getMaster] getName]
+    dict set places [$inst getName] [list [footprint $master] [$inst getLocation] [$inst getOrient] $master]
   }
   return $places
 }
@@ -129,6 +150,35 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 # repair_design runs in each pass: with no margin it left 41 pins over the
 # slew limit (run full-6).
+
+# INPUT PORT BUFFERS (first pass)
+# The placement stage's buffer_ports skips an input under case analysis, so
+# scan_mode drove its four loads, 45 to 126 um from its pin, through the
+# port's own wire: 0.381 ns of slew at SS against 0.32 (run full-13). Such an
+# input, one whose net drives more than one pin or any pin but a buffer's,
+# gets a buffer beside its pin here, which then drives the loads.
+proc buffer_input_ports {master} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / $dbu}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / $dbu}]
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name input_port_$count
+    puts [format "eco: input %s, %d loads, buffered at (%.1f, %.1f) um" [$bterm getName] [llength $loads] $x $y]
+    incr count
+  }
+  return $count
+}
 
 # A net's driver {iterm x y}, its loads {pin x y} and the loads over the
 # threshold at the worst corner {pin x y slew}, slews in ps.
@@ -274,6 +324,7 @@ proc drive_slow_nets {threshold} {
 }
 
 if {$pass == 1} {
+  puts "eco: [buffer_input_ports $::env(ECO_SLEW_BUFFER)] input ports buffered"
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
   puts "eco: [split_slow_nets $::env(ECO_SLEW_SPLIT_PS)] nets split for slew"
 } else {
@@ -295,13 +346,13 @@ repair_vt $::env(REPAIR_VT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
 # LEGALIZATION
-# Cells that kept their master are locked, so only new and resized cells
+# Cells that kept their footprint are locked, so only new and resized cells
 # move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
-  if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $places_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -320,6 +371,7 @@ set changed_cells [dict create]
 set added 0
 set added_hold 0
 set resized 0
+set vt_swapped 0
 set moved 0
 dict for {name place} $places_after {
   if {![dict exists $places_before $name]} {
@@ -329,9 +381,13 @@ dict for {name place} $places_after {
     continue
   }
   set old [dict get $places_before $name]
-  if {[lindex $old 0] ne [lindex $place 0]} { incr resized }
+  if {[lindex $old 0] ne [lindex $place 0]} {
+    incr resized
+  } elseif {[lindex $old 3] ne [lindex $place 3]} {
+    incr vt_swapped
+  }
   if {[lrange $old 1 2] ne [lrange $place 1 2]} { incr moved }
-  if {$old ne $place} { dict set changed_cells $name 1 }
+  if {[lrange $old 0 2] ne [lrange $place 0 2]} { dict set changed_cells $name 1 }
 }
 set removed [expr {[dict size $places_before] + $added - [dict size $places_after]}]
 
@@ -355,7 +411,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $added cells added ($added_hold hold buffers), $removed removed, $resized resized, $moved moved"
+puts "eco: $added cells added ($added_hold hold buffers), $removed removed, $resized resized, $vt_swapped threshold voltages swapped, $moved moved"
 puts "eco: $destroyed nets lost their wires, $new_nets new nets"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 check_clock_cells eco

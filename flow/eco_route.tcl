@@ -32,7 +32,7 @@ if {$failed} {
   }
   write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).groute.odb
   set state [open $::env(STAGE_DIR)/resume.tcl w]
-  foreach name {pass start route_start attempts untouched added added_hold removed resized moved destroyed new_nets figures_before} {
+  foreach name {pass start route_start attempts untouched added added_hold removed resized vt_swapped moved destroyed new_nets figures_before} {
     puts $state [list set $name [set $name]]
   }
   close $state
@@ -63,7 +63,7 @@ file delete $::env(STAGE_DIR)/$::env(DESIGN_TOP).groute.odb $::env(STAGE_DIR)/re
 extract_and_annotate $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
 set figures_after [timing_figures]
 set report [open $::env(STAGE_DIR)/eco.rpt w]
-puts $report "cells added $added (hold buffers $added_hold), removed $removed, resized $resized, moved $moved"
+puts $report "cells added $added (hold buffers $added_hold), removed $removed, resized $resized, threshold voltages swapped $vt_swapped, moved $moved"
 puts $report "nets rerouted [expr {$destroyed + $untouched + $new_nets}] ($destroyed changed, $untouched for DRT-1231 in $attempts restarts, $new_nets new)"
 puts $report [format "detailed route %.1f min, %d violations" $route_minutes $violations]
 puts $report [format "stage %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
