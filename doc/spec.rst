@@ -1081,7 +1081,7 @@ Clock tree and hold
      - under 10% of standard-cell area
 
 - Three trees, one per clock, from pins at north centre.
-- Clock buffers and clock gates are SLVT. With RVT buffers the insertion from
+- Clock buffers and clock gates are built as SLVT. With RVT buffers the insertion from
   the north-centre pins to the far corners is estimated at about 370 ps before
   clock gates, over the limit. LVT buffers left ``clk_core`` at 388 ps latest
   at the tree stage and 386 ps once routed and extracted (run full-4); SLVT
@@ -1099,7 +1099,8 @@ Clock tree and hold
 - Hold buffers are expected on the 512-bit fab-to-core transfer, on about
   3,500 macro input pins at FF and on scan shift inside each domain. Our
   estimate is about 6% of standard-cell area.
-- Flops use RVT; clock buffers and gates are SLVT, as above (DR-9). Repair
+- Flops use RVT; clock buffers and gates are built as SLVT, as above (DR-9),
+  and the ECO's first pass swaps the early branches to LVT or RVT. Repair
   uses LVT and RVT, and setup repair at global route and in the ECO may also
   use SLVT; SLVT stays at or below 25% of cells (about 3% in run full-6,
   nearly all of them the clock tree's cells).
@@ -1129,10 +1130,21 @@ cts-1).
   drivers are, one leaf stage ahead of the flops: this is the early tap.
 - The buffers are sized by level for power. Leaf buffers and level 1 are
   BUFx6f, level 2 is BUFx12f, and the levels above, the port buffer and
-  each macro pin's buffer are BUFx16f, all SLVT. The gate copies are ICGx4.
+  each macro pin's buffer are BUFx16f, all built as SLVT. The gate copies are ICGx4.
   Against BUFx16f and BUFx12 throughout, this took 2.8 mW off the standard
   cells under the workload, with the latest insertion within 2 ps (runs
   power-1 and full-11).
+- On the routed design, the ECO's first pass gives each tree cell, from the
+  root down, the slowest of RVT and LVT that keeps every flop below it no
+  later than its clock's latest flop and every macro clock pin 25 ps ahead
+  of that, with each sink's setup slack on the paths that it launches at
+  10 ps or more and its hold slack on the paths that it captures at -10 ps
+  or more, which the hold repair that follows takes up
+  (``flow/clock_vt.tcl``). An RVT or LVT cell has the SLVT cell's layout but
+  for the threshold-voltage layers, so the clock wires stay as routed. Early
+  branches are thereby slowed towards the late ones, which keep their SLVT
+  cells, and the swapped cells draw less internal power. The trees are still
+  built as SLVT, since the insertion limit binds at the tree stage.
 - ``clk_fab`` gets delay buffers at its root while ``clk_core``'s mean flop
   arrival is 35 ps or more later than its own at the tree stage. The
   placement estimate reads the large ``clk_core`` tree late against its
