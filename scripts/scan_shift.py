@@ -109,6 +109,9 @@ def liberty_cells(path, wanted):
                         cell["state"] = state
                     else:
                         cell["other"].append(kind)
+                match = re.match(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)\"?\s*;", text)
+                if match and depth == cell_depth + 1:
+                    cell["clock_gate"] = match.group(1)
                 match = re.match(r"(direction|function|clocked_on|next_state|clear|preset)\s*:\s*\"?([^\";]*)\"?\s*;", text)
                 if match and depth == cell_depth + 2:
                     key, value = match.groups()
@@ -134,7 +137,33 @@ def expression(function):
     return text
 
 
+# A clock gate (clock_gating_integrated_cell latch_posedge_precontrol in
+# Liberty, whose statetable is not translated): the enable or test enable is
+# latched while the clock is low, and the gated clock is the clock while the
+# latch holds 1.
+ICG_PINS = {("CLK", "input"), ("ENA", "input"), ("SE", "input"), ("GCLK", "output")}
+
+
+def clock_gate_model(cell):
+    pins = {(pin["name"], pin["direction"]) for pin in cell["pins"] if pin["direction"] in ("input", "output")}
+    if pins != ICG_PINS:
+        fail(f"{cell['name']} is a clock gate with pins {sorted(pins)}, not CLK, ENA, SE and GCLK")
+    return "\n".join([
+        f"module {cell['name']} (",
+        "  output logic GCLK,",
+        "  input  logic ENA,",
+        "  input  logic SE,",
+        "  input  logic CLK",
+        ");",
+        "  logic enable_latched;",
+        "  always_latch if (!CLK) enable_latched = ENA | SE;",
+        "  assign GCLK = CLK & enable_latched;",
+        "endmodule\n"])
+
+
 def cell_model(cell):
+    if cell.get("clock_gate") == "latch_posedge_precontrol" and cell["other"] == ["statetable"]:
+        return clock_gate_model(cell)
     if cell["other"]:
         fail(f"{cell['name']} has {', '.join(cell['other'])}, which has no generated model")
     pins = [pin for pin in cell["pins"] if pin["direction"] in ("input", "output")]
