@@ -463,3 +463,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 74,757 standard cells
      - 12,758.8 (standard cells)
      - `Thirteenth full run <full-13.rst>`_
+   * - full-14
+     - 688afd9 (full-13's stages to the final database; ECO at d33bf73)
+     - the ECO passes again with the clock trees balanced by threshold voltage and a buffer on scan_mode: clk_core skew 69.3 ps, no slew miss, 21.32 mW; sign-off passes every check (record run at bceb753)
+     - +22.1 at SS (func)
+     - 0.0
+     - +8.1 at FF (func), +6.8 (shift)
+     - 0
+     - 0 (router, every ECO pass); sign-off's routing, DRC and LVS pass
+     - 74,730 standard cells
+     - 12,757.2 (standard cells)
+     - `Fourteenth full run <full-14.rst>`_

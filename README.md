@@ -33,10 +33,13 @@ clone and an empty build folder (run full-10) ends SIGNOFF PASS with the
 same figures. The clock-tree check passes every target (clk_core 65.3 ps
 skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with four
 timing changes and five port repairs since (see below). The present RTL,
-with the repairs, is not signed off: its first layout (run full-13) meets
-timing at every corner but misses the clk_core skew target, the slew limit
-on the input `scan_mode` and the standard-cell power goal (see Status). The
-layout figures below are release 1.0's unless a row names another run.
+with the repairs, is laid out by run full-13 up to its final database and
+by run full-14's ECO passes, which balance the clock trees by threshold
+voltage and buffer the input `scan_mode`. Its `signoff run
+signoff/hxe.toml --record` (commit bceb753, run full-14's database and
+committed views) ends SIGNOFF PASS, and the figures of that run are in
+`runs/signoff.csv`. Rows below that name run full-14 give that layout's
+figures; the others are release 1.0's.
 
 ## Targets and results
 
@@ -47,20 +50,20 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 461 over six back-to-back batches of 512 entries, from first to last flit (`tx_rows_per_kcycle`); 463 inside a batch | bench `test=workload`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 464 over six back-to-back batches (`tx_single_peer_rows_per_kcycle`); 466 inside a batch | bench `test=single_peer`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.4 ps at SS in `func`, +628.2 ps in `shift`; full-9 one-pass ECO: +12.1 ps, full-7: -9.8 ps, full-4: -245.8 ps | full-9 two-pass ECO sign-off |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; hold +7.4 ps at FF (before the ECO -8.3 ps at FF, 6 endpoints) | full-9 two-pass ECO sign-off; full-9 ECO stage |
-| Skew per domain, macro clock pins included | <= 80 ps | estimate: 65.3 / 57.2 / 39.2 ps (core, fab, link), routed and extracted; full-7: 63.1 / 56.7 / 39.1 | full-9 two-pass ECO, `make check-clock-tree` |
-| Insertion delay per domain | <= 350 ps | estimate: latest 288.8 / 289.4 / 165.5 ps, mean 260.2 / 276.2 / 156.2 ps (core, fab, link), routed and extracted | full-9 two-pass ECO, `make check-clock-tree` |
-| clk_core to clk_fab insertion | within 40 ps | estimate: 16.0 ps (clk_fab later, mean) | full-9 two-pass ECO, `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | estimate: 23.7 (core) and 28.5 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset) | full-7 ECO stage |
-| Hold buffers | < 10% of standard-cell area | estimate: 4.3% (7,506 buffers, 547.2 of 12,642.5 um2; 7,428 from the tree stage, 77 from the first ECO pass, 1 from the second) | full-9 two-pass ECO, `make check-clock-tree` |
-| SLVT cells | <= 25% | 3.0% (2,165 of 72,868) | full-9 two-pass ECO, `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +22.1 ps at SS in `func`, +668.5 ps in `shift`; release 1.0 (full-9): +12.4 ps; full-7: -9.8 ps, full-4: -245.8 ps | full-14 sign-off (`make signoff`), `runs/full-14.rst` |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +6.8 ps at FF (`shift`), +8.1 ps in `func` | full-14 sign-off |
+| Skew per domain, macro clock pins included | <= 80 ps | estimate: 69.3 / 23.1 / 34.8 ps (core, fab, link), routed and extracted; full-13 before the threshold-voltage step: 90.0 / 51.2 / 53.9; release 1.0: 65.3 / 57.2 / 39.2 | full-14 ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | estimate: latest 306.6 / 286.2 / 174.5 ps, mean 285.4 / 279.3 / 170.1 ps (core, fab, link), routed and extracted | full-14 ECO, `make check-clock-tree` |
+| clk_core to clk_fab insertion | within 40 ps | estimate: 6.1 ps (clk_core later, mean) | full-14 ECO, `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | estimate: 29.2 (core) and 28.2 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); both just under 30 | full-14 ECO, `make check-clock-tree` |
+| Hold buffers | < 10% of standard-cell area | estimate: 5.0% (8,735 buffers, 636.8 of 12,757.2 um2) | full-14 ECO, `make check-clock-tree` |
+| SLVT cells | <= 25% | 1.7% (1,274 of 74,730) | full-14 ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
 | Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
-| Static IR drop | <= 3% per rail | 1.46% (9.2 mV at 0.63 V), worst rail, macros at their Liberty power plus the specified figure | full-9 two-pass ECO sign-off |
-| Power | recorded | 136.14 mW in the sign-off workload | full-9 two-pass ECO sign-off |
-| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.06 mW with the smaller tree buffers; 21.95 mW on the repaired RTL's layout (missed, listed in `signoff/pending`); release 1.0: 23.86 mW | full-11 sign-off (commit b20fc16), `runs/full-11.rst`; full-13 sign-off, `runs/full-13.rst` |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 74,757 on the repaired RTL's ECO database (full-13) | full-6 place (cell types counted on its database); full-9 two-pass ECO, `make check-clock-tree` |
+| Static IR drop | <= 3% per rail | 1.34% (VDD) and 1.17% (VSS), macros at their Liberty power plus the specified figure; release 1.0: 1.46% (9.2 mV at 0.63 V) | full-14 sign-off |
+| Power | recorded | 133.6 mW in the sign-off workload; release 1.0: 136.14 mW | full-14 sign-off |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.32 mW on the repaired RTL's layout with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; full-11: 21.06 mW; release 1.0: 23.86 mW) | full-14 sign-off, `runs/full-14.rst`, `runs/power-full-14.rst` |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 74,730 on the repaired RTL's ECO database (full-14) | full-6 place (cell types counted on its database); full-9 two-pass ECO and full-14 ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -77,7 +80,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
-| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) repairs slew, setup and hold and splits long nets; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
+| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
 | `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, late and early Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
 | `make check-views` | reads the late and early views of each mode back in OpenSTA at SS and FF and times a few port arcs, min and max, against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on views of the wrong corner and on the late view read as the early one |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the ECO database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
@@ -128,7 +131,8 @@ reset, a header that cuts a packet drops its lookups at once, a batch
 completes once the tracker holds its reads so that the next batch starts
 while its last rows are packed, and the batch-end flush waits for the last
 claim. The synthesized netlist has 52,931 cells and gives the same outline.
-Run full-13 is the first layout of these changes. CI runs the bench,
+Run full-13 is the first layout of these changes, and run full-14's ECO
+passes on its final database make the layout that signs off. CI runs the bench,
 coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
@@ -155,7 +159,10 @@ Closed:
   chain (`make scan-shift`, `make scan-shift-fault`).
 - Own clock trees (`flow/clone_gates.tcl`, `flow/clock_tree.tcl`): SLVT
   buffers and clock gates, one leaf stage for every flop, macro clock pins one
-  leaf stage early, `clk_fab` matched to `clk_core` against the extracted
+  leaf stage early, the early branches given LVT or RVT cells on the routed
+  design by the ECO's first pass (`flow/clock_vt.tcl`; run full-14: clk_core
+  skew 89.2 to 69.3 ps with the latest flop unchanged, 0.63 mW less
+  standard-cell power), `clk_fab` matched to `clk_core` against the extracted
   trees. The clock nets are routed first (`flow/clockroute.tcl`) with double
   spacing on M4 to M7, which the tree nets above the leaf drivers keep for
   the signals' route (detailed route 47 min in run full-7, 1 h 55 min in
@@ -192,6 +199,12 @@ Closed:
   each pair together, and every compared arc of both modes agrees with the
   block within 0.9 ps at SS and FF (`runs/views-2.rst`). `make signoff`
   stops on a failing `check-views`.
+- The repaired RTL's layout (run full-14, `runs/full-14.rst`) signs off:
+  `signoff run --record` at commit bceb753 ends SIGNOFF PASS with every
+  check, setup +22.1 ps at SS, hold +6.8 ps at FF, no slew miss, standard-cell
+  power 21.32 mW against the goal of 21.4, and the clock-tree check passes
+  every target (clk_core skew 69.3 ps). `runs/signoff.csv` holds that run's
+  figures.
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
   clock net is left unannotated, and is seen to fail on its bad input in CI.
@@ -200,32 +213,23 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- The repaired RTL is not signed off. Its first layout, run full-13
-  (`runs/full-13.rst`), meets setup and hold at every corner in both modes
-  (+29.5 ps at SS, +9.0 ps hold at FF, estimates as above), and its
-  sign-off passes routing, DRC, LVS, IR drop, gate-level simulation, the
-  bench, coverage and mutants; `make check-views` passes on its views,
-  which are now the committed ones. Three misses remain, each in
-  `signoff/pending` with its cause: clk_core's skew is 90.0 ps against 80
-  (`clock_tree:clk_core_skew`; the tree builder does not balance its
-  levels), the input `scan_mode` drives its four loads with no buffer and
-  reaches 0.381 ns of slew against 0.32 at SS (`electrical:slew`; port
-  buffering skips an input under case analysis), and standard-cell power is
-  21.95 mW against the goal of 21.4 (`goals:standard_cell_power_mw`). The
-  row `record` stands for the record of the run that signs off.
-- Release 1.1 (standard-cell power) is not made yet. Run full-11, the
-  smaller tree buffers from an empty build folder, meets the power goal
-  (21.06 mW) and every other sign-off check but setup, which it misses by
-  2.3 ps at SS on two clock-gate enables. Run full-12 ran the
-  ECO again on its final database with the route restart in a new session
-  (commit 4ac44b3) and a third pass (eb7c024): the first pass now routes
-  clean, but the later passes time the nets they change on wire-load
-  models, take a pin swap for 20 ps, and leave the miss (-5.3 ps after the
-  third pass, row `slack:setup/func/SS`). With pin swaps left out of the ECO's setup repair (commit
-  2e4274b), a scratch third pass on the same database chose one Vt swap and
-  read +17.9 ps at SS once routed and extracted; that change has not run
-  through the stamped flow or sign-off yet (`runs/full-12.rst`). The rows `rebuilt` and `record` stand for
-  the views and the record of the run that signs off.
+- Release 1.1 (the repaired RTL and the power goal) is not tagged yet:
+  run full-14 signs off with `--record`, and its `--release` run is the
+  next step.
+- Run full-14's stages up to the final database are run full-13's (a copy
+  of its build folder; the stamps compare content, and no input of those
+  stages changed). `make signoff` from an empty build folder at the present
+  commit has not been run; it would repeat full-13's stages and then
+  full-14's ECO passes.
+- The ECO's clock step judges each swap per sink from the slacks before the
+  step and does not count gains, so it leaves some tree cells in SLVT that a
+  full timing update would allow to change; how many was not measured.
+  It also leaves the macro clock pins' mean offset just under the planned
+  30 to 35 ps (29.2 ps in clk_core, 28.2 ps in clk_lnk).
+- The first ECO pass's route stops with DRT-1231 on the same three scan
+  pins of unchanged flops in runs full-13 and full-14 and routes clean in its
+  fourth session; the Makefile allows five. Why those pins lose their access
+  points is not found.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found. The wires keep their length (51,126 to
