@@ -107,11 +107,12 @@ standard cells, area               74,757         74,730, 12,757.2 um2
 
 The scan-shift simulation on the ECO database passes, and its deliberate
 broken chain is caught. Its first start stopped at once: the RVT ICGx4 had
-no model under ``tb/cells`` (commit 693f8ee adds it). Commit fe42996 then
-writes every clock gate's model from its Liberty kind in place of the hand
-models; with it, the simulation on this ECO database passes on every chain
-and catches the broken chain 5 (32 mismatches, all in that chain), run by
-``scripts/scan_shift.py`` outside ``make signoff``.
+no model under ``tb/cells`` (commit 693f8ee adds it). Commit fe42996
+instead writes the model of a clock gate from its Liberty kind where no
+hand model exists (the locked hand models of the LVT and SLVT ICGx4 stay,
+commit 95f7104); with it, the simulation on this ECO database passes on
+every chain and catches the broken chain 5 (32 mismatches, all in that
+chain), run by ``scripts/scan_shift.py`` outside ``make signoff``.
 
 Sign-off
 --------
