@@ -18,28 +18,29 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **signed off** at release 1.0.1, commit 71ae1ad (tag
-`v1.0.1`): release 1.0's layout, the two-pass ECO database of run full-9,
-with an early timing view beside each late one. One `signoff run
-signoff/hxe.toml --release` at that commit ends SIGNOFF PASS, 31 checks
-passed, lock and the ten rebuilt views included: setup +12.4 ps at SS and
-hold +7.4 ps at FF in both modes (estimates, like the clock figures below,
-because the SRAM macros have a typical view only, timed at SS and FF with a
-10% derate), slew, routing, LVS, DRC, IR drop, power,
-the function checks, mutants and the SDC checks, and `make check-views`
-passes min and max arcs at SS and FF in both modes (`runs/release-1.rst`).
-Release 1.0 is commit 32b0c6e (tag `v1.0`). Its `make signoff` from a clean
-clone and an empty build folder (run full-10) ends SIGNOFF PASS with the
-same figures. The clock-tree check passes every target (clk_core 65.3 ps
-skew, 288.8 ps latest). The RTL is frozen at commit e54a155, with four
-timing changes and five port repairs since (see below). The present RTL,
-with the repairs, is laid out by run full-13 up to its final database and
-by run full-14's ECO passes, which balance the clock trees by threshold
-voltage and buffer the input `scan_mode`. Its `signoff run
-signoff/hxe.toml --record` (commit bceb753, run full-14's database and
-committed views) ends SIGNOFF PASS, and the figures of that run are in
-`runs/signoff.csv`. Rows below that name run full-14 give that layout's
-figures; the others are release 1.0's.
+The design is **signed off** at release 1.1, commit 3aa8f4a (tag `v1.1`):
+the RTL with five port repairs and the batch overlap since release 1.0,
+laid out by run full-13 up to its final database and by run full-14's ECO
+passes, which balance the clock trees by threshold voltage and buffer the
+input `scan_mode` (`runs/full-14.rst`). One `signoff run signoff/hxe.toml
+--release` at that commit ends SIGNOFF PASS, 31 checks, lock, the ten
+rebuilt views and the record included (`runs/release-1.1.rst`): setup
++22.1 ps at SS and hold at least +6.8 ps at FF in both modes (estimates, like the
+clock figures below, because the SRAM macros have a typical view only,
+timed at SS and FF with a 10% derate), no slew miss, routing, LVS, DRC,
+IR drop, standard-cell power 21.32 mW against the goal of 21.4 mW, the
+function checks, mutants and the SDC checks; `make check-clock-tree`
+passes every target (clk_core skew 69.3 ps) and `make check-views` passes
+on its views. The stages before the ECO are run full-13's from an empty
+build folder; the release's own flow has not rebuilt them from nothing.
+
+Release 1.0 is commit 32b0c6e (tag `v1.0`), with release 1.0.1 (commit
+71ae1ad, tag `v1.0.1`) adding early timing views: run full-9's two-pass
+ECO database, SIGNOFF PASS (`runs/release-1.rst`), and its `make signoff`
+from a clean clone and an empty build folder (run full-10) rebuilt it bit
+for bit. The RTL is frozen at commit e54a155, with four timing changes and
+five port repairs since (see below). Each row below names the run that
+gave its figure.
 
 ## Targets and results
 
@@ -213,9 +214,6 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- Release 1.1 (the repaired RTL and the power goal) is not tagged yet:
-  run full-14 signs off with `--record`, and its `--release` run is the
-  next step.
 - Run full-14's stages up to the final database are run full-13's (a copy
   of its build folder; the stamps compare content, and no input of those
   stages changed). `make signoff` from an empty build folder at the present
