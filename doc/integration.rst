@@ -266,8 +266,8 @@ Software rules
 - Send-list and mapping packets carry full data beats, at most four a packet.
 - Send-list packets start at least 32 core cycles (16 fabric cycles) apart.
 - New epoch is issued after the batch-complete status of a layer's last
-  batch, and again after each refusal status (reason 2, opcode 5) that shows
-  the epoch not broken. It is refused until every row of earlier batches has
+  batch, and again after each refusal status of new epoch (reason 2,
+  opcode 5) until one is accepted. It is refused until every row of earlier batches has
   been read from the fabric and written to the transmit FIFO, which takes the
   fabric's read latency and the time to pack the last rows. Software changes
   the fabric rows of a layer only once its new epoch is accepted.

@@ -602,4 +602,5 @@ worst read latency must be below 2,048 core cycles, and the router's port
 should be reset together with ``rst_fab_n``.
 
 A broken epoch is repaired by software: it issues new epoch once the batch
-has completed, reloads what a core reset lost, and replays the layer.
+has completed, and again after each refusal, reloads what a core reset lost,
+and replays the layer.
