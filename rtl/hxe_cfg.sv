@@ -521,8 +521,9 @@ module hxe_cfg (
   // STATUS PACKETS
   // Requests and refusals queue up to four deep, and a batch completion has a
   // flag of its own. A report leaves its queue only when the fabric takes the
-  // last beat of its packet. A fabric reset before that sends the packet again
-  // whole, so the completion flag is set again if the cut packet carried it.
+  // last beat of its packet. A fabric reset that shows before the take report
+  // sends the packet again whole, so the completion flag is set again if the
+  // cut packet carried it.
   // The completion flag follows the registered event, so that its packet
   // already carries the new batch count.
   localparam int REPORT_DEPTH = 4;
@@ -542,16 +543,12 @@ module hxe_cfg (
   logic [7:0] refused_opcode;
   logic       packet_start;
   logic       packet_offered;
-  logic       packet_cut;
 
   assign report_push = (refuse || do_status) && (report_count != 3'(REPORT_DEPTH));
   assign report_new = refuse ? {REASON_REFUSED, opcode} : {REASON_REQUEST, 8'd0};
   assign packet_start = status_ready && (status_beat == 3'd0) && !fab_rst_c;
   assign packet_offered = status_ready && (status_beat == 3'd4);
-  assign report_pop = status_taken && status_wait && !from_complete;
-
-  // A take reported in the first cycle of a fabric reset was made before it
-  assign packet_cut = fab_rst_c && !(status_taken && status_wait);
+  assign report_pop = status_taken && status_wait && !from_complete && !fab_rst_c;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -579,7 +576,7 @@ module hxe_cfg (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       complete_pending <= 1'b0;
-    end else if (complete_event || (packet_cut && from_complete)) begin
+    end else if (complete_event || (fab_rst_c && from_complete)) begin
       complete_pending <= 1'b1;
     end else if (packet_start) begin
       complete_pending <= 1'b0;

@@ -229,7 +229,6 @@ module hxe_fab_if (
   logic offer_clock;
 
   assign offer_open = !fab_edge_next && (!offer_valid || offer_taken);
-  assign status_taken = !fab_edge_next && status_done;
   assign status_ready = offer_open && status_valid;
   assign request_ready = offer_open && !status_valid;
   assign offer_load = status_ready || (request_ready && request_valid);
@@ -265,6 +264,23 @@ module hxe_fab_if (
       offer_data <= {32'd0, request_address};
     end
   end
+
+  // Status take report
+  // A take at clk_fab edge E is held for three core cycles, until a rst_fab_n
+  // that fell before E has reached fab_rst_c even through a late first stage,
+  // and is dropped if it has. The fabric's port resets with rst_fab_n and may
+  // have lost the beat, so hxe_cfg then sends the packet again.
+  logic [2:0] status_held;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || fab_rst_c) begin
+      status_held <= 3'b000;
+    end else begin
+      status_held <= {status_held[1:0], !fab_edge_next && status_done};
+    end
+  end
+
+  assign status_taken = status_held[2];
 
   // PHASE CHECK
   // Once the toggle runs, clk_fab edges fall on every second clk_core edge

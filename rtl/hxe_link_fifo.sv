@@ -309,19 +309,25 @@ module hxe_link_fifo #(
   // RELEASED POINTER
   // A place is free again once its flit has left the output register. The
   // take is registered first to keep rd_ready off the counter.
-  logic       taken;
-  logic [6:0] released;
-  logic [6:0] released_next;
+  // On the transmit side a take is held three more cycles, until a rst_lnk_n
+  // that fell before it has reached rd_rst even through a late first stage,
+  // and is dropped if it has. Such a flit is lost with the flush, so the core
+  // side must still see it in the FIFO and count the flush in TX_FLUSHED.
+  localparam int TAKE_STAGES = TRANSMIT ? 4 : 1;
+
+  logic [TAKE_STAGES-1:0] taken;
+  logic [6:0]             released;
+  logic [6:0]             released_next;
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst | rd_clear) begin
-      taken <= 1'b0;
+      taken <= '0;
     end else begin
-      taken <= take;
+      taken <= TAKE_STAGES'({taken, take});
     end
   end
 
-  assign released_next = released + {6'd0, taken};
+  assign released_next = released + {6'd0, taken[TAKE_STAGES-1] & ~rd_rst};
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
