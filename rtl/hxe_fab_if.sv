@@ -36,6 +36,8 @@ module hxe_fab_if (
   input  logic [6:0]   request_tag,
   input  logic [31:0]  request_address,
   output logic         request_ready,
+  output logic         request_taken,
+  output logic [6:0]   request_taken_tag,
 
   input  logic         status_valid,
   input  logic         status_last,
@@ -129,6 +131,8 @@ module hxe_fab_if (
 
   logic out_rst;
   logic status_done;
+  logic request_done;
+  logic [6:0] request_done_tag;
 
   // Every reset that clears the valid also closes the data gate, so the data
   // never moves while the valid is held low.
@@ -140,10 +144,18 @@ module hxe_fab_if (
       fab_out_valid <= 1'b0;
       offer_taken <= 1'b0;
       status_done <= 1'b0;
+      request_done <= 1'b0;
     end else begin
       fab_out_valid <= out_take || (fab_out_valid && !fab_out_ready);
       offer_taken <= out_take;
       status_done <= fab_out_valid && fab_out_ready && fab_out_type && fab_out_last;
+      request_done <= fab_out_valid && fab_out_ready && !fab_out_type;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_out_valid && fab_out_ready && !fab_out_type) begin
+      request_done_tag <= fab_out_tag;
     end
   end
 
@@ -281,6 +293,21 @@ module hxe_fab_if (
   end
 
   assign status_taken = status_held[2];
+
+  // Read request take report
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= !fab_edge_next && request_done;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!fab_edge_next && request_done) begin
+      request_taken_tag <= request_done_tag;
+    end
+  end
 
   // PHASE CHECK
   // Once the toggle runs, clk_fab edges fall on every second clk_core edge

@@ -19,6 +19,8 @@ module hxe_tracker #(
   output logic [6:0]   request_tag,
   output logic [31:0]  request_address,
   input  logic         request_ready,
+  input  logic         request_taken,
+  input  logic [6:0]   request_taken_tag,
 
   input  logic         return_valid,
   input  logic [6:0]   beat_tag,
@@ -45,6 +47,7 @@ module hxe_tracker #(
 
   // ENTRIES
   logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] sent;                    // request taken at fab_out
   logic [21:0]        entry_fields [ENTRIES];  // {batch, mask, node}
 
   // ALLOCATION
@@ -244,25 +247,27 @@ module hxe_tracker #(
   end
 
   // RETURN MATCH
+  // Only an entry whose request the fabric has taken is outstanding. A sent
+  // entry is always live, so the match reads the sent bits alone.
   logic        match_valid;
   logic [21:0] match_fields;
-  logic        tag_live;
+  logic        tag_sent;
   logic [21:0] tag_fields;
   logic        return_hit;
 
   always_comb begin
-    tag_live = 1'b0;
+    tag_sent = 1'b0;
     tag_fields = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      tag_live = tag_live | (live[i] && (beat_tag == 7'(i)));
+      tag_sent = tag_sent | (sent[i] && (beat_tag == 7'(i)));
       tag_fields = tag_fields | (entry_fields[i] & {22{beat_tag == 7'(i)}});
     end
   end
 
-  assign return_hit = return_valid && tag_live && !drain && !fab_rst_c;
+  assign return_hit = return_valid && tag_sent && !drain && !fab_rst_c;
 
-  // Clearing a tag that is not live changes nothing, so the live bits skip
-  // the 64-way tag_live reduction.
+  // Clearing an entry that is not sent changes nothing, so the live and sent
+  // bits check their own sent bit and skip the 64-way tag_sent reduction.
   logic return_clear;
 
   assign return_clear = return_valid && !drain && !fab_rst_c;
@@ -283,18 +288,29 @@ module hxe_tracker #(
     end
   end
 
-  // LIVE BITS
+  // LIVE AND SENT BITS
+  // A take report reaches the sent bit two core cycles after its clk_fab edge,
+  // one cycle after a return taken at that same edge reads it, so such a
+  // return is stale and one taken at the next clk_fab edge matches.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       live <= '0;
+      sent <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate && (free_tag == 7'(i))) begin
           live[i] <= 1'b1;
-        end else if (return_clear && (beat_tag == 7'(i))) begin
+        end else if (return_clear && sent[i] && (beat_tag == 7'(i))) begin
           live[i] <= 1'b0;
         end else if (scanning && !fab_rst_c && (scan_index == 7'(i))) begin
           live[i] <= 1'b0;
+        end
+        if (request_taken && (request_taken_tag == 7'(i))) begin
+          sent[i] <= 1'b1;
+        end else if (return_clear && (beat_tag == 7'(i))) begin
+          sent[i] <= 1'b0;
+        end else if (scanning && !fab_rst_c && (scan_index == 7'(i))) begin
+          sent[i] <= 1'b0;
         end
       end
     end
