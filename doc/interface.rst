@@ -345,8 +345,9 @@ Fabric outbound stream (``clk_fab``)
 
 A read request is one beat with ``last`` set. Its data holds the row address
 (``ROW_BASE`` + node index) in ``[31:0]`` and zeros above. The tag is a
-tracker entry, 0 to ``GATHER_ENTRIES`` - 1. At most one read per tag is
-outstanding. Requests and status packets interleave only at packet
+tracker entry, 0 to ``GATHER_ENTRIES`` - 1. A read is outstanding from the
+fabric's take of its request to the take of its return, and at most one read
+per tag is outstanding. Requests and status packets interleave only at packet
 boundaries. Once ``fab_out_valid`` is high it stays high with its beat
 unchanged until the beat is taken, unless a reset of the core or fabric port
 intervenes. While ``fab_out_valid`` is low, the other outbound outputs keep the
@@ -367,6 +368,12 @@ until it completes. It completes once its walker has read its last entry and
 every read that it needs has been queued for the fabric. Its last reads,
 returns and packets then finish while the next batch may run.
 Counters are 16 bits wide, wrap around, and are cleared only by a core reset.
+
+A status packet whose last beat the fabric has not taken when ``rst_fab_n``
+falls is sent again whole after the fabric reset. A packet whose last beat was
+taken less than one ``clk_core`` period before the pin fell can be sent again
+too. Such a copy repeats the batch count of beat 0 and the ``REFUSED`` count
+of beat 3, which tell software that it is a copy.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +585,9 @@ Resets
        2,048 core cycles, ``fab_in_ready`` stays high, and every read return
        in that time is dropped and counted as stale.
    * - ``rst_fab_n``
-     - Clears the fabric port registers. Every outstanding read is dropped,
-       counted in ``FAB_DROPPED`` and marks the epoch broken. From the end of
+     - Clears the fabric port registers. Every read that is outstanding or
+       waits to be sent is dropped, counted in ``FAB_DROPPED`` and marks the
+       epoch broken. From the end of
        the reset, no read is issued for 2,048 core cycles, ``fab_in_ready``
        stays high and every read return is dropped and counted as stale.
        Configuration state, send lists, mapping table and sent bits survive.
@@ -587,7 +595,9 @@ Resets
      - Clears the link port registers and flushes both link FIFOs. Flits
        already in the transmit FIFO are lost, counted in ``TX_FLUSHED`` (not
        those of a packet that the link side is finishing after a core reset)
-       and mark the epoch broken; rows in pack slots are sent afterwards. Partly
+       and mark the epoch broken. A flit taken at ``lnk_tx`` after the pin
+       fell counts as lost, and so can one taken less than one ``clk_lnk``
+       period before; rows in pack slots are sent afterwards. Partly
        received packets are dropped. Configuration state, send lists, mapping
        table and sent bits survive.
 

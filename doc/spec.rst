@@ -182,7 +182,8 @@ Resets. Inside the block they come about as follows.
   lists and mapping table count as undefined, so the epoch is marked broken.
 - ``rst_fab_n`` clears the fabric stream registers and, in the core, the
   outbound offer and the tracker's request register. The tracker then walks
-  its entries at one a cycle and counts every live one in ``FAB_DROPPED``,
+  its entries at one a cycle and counts every live one, sent or not, in
+  ``FAB_DROPPED``,
   which marks the epoch broken. It starts its drain, and ``hxe_cfg`` waits for
   ``fab_in_sop`` as above and sends again, from beat 0, a status packet whose
   last beat the fabric has not taken. The walker and dedup stage hold until the tracker
@@ -373,11 +374,15 @@ over read requests, so a status packet that has started stays whole.
 ``fab_out_valid`` holds its beat until ``fab_out_ready``. Every reset that
 clears ``fab_out_valid`` (``fab_rst_f``, ``core_rst_f``, ``fab_rst_c`` and
 ``core_rst``) also holds off the clock gate of ``fab_out_data``, so the data
-moves only with a beat that raises the valid. The fabric register
-``status_done`` marks each take of a status packet's last beat. It has the
-reset of ``fab_out_valid``, so a take at an edge where the fabric side
-already sees a reset does not count, and the core reads it once as
-``status_taken``.
+moves only with a beat that raises the valid. The fabric registers
+``status_done`` and ``request_done`` mark each take of a status packet's last
+beat and of a read request (with its tag). They have the reset of
+``fab_out_valid``, and the core reads each once at the next mid edge. A read
+take goes to the tracker as ``request_taken``. A status take is held for three
+more core cycles and dropped if ``fab_rst_c`` rises meanwhile, because a
+``rst_fab_n`` that fell before the take reaches ``fab_rst_c`` within that time
+even when the first synchronizer stage resolves late. ``hxe_cfg`` therefore
+sees ``status_taken`` only for a packet that no fabric reset has cut.
 
 cfg
 ~~~
@@ -415,8 +420,9 @@ status packets, and a batch completion has a flag of its own. A report stays
 at the head of its queue until ``status_taken`` shows that the fabric has
 taken the last beat of its packet. Once the last beat is offered, no other
 status packet starts until then, and read requests may use the port. A
-``fab_rst_c`` before the take restarts the packet from beat 0, so a status
-packet cut by a fabric reset after any number of beats is sent again whole.
+``fab_rst_c`` before ``status_taken`` restarts the packet from beat 0, so a
+status packet cut by a fabric reset after any number of beats, the last one
+included, is sent again whole.
 The completion flag is cleared when its packet starts and set again if that
 packet is cut, so a batch that completes while the packet is on its way gets
 a packet of its own. A core reset clears the queue and the flag.
@@ -474,12 +480,16 @@ tracker
 ~~~~~~~
 
 ``GATHER_ENTRIES`` entries (56, legal 32 to 96). An entry holds the node, its
-surviving mask, the batch parity and a live bit, and its index is the tag. Allocation is a
-registered two-level find-first-free over groups of eight. The request
-address is ``ROW_BASE`` + node. A return reads its entry by tag in one stage,
-clears the live bit and pushes the row, node and mask into the skid queue in
-the next. A return whose tag has no live entry, or that arrives during the
-drain, is counted in ``STALE_RETURNS`` and dropped.
+surviving mask, the batch parity, a live bit and a sent bit, and its index is
+the tag. Allocation is a registered two-level find-first-free over groups of
+eight, and sets the live bit. The request address is ``ROW_BASE`` + node. The
+sent bit is set by ``request_taken`` two core cycles after the fabric takes
+the request, so a return taken at that ``clk_fab`` edge or earlier finds it
+clear, and one taken at the next edge finds it set. A return reads its entry
+by tag in one stage, clears the live and sent bits and pushes the row, node
+and mask into the skid queue in the next. A return whose entry is not sent,
+or that arrives during the drain, is counted in ``STALE_RETURNS`` and
+dropped, and the entry stays live.
 
 The drain rule is given under `Fabric tags after a reset`_. A tag freed by
 the reset is never reused before the drain ends, because no entry is
@@ -529,7 +539,11 @@ pointers (six address bits and a wrap bit). The read side has an output
 register and reads the macro again every cycle until that register takes the
 flit, so backpressure needs no skid buffer. A place is released when its flit
 has left the output register, and the released pointer goes back to the write
-side in Gray code.
+side in Gray code. On the transmit side a take at ``lnk_tx`` is released only
+three ``clk_lnk`` cycles later, and dropped if ``lnk_rst`` has risen by then.
+A ``rst_lnk_n`` that fell before the take reaches ``lnk_rst`` within that
+time, so a flit taken after the pin fell stays in the FIFO and is counted with
+the flush.
 
 - Receive (write ``clk_lnk``, read ``clk_core``). The write pointer crosses in
   Gray code. Each flit's start-of-packet bit is written into a 64 x 1 flop
@@ -1429,6 +1443,10 @@ The synthesized netlist after each change, from ``make synth``:
      - 52,931
      - 19,557
      - 8,839.8 um2
+   * - reset takes and sent bits (below)
+     - 53,400
+     - 19,633
+     - 8,890.4 um2
 
 The outline of `Outline`_ is unchanged, because the core height is rounded
 to whole rows and every standard-cell area from 8,683 to 9,333 um2 gives the
@@ -1446,7 +1464,7 @@ the unpacker's fire condition through the receive FIFO's flush (15 levels and
 No placement or routing has been run on the changed RTL, so the routed slack
 of these paths is not measured yet.
 
-Five later changes repair behaviour at the ports, each against a rule of
+The later changes repair behaviour at the ports, each against a rule of
 "Bentbill-HXE interface" or of this specification that a port-level case
 broke. They were checked with the bench, coverage and mutants.
 
@@ -1488,6 +1506,27 @@ broke. They were checked with the bench, coverage and mutants.
      - a peer got two one-row packets at a batch end, because the flush made
        peers eligible while the claim stage still held the last row
      - ``b37bcbd``
+   * - Status take held three core cycles and dropped by ``fab_rst_c``, and
+       every report that meets ``fab_rst_c`` counts as cut (see `fab_if`_)
+     - a requested or batch-complete status packet whose last beat the fabric
+       took 0.1 to 2.6 ns after ``rst_fab_n`` fell was never sent again,
+       because the take reached ``hxe_cfg`` before the reset had passed its
+       synchronizer
+     - ``c62ba0d``
+   * - Transmit FIFO: a take at ``lnk_tx`` released three ``clk_lnk`` cycles
+       later and dropped by ``lnk_rst`` (see `Link FIFOs`_)
+     - the same cause at the link port: a flit taken after ``rst_lnk_n`` fell
+       was released before ``lnk_rst`` acted, so a flush that lost only such
+       flits counted nothing in ``TX_FLUSHED`` and left the epoch whole
+     - ``c62ba0d``
+   * - Tracker: a return matches only an entry whose request the fabric has
+       taken (sent bit, set by ``request_taken``), and only such a return
+       clears the entry (see `tracker`_)
+     - a read return on the tag of a read request waiting at ``fab_out`` was
+       taken as that read's return, its row sent to the node's peers and the
+       fabric's own return dropped, and it freed the tag before the request
+       was sent
+     - ``8cbcf44``
 
 Release 1.0
 -----------
