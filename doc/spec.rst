@@ -1253,7 +1253,9 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
        in the first cycle after the reset, no transfer accepted in reset;
        in ``reset_fab`` also a requested and a batch-complete status packet
        cut after 0 to 4 beats, sent again whole, with ``fab_out_data`` held
-       while ``fab_out_valid`` is low
+       while ``fab_out_valid`` is low, and both kinds sent again whole when
+       the fabric takes their last beat 0.1 to 3.9 ns after ``rst_fab_n``
+       falls
    * - ``reset_all``
      - all resets together at 16 ns from a random start state, and a 16 ns
        pulse placed in each cycle of a transmit and a receive crossing

@@ -256,8 +256,8 @@ def make_backpressure(rng):
     return listing
 
 
-def make_reset(rng, name, count, max_peers, short=None):
-    """A batch that a reset breaks, then its replay in a new epoch, then a short list in buffer 1."""
+def make_reset(rng, name, count, max_peers, shorts=()):
+    """A batch that a reset breaks, then its replay in a new epoch, then short lists in buffer 1."""
     model = hm.SendModel()
     listing = ListFile(name)
     nodes = rng.sample(range(hm.NODES), count)
@@ -265,7 +265,7 @@ def make_reset(rng, name, count, max_peers, short=None):
     run_batch(model, listing, 0)
     model.new_epoch()
     run_batch(model, listing, 0)
-    if short:
+    for short in shorts:
         model.new_epoch()
         load(model, listing, 1, short)
         run_batch(model, listing, 1)
@@ -516,7 +516,9 @@ def main():
         make_workload, make_single_peer, make_dedup, make_tracker, make_config,
         make_backpressure, make_flush, make_reset_all,
         lambda r: make_reset(r, "reset_core", 320, 2),
-        lambda r: make_reset(r, "reset_fab", 320, 2, [hm.entry(8000, 0x01, True)]),
+        lambda r: make_reset(r, "reset_fab", 320, 2, [
+            [hm.entry(8000, 0x01, True)],
+            last_flagged([hm.entry(8001, 0x02), hm.entry(8002, 0x0C), hm.entry(8003, 0x01)])]),
         lambda r: make_reset(r, "reset_lnk", 320, 2),
     ]
     for builder in builders:

@@ -683,6 +683,7 @@ module hxe_tb;
   logic [319:0] status_queue [$];
   bit          prefer_config;
   int          status_stop_beats;            // beats of a status packet taken before fab_out_ready is held low, or -1
+  int          status_beats_lost;            // status beats taken after a core or fabric reset pin fell
   int          chain_buffer [$];             // start batch sent right after the next batch-complete status
   int          chain_batch [$];
   int          chain_started [$];
@@ -914,6 +915,9 @@ module hxe_tb;
       if (out_taken) begin
         if (fab_out_type == 1'b0) begin
           fabric_request(fab_out_tag, fab_out_data, fab_out_last);
+        end else if (reset_pin_low[CORE] || reset_pin_low[FAB]) begin
+          // A status beat taken once a reset pin has fallen is lost with the packet that the reset cuts.
+          status_beats_lost++;
         end else begin
           fabric_status(fab_out_tag, fab_out_data, fab_out_last);
         end
@@ -1816,6 +1820,7 @@ module hxe_tb;
     status_bits = '0;
     prefer_config = 1'b0;
     status_stop_beats = -1;
+    status_beats_lost = 0;
     chain_buffer.delete();
     chain_batch.delete();
     chain_started.delete();
@@ -2132,6 +2137,7 @@ module hxe_tb;
     wait_batch_complete(1, 60000.0);
     wait_tx_idle();
     check_sends("tracker");
+
     final_status_check(1'b0);
   endtask
 
@@ -2725,6 +2731,22 @@ module hxe_tb;
         wait_tx_idle();
       end
     end
+
+    // last status beat taken after the pin fell, a requested packet and the completion of a three-row batch
+    load_list(2, 1);
+    wait_config_taken();
+    new_epoch();
+    /* verilator unroll_disable */
+    for (int step = 0; step < 9; step++) take_status_in_reset(step == 8 ? 3.9 : 0.1 + 0.5 * step, REASON_REQUEST);
+    /* verilator unroll_disable */
+    for (int step = 0; step < 9; step++) begin
+      new_epoch();
+      take_status_in_reset(step == 8 ? 3.9 : 0.1 + 0.5 * step, REASON_COMPLETE);
+
+      // reads held back by the drain would make the next new epoch a refusal
+      while (now_ns() < drain_until + 100.0 * core_period) @(posedge clk_core);
+      wait_tx_idle();
+    end
     end_reset_run(0);
   endtask
 
@@ -2775,6 +2797,90 @@ module hxe_tb;
                      kind, offset, beats));
     end
     repeat (10) @(posedge clk_fab);
+  endtask
+
+  // The fabric takes beats 0 to 3 of a status packet, requested or the completion of batch 3 from
+  // buffer 1, and beat 4 waits at fab_out. rst_fab_n falls `lead` ns before a clk_fab edge, and
+  // fab_out_ready rises after the edge before, so the fabric takes beat 4 at that edge while
+  // fab_out_valid is still high. That take is lost with the reset, and the packet must come again
+  // whole.
+  task automatic take_status_in_reset(input real lead, input int reason);
+    logic [319:0] earlier;
+    logic [319:0] status;
+    realtime edge_time;
+    realtime limit;
+    int lost;
+    bit sent;
+    string kind;
+    kind = reason == REASON_REQUEST ? "requested" : "batch-complete";
+    request_status(earlier);
+
+    // beat 4 waits at fab_out
+    status_stop_beats = 4;
+    fab_out_hold_low = 1'b0;
+    if (reason == REASON_REQUEST) begin
+      send_command(OP_STATUS);
+    end else begin
+      run_batch(1, 3);
+    end
+    limit = now_ns() + 8000.0;
+    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    status_stop_beats = -1;
+    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) begin
+      fail($sformatf("%s status packet never waited at fab_out with beat 4", kind));
+      fab_out_hold_low = 1'b0;
+      return;
+    end
+
+    // pin falls `lead` ns before the edge, and the fabric takes beat 4 at it
+    repeat (2) @(posedge clk_fab);
+    edge_time = now_ns() + 4.0 * core_period;
+    lost = status_beats_lost;
+    fork
+      begin
+        #(4.0 * core_period - lead);
+        assert_reset(FAB);
+      end
+      begin
+        #(2.0 * core_period + drive_fab + 0.1);
+        fab_out_ready = 1'b1;
+      end
+    join
+    #(edge_time + 0.1 - now_ns());
+    fab_out_hold_low = 1'b0;
+    $display("INFO %s status, rst_fab_n %0.1f ns before the edge, beats taken in reset %0d",
+             kind, lead, status_beats_lost - lost);
+    #(reset_assert_time[FAB] + MIN_RESET_NS - now_ns());
+    release_reset(FAB);
+    fab_out_ready = 1'b1;
+    fork
+      check_ready_after(0);
+    join_none
+
+    // the packet again, whole
+    sent = 1'b0;
+    limit = now_ns() + 5000.0 * core_period;
+    while (!sent && now_ns() < limit) begin
+      @(posedge clk_fab);
+      /* verilator unroll_disable */
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (!sent && int'(status_queue[index][7:0]) == reason) begin
+          status = status_queue[index];
+          status_queue.delete(index);
+          sent = 1'b1;
+        end
+      end
+    end
+    if (!sent) begin
+      fail($sformatf("%s status packet whose last beat the fabric took after rst_fab_n fell %0.1f ns before the clk_fab edge was not sent again whole within 5,000 core cycles",
+                     kind, lead));
+      return;
+    end
+    check_field($sformatf("opcode of the %s status sent again", kind), longint'(status[15:8]), 0, 0);
+    check_field($sformatf("batches completed in the %s status sent again", kind), longint'(status[63:32]),
+                longint'(earlier[63:32]) + (reason == REASON_COMPLETE ? 1 : 0), longint'(earlier[63:32]) + (reason == REASON_COMPLETE ? 1 : 0));
+    if (reason == REASON_COMPLETE && status[19] != 1'b1) fail("batch-complete status sent again names buffer 0");
+    if (reason == REASON_COMPLETE && status[16]) fail("batch-complete status sent again with the walker busy");
   endtask
 
   task automatic test_reset_core();
