@@ -1231,7 +1231,10 @@ watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
      - same-word runs, A-B-A word patterns, repeated pairs, a second list in
        one epoch with half its pairs served
    * - ``tracker``
-     - tracker full, out-of-order returns, a return with a stale tag
+     - tracker full, out-of-order returns, a return with a stale tag, a
+       return on the tag of a read that waits at ``fab_out`` or that the
+       fabric takes at the same edge (stale), a return at the edge after
+       its read is taken
    * - ``config``
      - configuration between returns under pack-slot backpressure, refused
        commands (busy buffer, start batch, new epoch while busy), send-list

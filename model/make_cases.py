@@ -222,6 +222,15 @@ def make_tracker(rng):
     load(model, listing, 1, random_masks_list(rng, nodes[512:], 2))
     run_batch(model, listing, 0)
     run_batch(model, listing, 1)
+
+    # stray returns around the first read, one batch for each case, each in a new epoch
+    stray = last_flagged([hm.entry(node, mask) for node, mask in (
+        (123, 0x05), (340, 0x10), (341, 0x62), (1999, 0x08), (2500, 0x81),
+        (2501, 0x02), (4100, 0x1C), (6000, 0x40), (7777, 0x21), (7778, 0x06))])
+    load(model, listing, 0, stray)
+    for _ in range(3):
+        model.new_epoch()
+        run_batch(model, listing, 0)
     return listing
 
 

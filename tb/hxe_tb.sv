@@ -2138,7 +2138,99 @@ module hxe_tb;
     wait_tx_idle();
     check_sends("tracker");
 
+    // returns on the tag of a read that the fabric has not taken yet
+    fab_extra_ns = 0;
+    write_register(REG_ROW_BASE, 32'h0);
+    load_list(2, 0);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int placement = 0; placement < 3; placement++) stray_return(placement, 2 + placement);
     final_status_check(1'b0);
+  endtask
+
+  // The first read of a batch waits at fab_out with fab_out_ready low. Placement 0 returns its tag
+  // at fab_in while it waits, placement 1 at the edge where the fabric takes it; both returns are
+  // stale. Placement 2 sends no stray, and the fabric returns the read at the next clk_fab edge.
+  task automatic stray_return(input int placement, input int batch);
+    logic [319:0] earlier;
+    logic [319:0] later;
+    logic [6:0] tag;
+    realtime limit;
+    int reads;
+    int stale;
+    int returns;
+    string where;
+    where = placement == 0 ? "stray return while the read waits" :
+            placement == 1 ? "stray return at the take of the read" : "return at the edge after the take";
+    // 2,100 idle core cycles from the new epoch, which waits 300 of them itself
+    new_epoch();
+    repeat (1800) @(posedge clk_core);
+    request_status(earlier);
+
+    // first read waits at fab_out
+    fab_out_hold_low = 1'b1;
+    run_batch(0, batch);
+    limit = now_ns() + 4000.0;
+    while (!(fab_out_valid && !fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    if (!(fab_out_valid && !fab_out_type)) begin
+      fail($sformatf("%s: no read request waited at fab_out", where));
+      fab_out_hold_low = 1'b0;
+      return;
+    end
+    tag = fab_out_tag;
+    $display("INFO %s, tag %0d, row address %08h", where, tag, fab_out_data[31:0]);
+    reads = reads_taken;
+    stale = stale_expected;
+    returns = returns_taken;
+
+    case (placement)
+      0: begin
+        inject_stale(int'(tag));
+        limit = now_ns() + 200.0;
+        while (stale_expected == stale && now_ns() < limit) @(posedge clk_fab);
+        if (stale_expected == stale) fail($sformatf("%s: the return was never taken at fab_in", where));
+        repeat (2) @(posedge clk_fab);
+        if (reads_taken != reads) fail($sformatf("%s: the read was taken with fab_out_ready low", where));
+        fab_out_hold_low = 1'b0;
+      end
+      1: begin
+        // Both are driven after the model's own drive step, so that one edge takes them together.
+        @(posedge clk_fab);
+        #(drive_fab + 0.1);
+        inject_stale(int'(tag));
+        present_return(pending_returns.size() - 1);
+        fab_out_hold_low = 1'b0;
+        fab_out_ready = 1'b1;
+        @(posedge clk_fab);
+        #(0.05);
+        if (reads_taken != reads + 1 || stale_expected != stale + 1) begin
+          fail($sformatf("%s: the return and the read were not taken at one clk_fab edge", where));
+        end
+      end
+      default: begin
+        fab_out_hold_low = 1'b0;
+        limit = now_ns() + 200.0;
+        while (reads_taken == reads && now_ns() < limit) begin
+          @(posedge clk_fab);
+          #(0.05);
+        end
+
+        // due at once, so the model offers it at the next edge
+        for (int index = 0; index < pending_returns.size(); index++) begin
+          if (pending_returns[index].tag == tag && !pending_returns[index].late) pending_returns[index].due_ps = now_ps();
+        end
+        @(posedge clk_fab);
+        #(0.05);
+        if (returns_taken != returns + 1) fail($sformatf("%s: the return was not taken at the clk_fab edge after the read", where));
+      end
+    endcase
+
+    wait_batch_complete(0, 20000.0);
+    wait_tx_idle();
+    check_sends($sformatf("tracker, %s", where));
+    request_status(later);
+    check_field($sformatf("STALE_RETURNS added by the %s", where), longint'(16'(later[239:224] - earlier[239:224])),
+                placement < 2 ? 1 : 0, placement < 2 ? 1 : 0);
   endtask
 
   task automatic test_flush();
