@@ -222,6 +222,15 @@ def make_tracker(rng):
     load(model, listing, 1, random_masks_list(rng, nodes[512:], 2))
     run_batch(model, listing, 0)
     run_batch(model, listing, 1)
+
+    # stray returns around the first read, one batch for each case, each in a new epoch
+    stray = last_flagged([hm.entry(node, mask) for node, mask in (
+        (123, 0x05), (340, 0x10), (341, 0x62), (1999, 0x08), (2500, 0x81),
+        (2501, 0x02), (4100, 0x1C), (6000, 0x40), (7777, 0x21), (7778, 0x06))])
+    load(model, listing, 0, stray)
+    for _ in range(3):
+        model.new_epoch()
+        run_batch(model, listing, 0)
     return listing
 
 
@@ -256,8 +265,8 @@ def make_backpressure(rng):
     return listing
 
 
-def make_reset(rng, name, count, max_peers, short=None):
-    """A batch that a reset breaks, then its replay in a new epoch, then a short list in buffer 1."""
+def make_reset(rng, name, count, max_peers, shorts=()):
+    """A batch that a reset breaks, then its replay in a new epoch, then short lists in buffer 1."""
     model = hm.SendModel()
     listing = ListFile(name)
     nodes = rng.sample(range(hm.NODES), count)
@@ -265,7 +274,7 @@ def make_reset(rng, name, count, max_peers, short=None):
     run_batch(model, listing, 0)
     model.new_epoch()
     run_batch(model, listing, 0)
-    if short:
+    for short in shorts:
         model.new_epoch()
         load(model, listing, 1, short)
         run_batch(model, listing, 1)
@@ -516,7 +525,9 @@ def main():
         make_workload, make_single_peer, make_dedup, make_tracker, make_config,
         make_backpressure, make_flush, make_reset_all,
         lambda r: make_reset(r, "reset_core", 320, 2),
-        lambda r: make_reset(r, "reset_fab", 320, 2, [hm.entry(8000, 0x01, True)]),
+        lambda r: make_reset(r, "reset_fab", 320, 2, [
+            [hm.entry(8000, 0x01, True)],
+            last_flagged([hm.entry(8001, 0x02), hm.entry(8002, 0x0C), hm.entry(8003, 0x01)])]),
         lambda r: make_reset(r, "reset_lnk", 320, 2),
     ]
     for builder in builders:

@@ -683,6 +683,7 @@ module hxe_tb;
   logic [319:0] status_queue [$];
   bit          prefer_config;
   int          status_stop_beats;            // beats of a status packet taken before fab_out_ready is held low, or -1
+  int          status_beats_lost;            // status beats taken after a core or fabric reset pin fell
   int          chain_buffer [$];             // start batch sent right after the next batch-complete status
   int          chain_batch [$];
   int          chain_started [$];
@@ -914,6 +915,9 @@ module hxe_tb;
       if (out_taken) begin
         if (fab_out_type == 1'b0) begin
           fabric_request(fab_out_tag, fab_out_data, fab_out_last);
+        end else if (reset_pin_low[CORE] || reset_pin_low[FAB]) begin
+          // A status beat taken once a reset pin has fallen is lost with the packet that the reset cuts.
+          status_beats_lost++;
         end else begin
           fabric_status(fab_out_tag, fab_out_data, fab_out_last);
         end
@@ -1816,6 +1820,7 @@ module hxe_tb;
     status_bits = '0;
     prefer_config = 1'b0;
     status_stop_beats = -1;
+    status_beats_lost = 0;
     chain_buffer.delete();
     chain_batch.delete();
     chain_started.delete();
@@ -2132,7 +2137,100 @@ module hxe_tb;
     wait_batch_complete(1, 60000.0);
     wait_tx_idle();
     check_sends("tracker");
+
+    // returns on the tag of a read that the fabric has not taken yet
+    fab_extra_ns = 0;
+    write_register(REG_ROW_BASE, 32'h0);
+    load_list(2, 0);
+    wait_config_taken();
+    /* verilator unroll_disable */
+    for (int placement = 0; placement < 3; placement++) stray_return(placement, 2 + placement);
     final_status_check(1'b0);
+  endtask
+
+  // The first read of a batch waits at fab_out with fab_out_ready low. Placement 0 returns its tag
+  // at fab_in while it waits, placement 1 at the edge where the fabric takes it; both returns are
+  // stale. Placement 2 sends no stray, and the fabric returns the read at the next clk_fab edge.
+  task automatic stray_return(input int placement, input int batch);
+    logic [319:0] earlier;
+    logic [319:0] later;
+    logic [6:0] tag;
+    realtime limit;
+    int reads;
+    int stale;
+    int returns;
+    string where;
+    where = placement == 0 ? "stray return while the read waits" :
+            placement == 1 ? "stray return at the take of the read" : "return at the edge after the take";
+    // 2,100 idle core cycles from the new epoch, which waits 300 of them itself
+    new_epoch();
+    repeat (1800) @(posedge clk_core);
+    request_status(earlier);
+
+    // first read waits at fab_out
+    fab_out_hold_low = 1'b1;
+    run_batch(0, batch);
+    limit = now_ns() + 4000.0;
+    while (!(fab_out_valid && !fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    if (!(fab_out_valid && !fab_out_type)) begin
+      fail($sformatf("%s: no read request waited at fab_out", where));
+      fab_out_hold_low = 1'b0;
+      return;
+    end
+    tag = fab_out_tag;
+    $display("INFO %s, tag %0d, row address %08h", where, tag, fab_out_data[31:0]);
+    reads = reads_taken;
+    stale = stale_expected;
+    returns = returns_taken;
+
+    case (placement)
+      0: begin
+        inject_stale(int'(tag));
+        limit = now_ns() + 200.0;
+        while (stale_expected == stale && now_ns() < limit) @(posedge clk_fab);
+        if (stale_expected == stale) fail($sformatf("%s: the return was never taken at fab_in", where));
+        repeat (2) @(posedge clk_fab);
+        if (reads_taken != reads) fail($sformatf("%s: the read was taken with fab_out_ready low", where));
+        fab_out_hold_low = 1'b0;
+      end
+      1: begin
+        // Both are driven after the model's own drive step, so that one edge takes them together.
+        @(posedge clk_fab);
+        #(drive_fab + 0.1);
+        inject_stale(int'(tag));
+        present_return(pending_returns.size() - 1);
+        fab_out_hold_low = 1'b0;
+        fab_out_ready = 1'b1;
+        @(posedge clk_fab);
+        #(0.05);
+        if (reads_taken != reads + 1 || stale_expected != stale + 1) begin
+          fail($sformatf("%s: the return and the read were not taken at one clk_fab edge", where));
+        end
+      end
+      default: begin
+        fab_out_hold_low = 1'b0;
+        limit = now_ns() + 200.0;
+        while (reads_taken == reads && now_ns() < limit) begin
+          @(posedge clk_fab);
+          #(0.05);
+        end
+
+        // due at once, so the model offers it at the next edge
+        for (int index = 0; index < pending_returns.size(); index++) begin
+          if (pending_returns[index].tag == tag && !pending_returns[index].late) pending_returns[index].due_ps = now_ps();
+        end
+        @(posedge clk_fab);
+        #(0.05);
+        if (returns_taken != returns + 1) fail($sformatf("%s: the return was not taken at the clk_fab edge after the read", where));
+      end
+    endcase
+
+    wait_batch_complete(0, 20000.0);
+    wait_tx_idle();
+    check_sends($sformatf("tracker, %s", where));
+    request_status(later);
+    check_field($sformatf("STALE_RETURNS added by the %s", where), longint'(16'(later[239:224] - earlier[239:224])),
+                placement < 2 ? 1 : 0, placement < 2 ? 1 : 0);
   endtask
 
   task automatic test_flush();
@@ -2725,6 +2823,22 @@ module hxe_tb;
         wait_tx_idle();
       end
     end
+
+    // last status beat taken after the pin fell, a requested packet and the completion of a three-row batch
+    load_list(2, 1);
+    wait_config_taken();
+    new_epoch();
+    /* verilator unroll_disable */
+    for (int step = 0; step < 9; step++) take_status_in_reset(step == 8 ? 3.9 : 0.1 + 0.5 * step, REASON_REQUEST);
+    /* verilator unroll_disable */
+    for (int step = 0; step < 9; step++) begin
+      new_epoch();
+      take_status_in_reset(step == 8 ? 3.9 : 0.1 + 0.5 * step, REASON_COMPLETE);
+
+      // reads held back by the drain would make the next new epoch a refusal
+      while (now_ns() < drain_until + 100.0 * core_period) @(posedge clk_core);
+      wait_tx_idle();
+    end
     end_reset_run(0);
   endtask
 
@@ -2775,6 +2889,90 @@ module hxe_tb;
                      kind, offset, beats));
     end
     repeat (10) @(posedge clk_fab);
+  endtask
+
+  // The fabric takes beats 0 to 3 of a status packet, requested or the completion of batch 3 from
+  // buffer 1, and beat 4 waits at fab_out. rst_fab_n falls `lead` ns before a clk_fab edge, and
+  // fab_out_ready rises after the edge before, so the fabric takes beat 4 at that edge while
+  // fab_out_valid is still high. That take is lost with the reset, and the packet must come again
+  // whole.
+  task automatic take_status_in_reset(input real lead, input int reason);
+    logic [319:0] earlier;
+    logic [319:0] status;
+    realtime edge_time;
+    realtime limit;
+    int lost;
+    bit sent;
+    string kind;
+    kind = reason == REASON_REQUEST ? "requested" : "batch-complete";
+    request_status(earlier);
+
+    // beat 4 waits at fab_out
+    status_stop_beats = 4;
+    fab_out_hold_low = 1'b0;
+    if (reason == REASON_REQUEST) begin
+      send_command(OP_STATUS);
+    end else begin
+      run_batch(1, 3);
+    end
+    limit = now_ns() + 8000.0;
+    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    status_stop_beats = -1;
+    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) begin
+      fail($sformatf("%s status packet never waited at fab_out with beat 4", kind));
+      fab_out_hold_low = 1'b0;
+      return;
+    end
+
+    // pin falls `lead` ns before the edge, and the fabric takes beat 4 at it
+    repeat (2) @(posedge clk_fab);
+    edge_time = now_ns() + 4.0 * core_period;
+    lost = status_beats_lost;
+    fork
+      begin
+        #(4.0 * core_period - lead);
+        assert_reset(FAB);
+      end
+      begin
+        #(2.0 * core_period + drive_fab + 0.1);
+        fab_out_ready = 1'b1;
+      end
+    join
+    #(edge_time + 0.1 - now_ns());
+    fab_out_hold_low = 1'b0;
+    $display("INFO %s status, rst_fab_n %0.1f ns before the edge, beats taken in reset %0d",
+             kind, lead, status_beats_lost - lost);
+    #(reset_assert_time[FAB] + MIN_RESET_NS - now_ns());
+    release_reset(FAB);
+    fab_out_ready = 1'b1;
+    fork
+      check_ready_after(0);
+    join_none
+
+    // the packet again, whole
+    sent = 1'b0;
+    limit = now_ns() + 5000.0 * core_period;
+    while (!sent && now_ns() < limit) begin
+      @(posedge clk_fab);
+      /* verilator unroll_disable */
+      for (int index = 0; index < status_queue.size(); index++) begin
+        if (!sent && int'(status_queue[index][7:0]) == reason) begin
+          status = status_queue[index];
+          status_queue.delete(index);
+          sent = 1'b1;
+        end
+      end
+    end
+    if (!sent) begin
+      fail($sformatf("%s status packet whose last beat the fabric took after rst_fab_n fell %0.1f ns before the clk_fab edge was not sent again whole within 5,000 core cycles",
+                     kind, lead));
+      return;
+    end
+    check_field($sformatf("opcode of the %s status sent again", kind), longint'(status[15:8]), 0, 0);
+    check_field($sformatf("batches completed in the %s status sent again", kind), longint'(status[63:32]),
+                longint'(earlier[63:32]) + (reason == REASON_COMPLETE ? 1 : 0), longint'(earlier[63:32]) + (reason == REASON_COMPLETE ? 1 : 0));
+    if (reason == REASON_COMPLETE && status[19] != 1'b1) fail("batch-complete status sent again names buffer 0");
+    if (reason == REASON_COMPLETE && status[16]) fail("batch-complete status sent again with the walker busy");
   endtask
 
   task automatic test_reset_core();
