@@ -2641,9 +2641,93 @@ module hxe_tb;
     final_status_check(1'b0);
   endtask
 
+  // The link partner here keeps taking flits after rst_lnk_n has fallen, as a controller whose
+  // own reset comes later would, so ready is raised just after the ready driver's update.
+  task automatic take_after_pin(input real lead_ns, input int late_flits, input int node, input int peer,
+                                inout int flushed);
+    logic [319:0] status;
+    logic [511:0] entries;
+    realtime limit;
+    realtime take_time;
+    realtime fall_time;
+    real lead;
+    int first_flit;
+    bit offered;
+
+    // one row for one peer, held in the transmit FIFO
+    new_epoch();
+    tx_ready_mode = 2;
+    entries = '0;
+    entries[31:0] = {10'd0, 1'b1, 8'(1 << peer), 13'(node)};
+    push_beat(1'b1, 1'b0, 512'(command(OP_SEND_LIST, 8'h01, 16'h0, 32'h0)), 1'b1);
+    push_beat(1'b0, 1'b1, entries, 1'b0, 1'b1);
+    send_command(OP_START, 8'h01);
+    wait_status(REASON_COMPLETE, 0, status);
+    limit = now_ns() + 2000.0;
+    while (!lnk_tx_valid && now_ns() < limit) @(posedge clk_lnk);
+    if (!lnk_tx_valid) begin
+      fail("one-row packet never offered at lnk_tx");
+      tx_ready_mode = 0;
+      return;
+    end
+
+    // early flits taken with the pin high
+    first_flit = tx_flits;
+    limit = now_ns() + 200.0;
+    while (tx_flits - first_flit < 3 - late_flits && now_ns() < limit) begin
+      @(posedge clk_lnk);
+      #(drive_lnk + 0.1);
+      if (tx_flits - first_flit < 3 - late_flits) lnk_tx_ready = 1'b1;
+    end
+    repeat (12) @(posedge clk_lnk);
+
+    // last flits taken after the pin falls
+    @(posedge clk_lnk);
+    take_time = now_ns() + 4 * lnk_period;
+    fall_time = take_time - lead_ns;
+    offered = 1'b1;
+    fork
+      begin
+        #(fall_time - now_ns());
+        assert_reset(LNK);
+      end
+      begin
+        repeat (4 - late_flits) @(posedge clk_lnk);
+        repeat (late_flits) begin
+          #(drive_lnk + 0.1);
+          offered &= lnk_tx_valid;
+          lnk_tx_ready = 1'b1;
+          @(posedge clk_lnk);
+        end
+      end
+    join
+    lead = now_ns() - reset_assert_time[LNK];
+    if (!offered || tx_flits - first_flit != 3 - late_flits) begin
+      fail($sformatf("lnk_tx did not offer its last %0d flit(s) for the take %0.3f ns after rst_lnk_n fell", late_flits, lead));
+    end
+    #(fall_time + 20.0 - now_ns());
+    release_reset(LNK);
+    tx_ready_mode = 0;
+    repeat (50) @(posedge clk_core);
+
+    // the flush lost those flits
+    request_status(status);
+    $display("INFO %0d flit(s) taken, the last %0.3f ns after rst_lnk_n fell: TX_FLUSHED %0d, epoch broken %0d",
+             late_flits, lead, status[303:288], status[17]);
+    check_field($sformatf("TX_FLUSHED after %0d flit(s) taken, the last %0.3f ns after rst_lnk_n fell", late_flits, lead),
+                longint'(status[303:288]), flushed + 1, flushed + 1);
+    if (!status[17]) begin
+      fail($sformatf("epoch not marked broken after %0d flit(s) taken, the last %0.3f ns after rst_lnk_n fell", late_flits, lead));
+    end
+    flushed = int'(status[303:288]);
+  endtask
+
   task automatic test_reset_lnk();
     logic [319:0] status;
     bit flits_waiting;
+    int flushed;
+    real late_leads [0:5];                           // ns from the pin's fall to the last take
+    late_leads = '{0.1, 0.7, 1.3, 1.9, 2.4, 2.9};
     begin_reset_run("reset_lnk");
 
     // transmit FIFO full, then the link reset cuts both directions mid-packet
@@ -2668,6 +2752,15 @@ module hxe_tb;
     check_broken("link reset");
     replay(0, 1, "link reset replay");
     end_reset_run(0);
+
+    // flits taken between the pin and its synchronizer
+    request_status(status);
+    flushed = int'(status[303:288]);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 6; trial++) begin
+      take_after_pin(late_leads[trial], trial % 3 == 2 ? 2 : 1, 200 + 37 * trial, trial, flushed);
+    end
+    check_no_stray_status();
   endtask
 
   task automatic test_reset_fab();
