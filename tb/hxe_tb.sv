@@ -2935,6 +2935,22 @@ module hxe_tb;
     end_reset_run(0);
   endtask
 
+  // A requested status packet, or the completion of the given batch from buffer 1, is sent, and
+  // the fabric takes the given number of beats before it holds fab_out_ready low.
+  task automatic hold_status_packet(input int beats, input int reason, input int batch, output bit waiting);
+    realtime limit;
+    status_stop_beats = beats;
+    fab_out_hold_low = (beats == 0);
+    if (reason == REASON_REQUEST) begin
+      send_command(OP_STATUS);
+    end else begin
+      run_batch(1, batch);
+    end
+    limit = now_ns() + 8000.0;
+    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    waiting = fab_out_hold_low && fab_out_valid && fab_out_type;
+  endtask
+
   // The fabric takes `beats` beats of a status packet, requested or the completion of a batch
   // from buffer 1, and then holds fab_out_ready low. A fabric reset starts `offset` ns after a
   // clk_fab edge, and the port is ready again from its release. The packet must come again
@@ -2942,17 +2958,10 @@ module hxe_tb;
   task automatic cut_status(input int beats, input real offset, input int reason);
     realtime limit;
     bit sent;
+    bit waiting;
     string kind;
-    status_stop_beats = beats;
-    fab_out_hold_low = (beats == 0);
-    if (reason == REASON_REQUEST) begin
-      send_command(OP_STATUS);
-    end else begin
-      run_batch(1, 2);
-    end
-    limit = now_ns() + 8000.0;
-    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
-    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) fail($sformatf("status packet never waited at fab_out after %0d beats", beats));
+    hold_status_packet(beats, reason, 2, waiting);
+    if (!waiting) fail($sformatf("status packet never waited at fab_out after %0d beats", beats));
     if (reason == REASON_COMPLETE) $display("INFO batch-complete status waiting at fab_out after %0d beats, %0d reads outstanding", beats, outstanding_count);
     repeat (3) @(posedge clk_fab);
     #(offset);
@@ -2996,22 +3005,15 @@ module hxe_tb;
     realtime limit;
     int lost;
     bit sent;
+    bit waiting;
     string kind;
     kind = reason == REASON_REQUEST ? "requested" : "batch-complete";
     request_status(earlier);
 
     // beat 4 waits at fab_out
-    status_stop_beats = 4;
-    fab_out_hold_low = 1'b0;
-    if (reason == REASON_REQUEST) begin
-      send_command(OP_STATUS);
-    end else begin
-      run_batch(1, 3);
-    end
-    limit = now_ns() + 8000.0;
-    while (!(fab_out_hold_low && fab_out_valid && fab_out_type) && now_ns() < limit) @(posedge clk_fab);
+    hold_status_packet(4, reason, 3, waiting);
     status_stop_beats = -1;
-    if (!(fab_out_hold_low && fab_out_valid && fab_out_type)) begin
+    if (!waiting) begin
       fail($sformatf("%s status packet never waited at fab_out with beat 4", kind));
       fab_out_hold_low = 1'b0;
       return;
