@@ -474,3 +474,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 74,730 standard cells
      - 12,757.2 (standard cells)
      - `Fourteenth full run <full-14.rst>`_
+   * - full-15
+     - abf13e2 (status and transmit takes after a reset pin fell, tracker sent bits)
+     - clean clone, empty build folder and HOME, make signoff, and signoff run --record at 2d57bcd: every ECO route clean in one session; setup, hold, slew, IR, routing, DRC, LVS pass and the clock-tree check passes (clk_core skew 56.9 ps); misses rtl (32 packer registers paired by name with the wrong RTL registers) and the power goal (22.01 mW)
+     - +12.2 at SS (func)
+     - 0.0
+     - +8.2 at FF (both modes)
+     - 0
+     - 0 (router, every ECO pass); sign-off's routing, DRC and LVS pass
+     - 75,928 standard cells
+     - 12,920.4 (standard cells)
+     - `Fifteenth full run <full-15.rst>`_

@@ -18,7 +18,20 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The design is **signed off** at release 1.1, commit 3aa8f4a (tag `v1.1`):
+The RTL now carries three more port repairs (see RTL freeze), and its
+layout, run full-15, is **not signed off**: `make signoff` from an empty
+build folder and `signoff run signoff/hxe.toml --record` on its ECO
+database end SIGNOFF FAIL, 28 checks passed, with two misses
+(`runs/full-15.rst`, both listed in `signoff/pending`). The `rtl` check
+pairs 32 of the packer's registers with the wrong RTL registers, because
+synthesis now names the `flush_left` and `send_slot` arrays as two flat words
+each. Standard-cell power is 22.01 mW against the goal of 21.4 mW. Setup
+(+12.2 ps at SS), hold (+8.2 ps at FF in both modes), slew, routing, DRC,
+LVS, IR drop (1.40%), equivalence, gate-level simulation, the bench,
+coverage, mutants and faults pass, and `make check-clock-tree` passes every
+target (clk_core skew 56.9 ps).
+
+The last signed-off state is release 1.1, commit 3aa8f4a (tag `v1.1`):
 the RTL with five port repairs and the batch overlap since release 1.0,
 laid out by run full-13 up to its final database and by run full-14's ECO
 passes, which balance the clock trees by threshold voltage and buffer the
@@ -51,20 +64,20 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 461 over six back-to-back batches of 512 entries, from first to last flit (`tx_rows_per_kcycle`); 463 inside a batch | bench `test=workload`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 464 over six back-to-back batches (`tx_single_peer_rows_per_kcycle`); 466 inside a batch | bench `test=single_peer`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +22.1 ps at SS in `func`, +668.5 ps in `shift`; release 1.0 (full-9): +12.4 ps; full-7: -9.8 ps, full-4: -245.8 ps | full-14 sign-off (`make signoff`), `runs/full-14.rst` |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +6.8 ps at FF (`shift`), +8.1 ps in `func` | full-14 sign-off |
-| Skew per domain, macro clock pins included | <= 80 ps | estimate: 69.3 / 23.1 / 34.8 ps (core, fab, link), routed and extracted; full-13 before the threshold-voltage step: 90.0 / 51.2 / 53.9; release 1.0: 65.3 / 57.2 / 39.2 | full-14 ECO, `make check-clock-tree` |
-| Insertion delay per domain | <= 350 ps | estimate: latest 306.6 / 286.2 / 174.5 ps, mean 285.4 / 279.3 / 170.1 ps (core, fab, link), routed and extracted | full-14 ECO, `make check-clock-tree` |
-| clk_core to clk_fab insertion | within 40 ps | estimate: 6.1 ps (clk_core later, mean) | full-14 ECO, `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | estimate: 29.2 (core) and 28.2 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); both just under 30 | full-14 ECO, `make check-clock-tree` |
-| Hold buffers | < 10% of standard-cell area | estimate: 5.0% (8,735 buffers, 636.8 of 12,757.2 um2) | full-14 ECO, `make check-clock-tree` |
-| SLVT cells | <= 25% | 1.7% (1,274 of 74,730) | full-14 ECO, `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.2 ps at SS in `func`, +665.3 ps in `shift`; release 1.1 (full-14): +22.1 ps; release 1.0 (full-9): +12.4 ps; full-4: -245.8 ps | full-15 sign-off (`signoff run --record`), `runs/full-15.rst` |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +8.2 ps at FF in both modes | full-15 sign-off |
+| Skew per domain, macro clock pins included | <= 80 ps | estimate: 56.9 / 25.4 / 33.4 ps (core, fab, link), routed and extracted; full-15's final database before the threshold-voltage step: 77.8 / 48.2 / 47.4; release 1.1 (full-14): 69.3 / 23.1 / 34.8; release 1.0: 65.3 / 57.2 / 39.2 | full-15 ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | estimate: latest 299.2 / 279.4 / 169.7 ps, mean 285.5 / 274.8 / 165.9 ps (core, fab, link), routed and extracted | full-15 ECO, `make check-clock-tree` |
+| clk_core to clk_fab insertion | within 40 ps | estimate: 10.7 ps (clk_core later, mean) | full-15 ECO, `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | estimate: 26.6 (core) and 26.2 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); both under 30 | full-15 ECO, the ECO stage's `clock_tree.rpt` |
+| Hold buffers | < 10% of standard-cell area | estimate: 5.2% (9,150 buffers, 667.0 of 12,920.4 um2) | full-15 ECO, `make check-clock-tree` |
+| SLVT cells | <= 25% | 2.0% (1,503 of 75,928) | full-15 ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 1 h 4 min with 0 violations (full-8, the same database); ECO routes 31.6 and 21.0 min (first and second pass) with 0 violations; sign-off's routing, DRC and LVS pass | full-9 two-pass ECO |
-| Static IR drop | <= 3% per rail | 1.34% (VDD) and 1.17% (VSS), macros at their Liberty power plus the specified figure; release 1.0: 1.46% (9.2 mV at 0.63 V) | full-14 sign-off |
-| Power | recorded | 133.6 mW in the sign-off workload; release 1.0: 136.14 mW | full-14 sign-off |
-| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 21.32 mW on the repaired RTL's layout with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; full-11: 21.06 mW; release 1.0: 23.86 mW) | full-14 sign-off, `runs/full-14.rst`, `runs/power-full-14.rst` |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 74,730 on the repaired RTL's ECO database (full-14) | full-6 place (cell types counted on its database); full-9 two-pass ECO and full-14 ECO, `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 91 min with 2 violations, which the ECO's first pass routed clean; ECO routes 26.2, 21.0 and 18.8 min with 0 violations, each in one session; sign-off's routing, DRC and LVS pass | full-15 |
+| Static IR drop | <= 3% per rail | 1.40% (9.8 mV, worst rail), macros at their Liberty power plus the specified figure; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-15 sign-off |
+| Power | recorded | 134.3 mW in the sign-off workload; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-15 sign-off |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | missed: 22.01 mW on the layout with the issue-30 mends (full-15); release 1.1: 21.32 mW with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; release 1.0: 23.86 mW) | full-15 sign-off, `runs/full-15.rst`; full-14 sign-off, `runs/power-full-14.rst` |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 75,928 on the ECO database of the RTL with the issue-30 mends (full-15) | full-6 place (cell types counted on its database); full-9 two-pass ECO and full-15 ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -131,9 +144,13 @@ their last beat, `fab_out_data` holds while `fab_out_valid` is low after a
 reset, a header that cuts a packet drops its lookups at once, a batch
 completes once the tracker holds its reads so that the next batch starts
 while its last rows are packed, and the batch-end flush waits for the last
-claim. The synthesized netlist has 52,931 cells and gives the same outline.
-Run full-13 is the first layout of these changes, and run full-14's ECO
-passes on its final database make the layout that signs off. CI runs the bench,
+claim. Three more repair takes at the ports that fall between a reset pin's
+edge and its synchronized reset, and stray read returns: a status packet
+whose last beat the fabric takes after `rst_fab_n` fell is sent again whole,
+a flit taken at `lnk_tx` after `rst_lnk_n` fell counts as flushed, and a read
+return matches only a read whose request the fabric has taken. The
+synthesized netlist has 53,400 cells and gives the same outline. Run full-15
+lays these changes out from an empty build folder. CI runs the bench,
 coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
@@ -147,12 +164,12 @@ Closed:
 
 - Specification, interface and review table (`doc/`), integration notes
   (`doc/integration.rst`) with the pin order (`doc/pin_order.rst`).
-- RTL of every unit at full size, frozen, with four timing changes and seven
+- RTL of every unit at full size, frozen, with four timing changes and ten
   port repairs since (RTL freeze, above). Bench (17 items), coverage (99.8%
   of lines, 99.6% of branches) and mutants (28 of 30, 20 of 20 in control
-  logic) pass on the present RTL (`signoff run --only
-  lock,design,bench,coverage,mutants` at commit 950b6f1); four deliberate
-  bench faults are caught (`faults`, at commit e8898da).
+  logic) pass on the present RTL, and four deliberate bench faults are
+  caught (`signoff run --only lock,design,bench,coverage,mutants,faults` at
+  commit 7ce1340, and run full-15's sign-off).
 - The four-state check (`make fourstate`, Icarus): no control output unknown
   after reset, with a deliberate fault that it catches (`make fourstate-fault`).
 - 16 scan chains stitched by location and domain after global placement; the
@@ -214,20 +231,22 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- Run full-14's stages up to the final database are run full-13's (a copy
-  of its build folder; the stamps compare content, and no input of those
-  stages changed). `make signoff` from an empty build folder at the present
-  commit has not been run; it would repeat full-13's stages and then
-  full-14's ECO passes.
+- Run full-15 does not sign off. The `rtl` check fails on 32 registers of
+  the packer whose flat names in the new netlist pair them with the wrong
+  RTL registers, and standard-cell power is 22.01 mW against the goal of
+  21.4 mW. Both are in `signoff/pending` with what was read. Neither a
+  synthesis that keeps one register name per array element nor the power
+  breakdown has been run. `runs/signoff.csv` still holds release 1.1's
+  figures (`record` row).
 - The ECO's clock step judges each swap per sink from the slacks before the
   step and does not count gains, so it leaves some tree cells in SLVT that a
   full timing update would allow to change; how many was not measured.
-  It also leaves the macro clock pins' mean offset just under the planned
-  30 to 35 ps (29.2 ps in clk_core, 28.2 ps in clk_lnk).
-- The first ECO pass's route stops with DRT-1231 on the same three scan
-  pins of unchanged flops in runs full-13 and full-14 and routes clean in its
-  fourth session; the Makefile allows five. Why those pins lose their access
-  points is not found.
+  It also leaves the macro clock pins' mean offset under the planned
+  30 to 35 ps (run full-15: 26.6 ps in clk_core, 26.2 ps in clk_lnk).
+- The first ECO pass's route stopped with DRT-1231 on the same three scan
+  pins of unchanged flops in runs full-13 and full-14 and routed clean in its
+  fourth session; the Makefile allows five. Run full-15's placement gave no
+  stop. Why those pins lost their access points is not found.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found. The wires keep their length (51,126 to
