@@ -1452,13 +1452,18 @@ The synthesized netlist after each change, from ``make synth``:
      - 53,400
      - 19,633
      - 8,890.4 um2
+   * - same RTL; synthesis maps each array of registers word by word
+       (below)
+     - 53,371
+     - 19,619
+     - 8,889.7 um2
 
 The outline of `Outline`_ is unchanged, because the core height is rounded
 to whole rows and every standard-cell area from 8,683 to 9,333 um2 gives the
 same core and die. The halo change alone fell 1.3 um2 below that range and
 would have given a die one row shorter.
 
-We checked the changes with a timing run on the synthesized netlist at SS,
+The changes were checked with a timing run on the synthesized netlist at SS,
 with buffering for fanout, no wire parasitics and ideal clocks. In that run no
 path from a halo bank's read reaches the unpacker, no path from the
 configuration queue pointer reaches the table writer's outputs, and no path
@@ -1532,6 +1537,18 @@ broke. They were checked with the bench, coverage and mutants.
        fabric's own return dropped, and it freed the tag before the request
        was sent
      - ``8cbcf44``
+
+The last row of the netlist table changes no RTL. Synthesis maps each unpacked
+array of registers to flip-flops word by word before generic synthesis
+(``flow/synth.tcl``), so every flip-flop keeps the name of its RTL element.
+Before that, Yosys joined the words of an array that is written only at
+constant indexes into wider words named after the first word of each. When it
+joined the packer's ``flush_left`` and ``send_slot`` into two and four such
+words, sign-off's comparison with the RTL paired each flip-flop of a later
+word with the RTL register of the same name, for example a bit of element 4
+with the same bit of element 1, and failed. The netlist also has 14 fewer
+flip-flops: the earlier netlist had 14 registers with generated names, and
+this one has none.
 
 Release 1.0
 -----------

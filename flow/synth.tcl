@@ -42,6 +42,17 @@ if {[info exists ::env(KEEP_UNITS)]} {
   setattr -set keep_hierarchy 1 $top/u_*
 }
 
+# ARRAYS OF REGISTERS
+# Each unpacked array is mapped to registers word by word before generic
+# synthesis. Left to memory -nomap, words with constant addresses are joined
+# into wider words named after the first of them, so a register of element 4
+# could be named as bit 0 of element 1, and the comparison with the RTL would
+# pair it with that element's register.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # Ports of the flattened modules lose their names, so that a register keeps
 # its own name rather than that of a port that it drives.
