@@ -73,11 +73,21 @@ proc clone_group_split {group max_sinks max_span units} {
   if {[llength $group] <= $max_sinks && $width + $height <= $max_span} {
     return [list $group]
   }
+  # A group of too many sinks is cut where the pieces can be full: into k
+  # parts, k the fewest that max_sinks allows, the first floor(k/2) of them on
+  # one side. Halving would leave 25 sinks as 12 and 13. A group that is only
+  # too wide is halved.
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $group]
-  set half [expr {[llength $sorted] / 2}]
-  concat [clone_group_split [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span $units] \
-    [clone_group_split [lrange $sorted $half end] $max_sinks $max_span $units]
+  set count [llength $sorted]
+  if {$count > $max_sinks} {
+    set parts [expr {($count + $max_sinks - 1) / $max_sinks}]
+    set cut [expr {round($count * ($parts / 2) / double($parts))}]
+  } else {
+    set cut [expr {$count / 2}]
+  }
+  concat [clone_group_split [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_span $units] \
+    [clone_group_split [lrange $sorted $cut end] $max_sinks $max_span $units]
 }
 
 # The centre of a group of {iterm x y} items.

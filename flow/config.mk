@@ -45,7 +45,12 @@ SETUP_REPAIR_VT = L R SL
 # their length in global routing, but the uneven groups raised the skew at
 # placement from 77 to 108 ps and at global route from 160 to 241 ps (run
 # full-2 trials), so it is off.
-CTS_LEAF_SINKS       = 24
+# A group of too many pins is cut into the fewest pieces that CTS_LEAF_SINKS
+# allows (flow/clone_gates.tcl). At 32 pins that gave 999 gate copies, where
+# halving at 24 gave 1,343: on one placement, with an activity of 0.1 at TT,
+# the clock network read 14.6 mW against 16.7, skew before routing 93 against
+# 112 ps, and hold repair added 7,983 buffers against 8,951 (runs/clock-2.rst).
+CTS_LEAF_SINKS       = 32
 CTS_LEAF_SPAN        = 40
 CTS_BARRIER_SPAN     = 0
 CTS_BARRIER_LEVELS   = 2

@@ -485,3 +485,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 75,928 standard cells
      - 12,920.4 (standard cells)
      - `Fifteenth full run <full-15.rst>`_
+   * - clock-2
+     - abf13e2 (flow 954a1ec with trial changes)
+     - clock step on one placement, four ways of cutting clock-gate groups; power by scripts/cts_power.tcl (activity 0.1, TT, before the threshold-voltage step)
+     - +5.7 / +5.3 / +48.3 (chosen trial c3, at the clock step)
+     - 0.0
+     - not read
+     - not reached
+     - not reached
+     - 999 clock-gate copies against 1,343
+     - 35,919 (design area at the clock step)
+     - `Clock trial 2 <clock-2.rst>`_
