@@ -212,8 +212,10 @@ $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
 	$(call ECO_RUN,eco1,$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1)
 
 # Second pass (eco2), on the first pass's routed database with its
-# extraction, and a third (eco) in the same way on the second's; the third's
-# database is the one signed off. The second pass repairs on the first
+# extraction, and a third (eco3) in the same way on the second's. The last
+# step (eco, flow/eco_slew.tcl) gives a driver still over the slew limit on
+# the third pass's extraction a faster threshold voltage, with the wires
+# unchanged; its database is the one signed off. The second pass repairs on the first
 # pass's parasitics, and the nets that it changes are timed on wire-load
 # models until they are routed (EST-0027): run full-11 read +18.1 ps after
 # its setup repair and -2.3 ps once routed, on two clock-gate enables.
@@ -227,11 +229,19 @@ $(FLOW_DIR)/eco2/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
 $(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco2/inputs.sha256
 	$(call ECO_RUN,eco2,$(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco1/$(DESIGN_TOP).spef ECO_PASS=2)
 
-$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb FORCE
+$(FLOW_DIR)/eco3/inputs.sha256: $(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb FORCE
 	$(call ECO_LATE_STAMP,eco2)
 
+$(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco3/inputs.sha256
+	$(call ECO_RUN,eco3,$(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco2/$(DESIGN_TOP).spef ECO_PASS=2)
+
+$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/eco3/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco_slew.tcl flow/extract.tcl \
+	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- $(call SETTINGS,REPAIR_VT)
+
 $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco/inputs.sha256
-	$(call ECO_RUN,eco,$(FLOW_DIR)/eco2/$(DESIGN_TOP).eco.odb,ECO_SPEF=$(FLOW_DIR)/eco2/$(DESIGN_TOP).spef ECO_PASS=2)
+	$(call STAGE_RUN,eco) INPUT_DB=$(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb ECO_SPEF=$(FLOW_DIR)/eco3/$(DESIGN_TOP).spef \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco.log flow/eco_slew.tcl
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb
 	$(KLAYOUT) -b -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/eco/$(DESIGN_TOP).def -rd out_gds=$@ \
@@ -249,7 +259,7 @@ ci-flow: $(FLOW_DIR)/stitch/$(DESIGN_TOP).odb
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/taps $(FLOW_DIR)/pdn $(FLOW_DIR)/scan \
 	  $(FLOW_DIR)/gplace $(FLOW_DIR)/stitch $(FLOW_DIR)/resize $(FLOW_DIR)/place $(FLOW_DIR)/cts \
-	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco $(FLOW_DIR)/ci
+	  $(FLOW_DIR)/clockroute $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/eco $(FLOW_DIR)/ci
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DB ?= $(FLOW_DIR)/place/$(DESIGN_TOP).odb
