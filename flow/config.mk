@@ -50,6 +50,9 @@ SETUP_REPAIR_VT = L R SL
 # halving at 24 gave 1,343: on one placement, with an activity of 0.1 at TT,
 # the clock network read 14.6 mW against 16.7, skew before routing 93 against
 # 112 ps, and hold repair added 7,983 buffers against 8,951 (runs/clock-2.rst).
+# Laid out (run full-16), 32 pins a leaf misses sign-off's clock-pin slew at
+# TT: 80.3 ps against 60 ps on 507 pins behind 31 gates of 30 to 32 flops;
+# halving at 24 (run full-15) passed. Nothing here reads clock slew at TT.
 CTS_LEAF_SINKS       = 32
 CTS_LEAF_SPAN        = 40
 CTS_BARRIER_SPAN     = 0

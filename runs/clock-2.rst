@@ -101,3 +101,15 @@ setup at the clock step. The core-fab difference before routing (27.7 ps)
 is within the target of 40 ps; routing and the ECO's clock steps have moved
 it by up to 10 ps in earlier runs, so the next run's clock-tree check is the
 figure that counts.
+
+Laid out
+--------
+
+Run full-16 laid out c3 (``runs/full-16.rst``). Sign-off read 20.08 mW of
+standard-cell power against full-15's 22.01 mW, 1.93 mW less where 1.0 mW
+was estimated, and the clock-tree check passed (clk_core skew 75.6 ps,
+core-fab 30.0 ps). It missed sign-off's clock-pin slew at TT, which these
+trials did not read: 80.3 ps against 60 ps on 507 pins behind 31 clock
+gates with 30 to 32 flops each. Run full-15's leaves, at most 24 pins,
+passed. c1 keeps 24 pins and cuts into the fewest pieces; it has not been
+laid out.

@@ -496,3 +496,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 999 clock-gate copies against 1,343
      - 35,919 (design area at the clock step)
      - `Clock trial 2 <clock-2.rst>`_
+   * - full-16
+     - abf13e2 (flow 495443d: register names kept per array element, clock-gate groups cut into the fewest pieces of at most 32 pins; ECO's last step 9a4f777)
+     - clean clone, empty build folder and HOME, make signoff; signoff run --record at ec8111d: setup, hold, routing, DRC, LVS, IR, rtl and the power goal (20.08 mW) pass, the clock-tree check passes (clk_core skew 75.6 ps); misses clock-pin slew at TT (80.3 ps against 60, 507 pins) and one data pin's slew at SS (330.7 ps against 320), which the ECO's new last step mends; signoff run at bc61d10 after that step: SIGNOFF OPEN, 29 passed, open clocks and record
+     - +11.0 at SS (func)
+     - 0.0
+     - +8.0 at FF (both modes)
+     - 0
+     - 0 (router, every ECO pass); sign-off's routing, DRC and LVS pass
+     - 74,198 standard cells
+     - 12,699.4 (standard cells)
+     - `Sixteenth full run <full-16.rst>`_

@@ -18,18 +18,27 @@ A cell is coloured by the unit in its instance name, or by the unit that names
 its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
-The RTL now carries three more port repairs (see RTL freeze), and its
-layout, run full-15, is **not signed off**: `make signoff` from an empty
-build folder and `signoff run signoff/hxe.toml --record` on its ECO
-database end SIGNOFF FAIL, 28 checks passed, with two misses
-(`runs/full-15.rst`, both listed in `signoff/pending`). The `rtl` check
-pairs 32 of the packer's registers with the wrong RTL registers, because
-synthesis now names the `flush_left` and `send_slot` arrays as two flat words
-each. Standard-cell power is 22.01 mW against the goal of 21.4 mW. Setup
-(+12.2 ps at SS), hold (+8.2 ps at FF in both modes), slew, routing, DRC,
-LVS, IR drop (1.40%), equivalence, gate-level simulation, the bench,
-coverage, mutants and faults pass, and `make check-clock-tree` passes every
-target (clk_core skew 56.9 ps).
+The RTL carries three more port repairs since release 1.1 (see RTL freeze).
+Its latest layout, run full-16 (`runs/full-16.rst`), is **not signed off**.
+It was made by `make signoff` from an empty build folder, with two flow
+changes: synthesis keeps each register's RTL name, and the clock step cuts
+clock-gate groups into fewer, larger pieces. A last ECO step, added after
+that run and then run by `make eco` on its build folder, gave one port
+driver a faster threshold voltage. `signoff run signoff/hxe.toml`
+on that database ends SIGNOFF OPEN, 29 checks passed: clock-pin slew at TT is 80.3 ps against
+60 ps on 507 of 19,619 clock pins, behind 31 clock gates that drive 30 to
+32 flops each. `signoff/pending` lists the miss, and `record` too, since
+`runs/signoff.csv` keeps release 1.1's figures. Everything else passes:
+
+- setup +11.0 ps at SS and hold +8.0 ps at FF, in both modes;
+- data slew, routing, DRC, LVS and IR drop (1.48%);
+- standard-cell power, 20.08 mW against the goal of 21.4 mW;
+- the `rtl` check, now with every register paired by its own name;
+- equivalence, gate-level simulation, the bench, coverage, mutants and
+  faults.
+
+`make check-clock-tree` passes every target, with clk_core skew at 75.6 ps
+against the limit of 80.
 
 The last signed-off state is release 1.1, commit 3aa8f4a (tag `v1.1`):
 the RTL with five port repairs and the batch overlap since release 1.0,
@@ -64,20 +73,21 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 461 over six back-to-back batches of 512 entries, from first to last flit (`tx_rows_per_kcycle`); 463 inside a batch | bench `test=workload`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 464 over six back-to-back batches (`tx_single_peer_rows_per_kcycle`); 466 inside a batch | bench `test=single_peer`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.2 ps at SS in `func`, +665.3 ps in `shift`; release 1.1 (full-14): +22.1 ps; release 1.0 (full-9): +12.4 ps; full-4: -245.8 ps | full-15 sign-off (`signoff run --record`), `runs/full-15.rst` |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +8.2 ps at FF in both modes | full-15 sign-off |
-| Skew per domain, macro clock pins included | <= 80 ps | estimate: 56.9 / 25.4 / 33.4 ps (core, fab, link), routed and extracted; full-15's final database before the threshold-voltage step: 77.8 / 48.2 / 47.4; release 1.1 (full-14): 69.3 / 23.1 / 34.8; release 1.0: 65.3 / 57.2 / 39.2 | full-15 ECO, `make check-clock-tree` |
-| Insertion delay per domain | <= 350 ps | estimate: latest 299.2 / 279.4 / 169.7 ps, mean 285.5 / 274.8 / 165.9 ps (core, fab, link), routed and extracted | full-15 ECO, `make check-clock-tree` |
-| clk_core to clk_fab insertion | within 40 ps | estimate: 10.7 ps (clk_core later, mean) | full-15 ECO, `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | estimate: 26.6 (core) and 26.2 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); both under 30 | full-15 ECO, the ECO stage's `clock_tree.rpt` |
-| Hold buffers | < 10% of standard-cell area | estimate: 5.2% (9,150 buffers, 667.0 of 12,920.4 um2) | full-15 ECO, `make check-clock-tree` |
-| SLVT cells | <= 25% | 2.0% (1,503 of 75,928) | full-15 ECO, `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +11.0 ps at SS in `func`, +659.0 ps in `shift`; full-15: +12.2 ps; release 1.1 (full-14): +22.1 ps; release 1.0 (full-9): +12.4 ps; full-4: -245.8 ps | full-16 sign-off, `runs/full-16.rst` |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +8.0 ps at FF in both modes | full-16 sign-off |
+| Skew per domain, macro clock pins included | <= 80 ps | estimate: 75.6 / 38.8 / 41.8 ps (core, fab, link), routed and extracted; full-16's final database before the threshold-voltage step: 92.4 / 59.8 / 60.0; full-15: 56.9 / 25.4 / 33.4; release 1.1 (full-14): 69.3 / 23.1 / 34.8; release 1.0: 65.3 / 57.2 / 39.2 | full-16 ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | estimate: latest 311.8 / 267.8 / 181.9 ps, mean 289.8 / 259.8 / 176.3 ps (core, fab, link), routed and extracted | full-16 ECO, `make check-clock-tree` |
+| Clock-pin slew at TT (sign-off's limit for ASAP7) | at most 60 ps | missed: 80.3 ps, 507 of 19,619 clock pins over, behind 31 clock gates of 30 to 32 flops each (full-16); full-15, with at most 24 pins a leaf, passed | full-16 sign-off, `runs/full-16.rst` |
+| clk_core to clk_fab insertion | within 40 ps | estimate: 30.0 ps (clk_core later, mean); full-15: 10.7 ps | full-16 ECO, `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | estimate: 38.0 (core) and 32.8 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); core above the planned range | full-16 ECO, the ECO stage's `clock_tree.rpt` |
+| Hold buffers | < 10% of standard-cell area | estimate: 4.6% (8,032 buffers, 585.5 of 12,699.4 um2) | full-16 ECO, `make check-clock-tree` |
+| SLVT cells | <= 25% | 1.2% (870 of 74,198) | full-16 ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 91 min with 2 violations, which the ECO's first pass routed clean; ECO routes 26.2, 21.0 and 18.8 min with 0 violations, each in one session; sign-off's routing, DRC and LVS pass | full-15 |
-| Static IR drop | <= 3% per rail | 1.40% (9.8 mV, worst rail), macros at their Liberty power plus the specified figure; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-15 sign-off |
-| Power | recorded | 134.3 mW in the sign-off workload; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-15 sign-off |
-| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | missed: 22.01 mW on the layout with the issue-30 mends (full-15); release 1.1: 21.32 mW with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; release 1.0: 23.86 mW) | full-15 sign-off, `runs/full-15.rst`; full-14 sign-off, `runs/power-full-14.rst` |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes; 75,928 on the ECO database of the RTL with the issue-30 mends (full-15) | full-6 place (cell types counted on its database); full-9 two-pass ECO and full-15 ECO, `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 57.7 min with 0 violations; ECO routes 16.2, 13.6 and 13.6 min with 0 violations, each in one session; sign-off's routing, DRC and LVS pass | full-16 |
+| Static IR drop | <= 3% per rail | 1.48% (10.4 mV, worst rail), macros at their Liberty power plus the specified figure; full-15: 1.40%; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-16 sign-off |
+| Power | recorded | 132.4 mW in the sign-off workload; full-15: 134.3 mW; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-16 sign-off |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 20.08 mW with 999 clock gates after the clock step (full-16); full-15: 22.01 mW with 1,384; release 1.1: 21.32 mW with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; release 1.0: 23.86 mW) | full-16 sign-off, `runs/full-16.rst`; full-15 sign-off, `runs/clock-2.rst` |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes (full-9); 75,928 on the ECO database of the RTL with the issue-30 mends (full-15); 74,198 with fewer clock-gate copies (full-16) | full-6 place (cell types counted on its database); full-9, full-15 and full-16 ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -94,7 +104,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
-| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
+| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco3/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; a last step (`build/flow/eco/`, `flow/eco_slew.tcl`) gives each driver still over the slew limit on the third pass's extraction its next faster threshold voltage, with the wires unchanged, and fails if a pin stays over; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
 | `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, late and early Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
 | `make check-views` | reads the late and early views of each mode back in OpenSTA at SS and FF and times a few port arcs, min and max, against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on views of the wrong corner and on the late view read as the early one |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the ECO database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
@@ -149,8 +159,8 @@ edge and its synchronized reset, and stray read returns: a status packet
 whose last beat the fabric takes after `rst_fab_n` fell is sent again whole,
 a flit taken at `lnk_tx` after `rst_lnk_n` fell counts as flushed, and a read
 return matches only a read whose request the fabric has taken. The
-synthesized netlist has 53,400 cells and gives the same outline. Run full-15
-lays these changes out from an empty build folder. CI runs the bench,
+synthesized netlist has 53,371 cells and gives the same outline. Runs
+full-15 and full-16 lay these changes out from an empty build folder. CI runs the bench,
 coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
@@ -169,7 +179,7 @@ Closed:
   of lines, 99.6% of branches) and mutants (28 of 30, 20 of 20 in control
   logic) pass on the present RTL, and four deliberate bench faults are
   caught (`signoff run --only lock,design,bench,coverage,mutants,faults` at
-  commit 7ce1340, and run full-15's sign-off).
+  commit 7ce1340, and run full-16's sign-off).
 - The four-state check (`make fourstate`, Icarus): no control output unknown
   after reset, with a deliberate fault that it catches (`make fourstate-fault`).
 - 16 scan chains stitched by location and domain after global placement; the
@@ -223,6 +233,14 @@ Closed:
   power 21.32 mW against the goal of 21.4, and the clock-tree check passes
   every target (clk_core skew 69.3 ps). `runs/signoff.csv` holds that run's
   figures.
+- Synthesis keeps each register's RTL name: it maps each array of
+  registers word by word before generic synthesis, and the `rtl` check
+  pairs every register by name on run full-16 (it failed on 32 packer
+  registers in run full-15).
+- Standard-cell power meets the goal on run full-16: 20.08 mW against
+  21.4 mW (full-15: 22.01 mW). The clock step cuts a clock gate's group
+  into the fewest pieces of at most 32 pins, which gave 999 gates against
+  1,384 (`runs/clock-2.rst`, `runs/full-16.rst`).
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
   clock net is left unannotated, and is seen to fail on its bad input in CI.
@@ -231,22 +249,31 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- Run full-15 does not sign off. The `rtl` check fails on 32 registers of
-  the packer whose flat names in the new netlist pair them with the wrong
-  RTL registers, and standard-cell power is 22.01 mW against the goal of
-  21.4 mW. Both are in `signoff/pending` with what was read. Neither a
-  synthesis that keeps one register name per array element nor the power
-  breakdown has been run. `runs/signoff.csv` still holds release 1.1's
+- Run full-16 does not sign off. Clock-pin slew at TT is 80.3 ps against
+  sign-off's 60 ps on 507 clock pins. A probe put 31 clock gates (ICGx4,
+  30 to 32 flops each) and one leaf buffer in front of them. The clock step
+  now allows 32 pins a leaf; run full-15, at 24, passed. Neither the clock
+  step nor clock trial 2 reads clock slew at TT, which is how the trial
+  missed it. A layout with smaller leaves has not been run. The miss is in
+  `signoff/pending`, and `runs/signoff.csv` still holds release 1.1's
   figures (`record` row).
+- clk_core skew is 75.6 ps on run full-16, 4.4 ps inside the limit of 80;
+  run full-15 had 56.9 ps.
+- The ECO's last step (`flow/eco_slew.tcl`) only swaps threshold voltages.
+  A pin that is still over the limit on an SLVT driver stops it and needs
+  another repair. Run full-16 needed one swap: the buffer that drives the
+  constant output `fab_out_tag[6]` across the die. The passes' slew steps
+  do not reach that net, because they count only cell inputs as loads.
 - The ECO's clock step judges each swap per sink from the slacks before the
   step and does not count gains, so it leaves some tree cells in SLVT that a
   full timing update would allow to change; how many was not measured.
-  It also leaves the macro clock pins' mean offset under the planned
-  30 to 35 ps (run full-15: 26.6 ps in clk_core, 26.2 ps in clk_lnk).
+  The macro clock pins' mean offset is off the planned 30 to 35 ps in
+  clk_core (run full-16: 38.0 ps in clk_core, 32.8 ps in clk_lnk; run
+  full-15: 26.6 and 26.2 ps).
 - The first ECO pass's route stopped with DRT-1231 on the same three scan
   pins of unchanged flops in runs full-13 and full-14 and routed clean in its
-  fourth session; the Makefile allows five. Run full-15's placement gave no
-  stop. Why those pins lost their access points is not found.
+  fourth session; the Makefile allows five. Runs full-15 and full-16 gave
+  no stop. Why those pins lost their access points is not found.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
   of that; the cause is not found. The wires keep their length (51,126 to
