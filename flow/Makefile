@@ -15,7 +15,7 @@ export DESIGN_TOP TOP_PARAMETERS MACROS SDC_FUNC
 export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
 export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT SETUP_REPAIR_VT
-export CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN
+export CTS_LEAF_SINKS CTS_GATE_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR FILL_CELLS GDS_BLACK_BOXES
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
@@ -136,7 +136,7 @@ $(FLOW_DIR)/place/$(DESIGN_TOP).odb: $(FLOW_DIR)/place/inputs.sha256
 
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/$(DESIGN_TOP).odb FORCE
 	@$(STAMP) $@ $< $(COMMON_FILES) flow/cts.tcl flow/clone_gates.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/report.tcl -- \
-	  $(call SETTINGS,CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN REPAIR_SLEW_MARGIN REPAIR_VT THREADS)
+	  $(call SETTINGS,CTS_LEAF_SINKS CTS_GATE_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN REPAIR_SLEW_MARGIN REPAIR_VT THREADS)
 
 $(FLOW_DIR)/cts/$(DESIGN_TOP).odb: $(FLOW_DIR)/cts/inputs.sha256
 	$(call STAGE_RUN,cts) INPUT_DB=$(FLOW_DIR)/place/$(DESIGN_TOP).odb $(OPENROAD_RUN) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl

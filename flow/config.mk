@@ -38,22 +38,30 @@ SETUP_REPAIR_VT = L R SL
 
 # CLOCK TREE
 # Own trees (flow/clock_tree.tcl): leaf groups of at most CTS_LEAF_SINKS
-# flops within CTS_LEAF_SPAN um (half perimeter), CTS_FANOUT above them.
+# flops (CTS_GATE_SINKS behind a clock gate) within CTS_LEAF_SPAN um (half
+# perimeter), CTS_FANOUT above them.
 # Groups of up to CTS_BARRIER_SPAN um are cut where a macro lies between
 # their pins, for the gates' copies, the leaf groups and tree levels up to
 # CTS_BARRIER_LEVELS; 0 turns it off. Cut at 160 um, the level-1 nets kept
 # their length in global routing, but the uneven groups raised the skew at
 # placement from 77 to 108 ps and at global route from 160 to 241 ps (run
 # full-2 trials), so it is off.
-# A group of too many pins is cut into the fewest pieces that CTS_LEAF_SINKS
-# allows (flow/clone_gates.tcl). At 32 pins that gave 999 gate copies, where
-# halving at 24 gave 1,343: on one placement, with an activity of 0.1 at TT,
-# the clock network read 14.6 mW against 16.7, skew before routing 93 against
-# 112 ps, and hold repair added 7,983 buffers against 8,951 (runs/clock-2.rst).
-# Laid out (run full-16), 32 pins a leaf misses sign-off's clock-pin slew at
-# TT: 80.3 ps against 60 ps on 507 pins behind 31 gates of 30 to 32 flops;
-# halving at 24 (run full-15) passed. Nothing here reads clock slew at TT.
+# A group of too many pins is cut into the fewest pieces that the limit
+# allows (flow/clone_gates.tcl). At 32 pins a leaf that gave 999 gate copies,
+# where halving at 24 gave 1,343: on one placement, with an activity of 0.1
+# at TT, the clock network read 14.6 mW against 16.7, skew before routing 93
+# against 112 ps, and hold repair added 7,983 buffers against 8,951
+# (runs/clock-2.rst). Laid out (run full-16), sign-off's clock-pin slew at TT
+# was 80.3 ps against 60 ps on 507 pins, all behind 31 ICGx4 gates of 30 to
+# 32 flops; the leaf buffers (BUFx6f) drove 32 flops at up to 45.4 ps. In a
+# probe on that run's sign-off parasitics at TT, the worst pin behind an
+# ICGx4 was 50.2 ps for gates of 13 to 16 flops, 55.3 ps for 21 to 24 and
+# 80.3 ps for 29 to 32. So the clock gates' copies take at most
+# CTS_GATE_SINKS flops, the leaf buffers keep CTS_LEAF_SINKS, and the gate is
+# an ICGx5, which has the ICGx4's clock-pin load and, swapped in for the 31
+# gates of run full-16, left 72.9 ps against 80.3.
 CTS_LEAF_SINKS       = 32
+CTS_GATE_SINKS       = 24
 CTS_LEAF_SPAN        = 40
 CTS_BARRIER_SPAN     = 0
 CTS_BARRIER_LEVELS   = 2
@@ -71,7 +79,7 @@ CTS_LEAF_BUFFER      = BUFx6f_ASAP7_75t_SL
 CTS_TREE_BUFFER      = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_MACRO_BUFFER     = BUFx16f_ASAP7_75t_SL
 CTS_PORT_BUFFER      = BUFx16f_ASAP7_75t_SL
-CTS_CLOCK_GATE       = ICGx4_ASAP7_75t_SL
+CTS_CLOCK_GATE       = ICGx5_ASAP7_75t_SL
 CTS_WIRE_LAYER       = M5
 CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 CTS_FAB_OFFSET       = 35

@@ -24,7 +24,7 @@ proc centre {object} {
 # Own trees of equal depth (flow/clock_tree.tcl), with the clock gates split
 # into leaf drivers first (flow/clone_gates.tcl).
 clone_set_barriers $::env(CTS_BARRIER_SPAN)
-clone_clock_gates ICG* $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_SPAN)
+clone_clock_gates ICG* $::env(CTS_GATE_SINKS) $::env(CTS_LEAF_SPAN)
 foreach clock {clk_core clk_fab clk_lnk} {
   build_clock_tree $clock $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_SPAN) $::env(CTS_FANOUT) \
     $::env(CTS_LEAF_BUFFER) $::env(CTS_TREE_BUFFER) $::env(CTS_MACRO_BUFFER) $::env(CTS_PORT_BUFFER) $::env(CTS_BARRIER_LEVELS)
