@@ -16,7 +16,7 @@ export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFE
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
 export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT SETUP_REPAIR_VT
 export CTS_LEAF_SINKS CTS_GATE_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR FILL_CELLS GDS_BLACK_BOXES
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_SLEW_SS ECO_CLOCK_GATE_SIZES ECO_CLOCK_LEAF_SIZES ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR FILL_CELLS GDS_BLACK_BOXES
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
 
@@ -205,8 +205,8 @@ ECO_RUN = mkdir -p $(FLOW_DIR)/$(1) && rm -f $(FLOW_DIR)/$(1)/resume.tcl && \
 # First pass (eco1), on the final database with sign-off's parasitics.
 $(FLOW_DIR)/eco1/inputs.sha256: $(FLOW_DIR)/final/$(DESIGN_TOP).final.odb $(ECO_SPEF_DIR)/SS.spef FORCE
 	@$(STAMP) $@ $< $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
-	  flow/clock_vt.tcl flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
-	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+	  flow/clock_slew.tcl flow/clock_vt.tcl flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
+	  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_CLOCK_SLEW_SS ECO_CLOCK_GATE_SIZES ECO_CLOCK_LEAF_SIZES ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
 	$(call ECO_RUN,eco1,$(FLOW_DIR)/final/$(DESIGN_TOP).final.odb,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PASS=1)
@@ -220,8 +220,8 @@ $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco1/inputs.sha256
 # models until they are routed (EST-0027): run full-11 read +18.1 ps after
 # its setup repair and -2.3 ps once routed, on two clock-gate enables.
 ECO_LATE_STAMP = @$(STAMP) $@ $< $(FLOW_DIR)/$(1)/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
-  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
-  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
+  flow/clock_slew.tcl flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
+  $(call SETTINGS,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_SLEW_SS ECO_CLOCK_GATE_SIZES ECO_CLOCK_LEAF_SIZES REPAIR_SLEW_MARGIN REPAIR_VT SETUP_REPAIR_VT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco2/inputs.sha256: $(FLOW_DIR)/eco1/$(DESIGN_TOP).eco.odb FORCE
 	$(call ECO_LATE_STAMP,eco1)

@@ -10,7 +10,9 @@
 # cell the slowest of RVT and LVT with which no flop below it is later than
 # the clock's latest flop was before the step, no macro clock pin later than
 # macro_ahead ps before that (or than it was), and no sink's paths below
-# setup_floor ps of setup slack or hold_floor ps of hold slack. Early
+# setup_floor ps of setup slack or hold_floor ps of hold slack, and no flop
+# that a leaf driver clocks over flop_slew ps of clock-pin slew (or over its
+# slew before the step, if that was more). Early
 # branches are thereby slowed towards the late ones, and the late branches
 # keep their SLVT cells.
 # The slacks are judged per sink from its slacks before the step, so that a
@@ -162,7 +164,7 @@ proc clock_vt_worst {delay} {
 
 # One clock's step. Prints the spread before and after and each swap's
 # count.
-proc clock_vt_balance {clock macro_ahead setup_floor hold_floor} {
+proc clock_vt_balance {clock macro_ahead setup_floor hold_floor flop_slew} {
   lassign [clock_vt_tree $clock] cells children sinks
   set below [clock_vt_below $cells $children $sinks]
   set all [dict get $below [lindex $cells 0]]
@@ -189,6 +191,9 @@ proc clock_vt_balance {clock macro_ahead setup_floor hold_floor} {
         lappend enables [list $pin [expr {min($setup, $setup_floor)}] [expr {min($hold, $hold_floor)}]]
       }
     }
+    # A slower cell also slows the edges at the flops that it drives: a leaf
+    # driver keeps them under flop_slew ps, or under what they were.
+    set slew_ceiling [expr {max($flop_slew, [clock_leaf_worst [$block findInst $name]])}]
     set chosen {}
     foreach master [clock_vt_variants $old] {
       if {$master eq $old} break
@@ -200,6 +205,7 @@ proc clock_vt_balance {clock macro_ahead setup_floor hold_floor} {
         if {[get_property $pin slack_max] < $setup || [get_property $pin slack_min] < $hold} { set gate_ok 0 }
       }
       if {$gate_ok && $flop <= $flop_ceiling && $macro <= max($macro_ceiling, $macro_before)
+          && [clock_leaf_worst [$block findInst $name]] <= $slew_ceiling
           && [clock_vt_slacks_hold [dict get $below $name] $setup_floor $hold_floor]} {
         set chosen $master
         break

@@ -148,6 +148,15 @@ ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_R
 # nets' new route.
 ECO_SLEW_FIX_PS      = 300
 ECO_SLEW_DRIVER      = BUFx24_ASAP7_75t_R
+# Each pass: a leaf driver with a flop clock pin over ECO_CLOCK_SLEW_SS ps at
+# SS gets its SLVT twin, then the next size of its chain, until its flops
+# are under (flow/eco.tcl, clock-pin slew). Sign-off's limit is 60 ps at TT;
+# on run full-16's sign-off parasitics a clock pin's slew at SS was at least
+# 1.23 times that at TT, so 68 ps at SS is at most 55.3 ps at TT, and the
+# 4.7 ps left cover the resized cells' new route.
+ECO_CLOCK_SLEW_SS    = 68
+ECO_CLOCK_GATE_SIZES = ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+ECO_CLOCK_LEAF_SIZES = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # First pass: each clock-tree cell takes the slowest of RVT and LVT that
 # keeps every flop below it no later than its clock's latest flop, and every
 # macro clock pin ECO_CLOCK_MACRO_AHEAD ps ahead of that, and that leaves no

@@ -87,13 +87,16 @@ puts "eco: before\n[join $figures_before \n]"
 
 # CLOCK-TREE THRESHOLD VOLTAGES (first pass)
 # Each tree cell gets the slowest threshold voltage that keeps its branch
-# inside its clock's latest arrival (flow/clock_vt.tcl), before the clock
-# cells are held, with sign-off's parasitics loaded. A swap keeps the
+# inside its clock's latest arrival (flow/clock_vt.tcl), and no flop that
+# it drives over the clock-pin slew limit below (or over its slew before),
+# before the clock cells are held, with sign-off's parasitics loaded. A swap keeps the
 # cell's layout, so the clock nets keep their wires (FOOTPRINT below).
+source flow/clock_slew.tcl
 if {$pass == 1} {
   source flow/clock_vt.tcl
   foreach clock {clk_core clk_fab clk_lnk} {
-    clock_vt_balance $clock $::env(ECO_CLOCK_MACRO_AHEAD) $::env(ECO_CLOCK_SETUP_FLOOR) $::env(ECO_CLOCK_HOLD_FLOOR)
+    clock_vt_balance $clock $::env(ECO_CLOCK_MACRO_AHEAD) $::env(ECO_CLOCK_SETUP_FLOOR) $::env(ECO_CLOCK_HOLD_FLOOR) \
+      $::env(ECO_CLOCK_SLEW_SS)
   }
 }
 
@@ -140,6 +143,13 @@ proc net_pins {} {
 remove_fillers
 set places_before [cell_places]
 set pins_before [net_pins]
+
+# CLOCK-PIN SLEW
+# Each leaf driver with a flop clock pin over ECO_CLOCK_SLEW_SS ps at SS gets
+# its SLVT twin and then larger sizes (flow/clock_slew.tcl). A resized cell
+# is released for the legalization below and held again after it, and its
+# nets are routed again (changed nets, below).
+clock_slew_repair $::env(ECO_CLOCK_SLEW_SS) [list $::env(ECO_CLOCK_GATE_SIZES) $::env(ECO_CLOCK_LEAF_SIZES)]
 
 # REPAIR
 # The router's incremental mode is open from here on, so that it follows
@@ -360,6 +370,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $::clock_resized {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
