@@ -16,7 +16,7 @@ export CLOCK_PERIOD_PS SYNTH_LOGIC_VT DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFE
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO PIN_CHANNEL
 export TAP_CELL TAP_DISTANCE PDN_M5_STRAP PDN_M6_STRAP PDN_M7_STRAP PDN_MACRO_M5 PLACE_DENSITY THREADS REPAIR_VT SETUP_REPAIR_VT
 export CTS_LEAF_SINKS CTS_GATE_SINKS CTS_LEAF_SPAN CTS_BARRIER_SPAN CTS_BARRIER_LEVELS CTS_FANOUT CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_MACRO_BUFFER CTS_PORT_BUFFER CTS_CLOCK_GATE CTS_WIRE_LAYER CTS_DELAY_BUFFER CTS_FAB_OFFSET HOLD_MARGIN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_SLEW_SS ECO_CLOCK_GATE_SIZES ECO_CLOCK_LEAF_SIZES ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR FILL_CELLS GDS_BLACK_BOXES
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CLOCK_SPACING CLOCK_SPACING_NETS GROUTE_SETUP_MARGIN GROUTE_REPAIR_ITERATIONS GROUTE_HOLD_ITERATIONS ROUTE_THREADS ROUTE_END_ITERATIONS REPAIR_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_SPLIT_PS ECO_SLEW_BUFFER ECO_SLEW_FIX_PS ECO_SLEW_DRIVER ECO_CLOCK_SLEW_SS ECO_CLOCK_GATE_SIZES ECO_CLOCK_LEAF_SIZES ECO_CLOCK_MACRO_AHEAD ECO_CLOCK_SETUP_FLOOR ECO_CLOCK_HOLD_FLOOR ECO_REPEAT_BUFFER ECO_REPEAT_SPAN FILL_CELLS GDS_BLACK_BOXES
 export FLOW_HOME PLATFORM_DIR FLOW_DIR RUN_LIB_DIR RTL_FILES
 export TMPDIR = /tmp
 
@@ -237,11 +237,12 @@ $(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco3/inputs.sha256
 
 $(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_DIR)/eco3/$(DESIGN_TOP).spef $(COMMON_FILES) flow/eco_slew.tcl flow/extract.tcl \
-	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- $(call SETTINGS,REPAIR_VT)
+	  flow/corners.tcl flow/clock_report.tcl flow/report.tcl -- \
+	  $(call SETTINGS,REPAIR_VT ECO_REPEAT_BUFFER ECO_REPEAT_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTE_THREADS ROUTE_END_ITERATIONS FILL_CELLS)
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb: $(FLOW_DIR)/eco/inputs.sha256
 	$(call STAGE_RUN,eco) INPUT_DB=$(FLOW_DIR)/eco3/$(DESIGN_TOP).eco.odb ECO_SPEF=$(FLOW_DIR)/eco3/$(DESIGN_TOP).spef \
-	  $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco.log flow/eco_slew.tcl
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/eco/eco.log flow/eco_slew.tcl
 
 $(FLOW_DIR)/eco/$(DESIGN_TOP).gds: $(FLOW_DIR)/eco/$(DESIGN_TOP).eco.odb
 	$(KLAYOUT) -b -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/eco/$(DESIGN_TOP).def -rd out_gds=$@ \

@@ -157,6 +157,14 @@ ECO_SLEW_DRIVER      = BUFx24_ASAP7_75t_R
 ECO_CLOCK_SLEW_SS    = 68
 ECO_CLOCK_GATE_SIZES = ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 ECO_CLOCK_LEAF_SIZES = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Last step: a net with a pin still over the slew limit on an SLVT driver
+# gets an ECO_REPEAT_BUFFER at most every ECO_REPEAT_SPAN um on the straight
+# line from its driver to its slow loads (flow/eco_slew.tcl, repeaters).
+# Run full-17's worst such net read 753.9 ps at SS over 143 um in a line,
+# routed about 370 um on M2 and M3; a wire's slew grows with the square of
+# its length, so a third of it is about a ninth.
+ECO_REPEAT_BUFFER    = BUFx4f_ASAP7_75t_R
+ECO_REPEAT_SPAN      = 50
 # First pass: each clock-tree cell takes the slowest of RVT and LVT that
 # keeps every flop below it no later than its clock's latest flop, and every
 # macro clock pin ECO_CLOCK_MACRO_AHEAD ps ahead of that, and that leaves no
