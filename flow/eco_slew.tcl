@@ -193,7 +193,7 @@ if {[dict size $repeat_pins]} {
     if {$count < 1} { set count 1 }
     # From the loads back to the driver: the first repeater takes the slow
     # loads, each next one the previous repeater's input.
-    set load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set load_iterms $loads
     for {set k $count} {$k >= 1} {incr k -1} {
       set t [expr {double($k) / ($count + 1)}]
       # Out of any macro: step along the line towards the driver, then
@@ -213,18 +213,23 @@ if {[dict size $repeat_pins]} {
         puts "eco_slew: ERROR no place outside the macros for a repeater on $net_name"
         exit 1
       }
-      set name slew_repeat_[llength $repeaters]
+      # insert_buffer takes the name as a prefix: the new cell is found as
+      # the driver of the loads that it took.
+      set load_pins [lmap iterm $load_iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       insert_buffer -buffer_cell $::env(ECO_REPEAT_BUFFER) -net [get_nets $net_name] -load_pins $load_pins \
-        -location [list $x $y] -buffer_name $name
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        puts "eco_slew: ERROR repeater $name was not made"
+        -location [list $x $y] -buffer_name slew_repeat_[llength $repeaters]
+      set inst {}
+      foreach iterm [[[lindex $load_iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+      }
+      if {$inst eq {} || [[$inst getMaster] getName] ne $::env(ECO_REPEAT_BUFFER)} {
+        puts "eco_slew: ERROR no repeater drives the loads of $net_name"
         exit 1
       }
       lappend repeaters $inst
       lappend cut_nets [[[$inst findITerm Y] getNet] getName]
-      puts [format "eco_slew: net %s, repeater %s at (%.1f, %.1f) um" $net_name $name $x $y]
-      set load_pins [list [sta::find_pin $name/A]]
+      puts [format "eco_slew: net %s, repeater %s at (%.1f, %.1f) um" $net_name [$inst getName] $x $y]
+      set load_iterms [list [$inst findITerm A]]
     }
   }
   set locked {}

@@ -104,7 +104,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
-| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco3/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; a last step (`build/flow/eco/`, `flow/eco_slew.tcl`) gives each driver still over the slew limit on the third pass's extraction its next faster threshold voltage, with the wires unchanged, and fails if a pin stays over; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
+| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; each pass gives a leaf driver with a flop clock pin over 68 ps at SS (sign-off's 60 ps at TT, by the SS-to-TT ratio of run full-16's clock pins) its SLVT twin and then a larger size (`flow/clock_slew.tcl`), and the first pass relaxes no leaf driver past that slew; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco3/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; a last step (`build/flow/eco/`, `flow/eco_slew.tcl`) gives each driver still over the slew limit on the third pass's extraction its next faster threshold voltage, with the wires unchanged, and fails if a pin stays over; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
 | `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, late and early Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
 | `make check-views` | reads the late and early views of each mode back in OpenSTA at SS and FF and times a few port arcs, min and max, against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on views of the wrong corner and on the late view read as the early one |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the ECO database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
