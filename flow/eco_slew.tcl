@@ -265,6 +265,14 @@ if {[dict size $repeat_pins]} {
   check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
   filler_placement $::env(FILL_CELLS)
   connect_supplies
+  # The routed database and DEF are written before the extraction, as the
+  # ECO passes write theirs (flow/eco_route.tcl): written after it, run
+  # full-17's database read 34,553 corner-spacing and minimum-area
+  # violations in sign-off's routing check, and 34 of its wires were missing
+  # from the GDS, where the router had reported none; that the order is the
+  # cause is not yet shown by a run. The step's outputs are these files.
+  write_db $::env(STAGE_DIR)/routed.odb
+  write_def $::env(STAGE_DIR)/routed.def
   set spef $::env(STAGE_DIR)/$::env(DESIGN_TOP).repeat.spef
   extract_and_annotate $spef
 }
@@ -288,8 +296,13 @@ foreach corner {ss ff} {
 
 check_placement -verbose
 check_clock_cells eco
-write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.odb
-write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
+if {[llength $repeaters]} {
+  file rename -force $::env(STAGE_DIR)/routed.odb $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.odb
+  file rename -force $::env(STAGE_DIR)/routed.def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
+} else {
+  write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.odb
+  write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
+}
 write_verilog $::env(STAGE_DIR)/$::env(DESIGN_TOP).eco.v
 file copy -force $spef $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
 

@@ -104,7 +104,7 @@ kit and its macros are used where they are installed (`$FLOW_HOME`).
 | `make place` | synthesis through detailed placement, with scan chains stitched, into `build/flow/` |
 | `make cts clockroute groute` | own clock trees and repair; the clock nets routed globally and in detail alone, their extracted parasitics kept as SPEF; then global route of the signals around those wires, and repair |
 | `make final` | detailed route, fill, final database, DEF, netlist and GDS (KLayout; the fakeram views have no GDS and stay black boxes) |
-| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; each pass gives a leaf driver with a flop clock pin over 68 ps at SS (sign-off's 60 ps at TT, by the SS-to-TT ratio of run full-16's clock pins) its SLVT twin and then a larger size (`flow/clock_slew.tcl`), and the first pass relaxes no leaf driver past that slew; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco3/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; a last step (`build/flow/eco/`, `flow/eco_slew.tcl`) gives each driver still over the slew limit on the third pass's extraction its next faster threshold voltage, with the wires unchanged, and fails if a pin stays over; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
+| `make eco` | three ECO passes with the unchanged cells locked, each routing again the nets it changed, with fill: the first (`build/flow/eco1/`) on sign-off's parasitics of the final database (`signoff run -D layout=final --only parasitics`) gives each clock-tree cell the slowest threshold voltage that keeps its branch within its clock's latest flop and its sinks' slacks above floors (`flow/clock_vt.tcl`; a swap keeps the cell's layout and wires), buffers each input that still drives its loads directly, then repairs slew, setup and hold and splits long nets; each pass gives a leaf driver with a flop clock pin over 68 ps at SS (sign-off's 60 ps at TT, by the SS-to-TT ratio of run full-16's clock pins) its SLVT twin and then a larger size (`flow/clock_slew.tcl`), and the first pass relaxes no leaf driver past that slew; the second (`build/flow/eco2/`) on the first pass's extraction gives each net still near the slew limit a strong driver for its far loads, and repairs again; the third (`build/flow/eco3/`) repeats the second on the second's extraction; a route that stops with DRT-1231 goes on in a new session; a last step (`build/flow/eco/`, `flow/eco_slew.tcl`) gives each driver still over the slew limit on the third pass's extraction its next faster threshold voltage, with the wires unchanged, puts repeaters on a net still over on an SLVT driver and routes them, and fails if a pin stays over; ECO database, DEF, netlist and GDS in `build/flow/eco/` |
 | `make views` | the hand-off views from the ECO database (the final one with `VIEWS_DB=`) into `build/views/`: GDS, LEF abstract, late and early Liberty at SS and FF for `func` and `shift`, netlists, SPEF, each mode's SDC, pin order and chain list (`flow/views.mk`; `VIEWS_DB=` picks the database); `make update-views` copies the LEF, Liberty and pin order into `views/` and `doc/`, where sign-off compares them with the rebuilt ones |
 | `make check-views` | reads the late and early views of each mode back in OpenSTA at SS and FF and times a few port arcs, min and max, against the block's own netlist and parasitics (`scripts/check_views.tcl`); `make check-views-bad` shows it failing on views of the wrong corner and on the late view read as the early one |
 | `make check-clock-tree` | measures skew, insertion, the core-fab match, the hold-buffer share and the SLVT share on the ECO database (`scripts/clock_figures.tcl`) and holds them to the specification (`scripts/check_clock_tree.py`) |
@@ -259,11 +259,16 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   figures (`record` row).
 - clk_core skew is 75.6 ps on run full-16, 4.4 ps inside the limit of 80;
   run full-15 had 56.9 ps.
-- The ECO's last step (`flow/eco_slew.tcl`) only swaps threshold voltages.
-  A pin that is still over the limit on an SLVT driver stops it and needs
-  another repair. Run full-16 needed one swap: the buffer that drives the
-  constant output `fab_out_tag[6]` across the die. The passes' slew steps
-  do not reach that net, because they count only cell inputs as loads.
+- The ECO passes' long-net steps leave nets of placement buffers that
+  cross the packer macros routed on M2 and M3 round them: after run
+  full-17's first pass 33 pins were over the flow's slew limit at SS, and
+  after the third two nets stayed over (753.9 and 585.0 ps against 320),
+  which the last step mended with four repeaters and a route of 24.2
+  minutes. The passes resize such a net's driver (a BUFx24 at most), which
+  cannot mend a wire that is slow by its own resistance; why the
+  incremental route takes those nets round the macros on the lower layers
+  was not traced. The last step's repeaters are placed on the straight line
+  from driver to loads, with no regard to the route.
 - The ECO's clock step judges each swap per sink from the slacks before the
   step and does not count gains, so it leaves some tree cells in SLVT that a
   full timing update would allow to change; how many was not measured.
