@@ -507,3 +507,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 74,198 standard cells
      - 12,699.4 (standard cells)
      - `Sixteenth full run <full-16.rst>`_
+   * - full-17
+     - abf13e2 (flow 8ccbe0b: clock-gate copies of at most 24 flops, ICGx5; ECO clock-pin slew step e793860; last step with repeaters 8eec853, a277ad4)
+     - clean clone, empty build folder and HOME, make signoff; signoff run --record at 23aeeb7: SIGNOFF FAIL, 27 passed; clock-pin slew at TT (49.4 ps by a probe), setup, hold, electrical, IR, rtl and the power goal (20.499 mW) pass, the clock-tree check passes (clk_core skew 72.8 ps); routing, drc and lvs fail on the database that the last step wrote after extraction (34,553 rule violations, 34 wires missing from the GDS), mended in 4d16587 and not yet signed off
+     - +12.98 (worst over corners and modes)
+     - 0.0
+     - +1.17 (worst over corners and modes)
+     - 0
+     - 0 (router, every ECO pass and the last step); sign-off's routing check 34,553, DRC 4 rules, LVS gds/wires
+     - 74,502 standard cells
+     - 12,771.2 (standard cells)
+     - `Seventeenth full run <full-17.rst>`_

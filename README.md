@@ -19,25 +19,29 @@ its clock or output net. Cells that synthesis left unnamed take the unit of
 their nearest named neighbours in the netlist.
 
 The RTL carries three more port repairs since release 1.1 (see RTL freeze).
-Its latest layout, run full-16 (`runs/full-16.rst`), is **not signed off**.
-It was made by `make signoff` from an empty build folder, with two flow
-changes: synthesis keeps each register's RTL name, and the clock step cuts
-clock-gate groups into fewer, larger pieces. A last ECO step, added after
-that run and then run by `make eco` on its build folder, gave one port
-driver a faster threshold voltage. `signoff run signoff/hxe.toml`
-on that database ends SIGNOFF OPEN, 29 checks passed: clock-pin slew at TT is 80.3 ps against
-60 ps on 507 of 19,619 clock pins, behind 31 clock gates that drive 30 to
-32 flops each. `signoff/pending` lists the miss, and `record` too, since
-`runs/signoff.csv` keeps release 1.1's figures. Everything else passes:
+Its latest layout, run full-17 (`runs/full-17.rst`), is **not signed off**.
+It was made by `make signoff` from an empty build folder, with three flow
+changes since run full-16: a clock gate's copies take at most 24 flops and
+the gate is an ICGx5; each ECO pass resizes a leaf driver whose flops' clock
+slew at SS is over 68 ps (sign-off's 60 ps at TT); and the ECO's last step
+puts repeaters on a net still over the slew limit on an SLVT driver, and
+routes them. `signoff run signoff/hxe.toml --record` on that database ends
+SIGNOFF FAIL, 27 checks passed: clock-pin slew at TT now passes (49.4 ps
+by a probe), but routing, DRC and LVS fail, because the last step wrote its
+database after the extractor had rewritten every wire (34,553 routing-rule
+violations, 34 wires missing from the GDS, where the router reported none).
+The step now writes the database before the extraction (commit 4d16587);
+sign-off has not yet read a database so written. `signoff/pending` lists
+each miss, and `record` too, since `runs/signoff.csv` keeps release 1.1's
+figures. Everything else passes in that run:
 
-- setup +11.0 ps at SS and hold +8.0 ps at FF, in both modes;
-- data slew, routing, DRC, LVS and IR drop (1.48%);
-- standard-cell power, 20.08 mW against the goal of 21.4 mW;
-- the `rtl` check, now with every register paired by its own name;
-- equivalence, gate-level simulation, the bench, coverage, mutants and
-  faults.
+- setup +12.98 ps and hold +1.17 ps, the worst over corners and modes;
+- data slew, clock-pin slew at TT, and IR drop (1.41%);
+- standard-cell power, 20.50 mW against the goal of 21.4 mW;
+- the `rtl` check, equivalence, gate-level simulation, the bench,
+  coverage, mutants and faults.
 
-`make check-clock-tree` passes every target, with clk_core skew at 75.6 ps
+`make check-clock-tree` passes every target, with clk_core skew at 72.8 ps
 against the limit of 80.
 
 The last signed-off state is release 1.1, commit 3aa8f4a (tag `v1.1`):
@@ -73,21 +77,21 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Sending, one peer per node over eight peers | >= 443 rows per 1,000 link cycles | 461 over six back-to-back batches of 512 entries, from first to last flit (`tx_rows_per_kcycle`); 463 inside a batch | bench `test=workload`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending, one peer | >= 443 rows per 1,000 link cycles | 464 over six back-to-back batches (`tx_single_peer_rows_per_kcycle`); 466 inside a batch | bench `test=single_peer`, `--only lock,design,bench,coverage,mutants` at commit 950b6f1 |
 | Sending at `GATHER_ENTRIES` = 32 | recorded | 303 | own Verilator run, `runs/trial-netlist.rst` |
-| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +11.0 ps at SS in `func`, +659.0 ps in `shift`; full-15: +12.2 ps; release 1.1 (full-14): +22.1 ps; release 1.0 (full-9): +12.4 ps; full-4: -245.8 ps | full-16 sign-off, `runs/full-16.rst` |
-| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +8.0 ps at FF in both modes | full-16 sign-off |
-| Skew per domain, macro clock pins included | <= 80 ps | estimate: 75.6 / 38.8 / 41.8 ps (core, fab, link), routed and extracted; full-16's final database before the threshold-voltage step: 92.4 / 59.8 / 60.0; full-15: 56.9 / 25.4 / 33.4; release 1.1 (full-14): 69.3 / 23.1 / 34.8; release 1.0: 65.3 / 57.2 / 39.2 | full-16 ECO, `make check-clock-tree` |
-| Insertion delay per domain | <= 350 ps | estimate: latest 311.8 / 267.8 / 181.9 ps, mean 289.8 / 259.8 / 176.3 ps (core, fab, link), routed and extracted | full-16 ECO, `make check-clock-tree` |
-| Clock-pin slew at TT (sign-off's limit for ASAP7) | at most 60 ps | missed: 80.3 ps, 507 of 19,619 clock pins over, behind 31 clock gates of 30 to 32 flops each (full-16); full-15, with at most 24 pins a leaf, passed | full-16 sign-off, `runs/full-16.rst` |
-| clk_core to clk_fab insertion | within 40 ps | estimate: 30.0 ps (clk_core later, mean); full-15: 10.7 ps | full-16 ECO, `make check-clock-tree` |
-| Macro clock pins early | about 30 to 35 ps at SS | estimate: 38.0 (core) and 32.8 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); core above the planned range | full-16 ECO, the ECO stage's `clock_tree.rpt` |
-| Hold buffers | < 10% of standard-cell area | estimate: 4.6% (8,032 buffers, 585.5 of 12,699.4 um2) | full-16 ECO, `make check-clock-tree` |
-| SLVT cells | <= 25% | 1.2% (870 of 74,198) | full-16 ECO, `make check-clock-tree` |
+| clk_core, clk_lnk 1.0 GHz, clk_fab 500 MHz, SS | setup slack >= 0 | estimate: +12.98 ps, the worst over corners and modes (full-17's record run, whose routing failed sign-off); full-16: +11.0 ps at SS in `func`, +659.0 ps in `shift`; release 1.1 (full-14): +22.1 ps; release 1.0 (full-9): +12.4 ps; full-4: -245.8 ps | full-17 record run, `runs/full-17.rst`; full-16 sign-off |
+| Setup and hold at SS, TT, FF with OCV, both modes | slack >= 0 | estimate: setup and hold pass at every corner in both modes; least hold +1.17 ps (full-17); full-16: +8.0 ps at FF in both modes | full-17 record run |
+| Skew per domain, macro clock pins included | <= 80 ps | estimate: 72.8 / 28.5 / 33.9 ps (core, fab, link), routed and extracted; full-17's final database before the threshold-voltage step: 75.3 / 58.3 / 47.7; full-16: 75.6 / 38.8 / 41.8; release 1.1 (full-14): 69.3 / 23.1 / 34.8; release 1.0: 65.3 / 57.2 / 39.2 | full-17 ECO, `make check-clock-tree` |
+| Insertion delay per domain | <= 350 ps | estimate: latest 311.6 / 265.0 / 172.4 ps, mean 287.3 / 256.5 / 168.4 ps (core, fab, link), routed and extracted | full-17 ECO, `make check-clock-tree` |
+| Clock-pin slew at TT (sign-off's limit for ASAP7) | at most 60 ps | passes in both modes (full-17's record run); worst 49.4 ps by a probe on sign-off's TT parasitics; full-16: missed, 80.3 ps on 507 pins behind clock gates of 30 to 32 flops | full-17 record run, `runs/full-17.rst` |
+| clk_core to clk_fab insertion | within 40 ps | estimate: 30.8 ps (clk_core later, mean); full-16: 30.0 ps | full-17 ECO, `make check-clock-tree` |
+| Macro clock pins early | about 30 to 35 ps at SS | estimate: 31.7 (core) and 26.9 (link) ps ahead of the flops on average, routed and extracted (the tree report's offset); link below the planned range | full-17 ECO, the ECO stage's `clock_tree.rpt` |
+| Hold buffers | < 10% of standard-cell area | estimate: 4.7% (8,269 buffers, 602.8 of 12,771.2 um2) | full-17 ECO, `make check-clock-tree` |
+| SLVT cells | <= 25% | 1.4% (1,079 of 74,502) | full-17 ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 57.7 min with 0 violations; ECO routes 16.2, 13.6 and 13.6 min with 0 violations, each in one session; sign-off's routing, DRC and LVS pass | full-16 |
-| Static IR drop | <= 3% per rail | 1.48% (10.4 mV, worst rail), macros at their Liberty power plus the specified figure; full-15: 1.40%; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-16 sign-off |
-| Power | recorded | 132.4 mW in the sign-off workload; full-15: 134.3 mW; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-16 sign-off |
-| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 20.08 mW with 999 clock gates after the clock step (full-16); full-15: 22.01 mW with 1,384; release 1.1: 21.32 mW with the clock trees balanced by threshold voltage (full-13 before that step: 21.95 mW; release 1.0: 23.86 mW) | full-16 sign-off, `runs/full-16.rst`; full-15 sign-off, `runs/clock-2.rst` |
-| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes (full-9); 75,928 on the ECO database of the RTL with the issue-30 mends (full-15); 74,198 with fewer clock-gate copies (full-16) | full-6 place (cell types counted on its database); full-9, full-15 and full-16 ECO, `make check-clock-tree` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 49.4 min with 0 violations; ECO routes 17.8, 15.7, 15.0 and 24.2 (last step) min with 0 violations; sign-off's routing check failed on the database that the last step wrote after extraction (34,553 corner-spacing and minimum-area violations), with DRC and LVS (34 wires missing from the GDS); the step now writes it before (not yet signed off); full-16: sign-off's routing, DRC and LVS pass | full-17 record run, `runs/full-17.rst` |
+| Static IR drop | <= 3% per rail | 1.41% (9.9 mV, VDD) and 1.17% (8.2 mV, VSS), macros at their Liberty power plus the specified figure; full-16: 1.48%; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-17 record run |
+| Power | recorded | 132.8 mW in the sign-off workload (full-17); full-16: 132.4 mW; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-17 record run |
+| Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 20.50 mW with 1,125 clock gates of at most 24 flops (full-17); full-16: 20.08 mW with 999 of at most 32; full-15: 22.01 mW with 1,384; release 1.1: 21.32 mW (release 1.0: 23.86 mW) | full-17 record run, `runs/full-17.rst`; full-16 sign-off, `runs/full-16.rst` |
+| Standard cells as placed | about 48,000 in the plan, corrected to 52,171 standard cells as synthesized at `GATHER_ENTRIES` = 56, by unit in the specification (section Cell count by unit) | 60,401 at placement without taps (full-6); 72,868 on the ECO database after the trees, repair and both ECO passes (full-9); 75,928 on the ECO database of the RTL with the issue-30 mends (full-15); 74,198 with fewer clock-gate copies (full-16); 74,502 with copies of at most 24 flops (full-17) | full-6 place (cell types counted on its database); full-9, full-15, full-16 and full-17 ECO, `make check-clock-tree` |
 | Macros | 24 | 24 | full-2 |
 
 ## Using it
@@ -160,7 +164,7 @@ whose last beat the fabric takes after `rst_fab_n` fell is sent again whole,
 a flit taken at `lnk_tx` after `rst_lnk_n` fell counts as flushed, and a read
 return matches only a read whose request the fabric has taken. The
 synthesized netlist has 53,371 cells and gives the same outline. Runs
-full-15 and full-16 lay these changes out from an empty build folder. CI runs the bench,
+full-15 to full-17 lay these changes out from an empty build folder. CI runs the bench,
 coverage and mutants (`make function`) on every submission.
 
 ## Timing at one level
@@ -237,10 +241,15 @@ Closed:
   registers word by word before generic synthesis, and the `rtl` check
   pairs every register by name on run full-16 (it failed on 32 packer
   registers in run full-15).
-- Standard-cell power meets the goal on run full-16: 20.08 mW against
-  21.4 mW (full-15: 22.01 mW). The clock step cuts a clock gate's group
-  into the fewest pieces of at most 32 pins, which gave 999 gates against
-  1,384 (`runs/clock-2.rst`, `runs/full-16.rst`).
+- Standard-cell power meets the goal on run full-17: 20.50 mW against
+  21.4 mW (full-16: 20.08 mW; full-15: 22.01 mW). The clock step cuts a
+  clock gate's group into the fewest pieces of at most 24 flops (1,125
+  gates; `runs/clock-2.rst`, `runs/full-17.rst`).
+- Clock-pin slew at TT passes sign-off in both modes on run full-17 (run
+  full-16 missed it at 80.3 ps against 60): clock gates of at most 24 flops
+  (`CTS_GATE_SINKS`), ICGx5 gates, and a step in each ECO pass that gives a
+  leaf driver whose flops read over 68 ps at SS its SLVT twin and larger
+  sizes (`flow/clock_slew.tcl`; one gate resized in run full-17).
 - The clock-tree and cell-share check (`make check-clock-tree`) reads the
   routed design with extracted parasitics read back as SPEF, fails when a
   clock net is left unannotated, and is seen to fail on its bad input in CI.
@@ -249,16 +258,19 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 
 - The lock check was read only in checkouts beside the lock folder: the
   `--record` run and the release runs. Clones elsewhere read it N/A.
-- Run full-16 does not sign off. Clock-pin slew at TT is 80.3 ps against
-  sign-off's 60 ps on 507 clock pins. A probe put 31 clock gates (ICGx4,
-  30 to 32 flops each) and one leaf buffer in front of them. The clock step
-  now allows 32 pins a leaf; run full-15, at 24, passed. Neither the clock
-  step nor clock trial 2 reads clock slew at TT, which is how the trial
-  missed it. A layout with smaller leaves has not been run. The miss is in
-  `signoff/pending`, and `runs/signoff.csv` still holds release 1.1's
-  figures (`record` row).
-- clk_core skew is 75.6 ps on run full-16, 4.4 ps inside the limit of 80;
-  run full-15 had 56.9 ps.
+- Run full-17 does not sign off: routing, DRC and LVS fail on the
+  database that the ECO's last step wrote after extraction. The step now
+  writes it before (commit 4d16587), and `make eco` ran it again in the
+  run's build folder; the views, the clock-tree check and a record run on
+  that database have not been run. The misses are in `signoff/pending`,
+  and `runs/signoff.csv` still holds release 1.1's figures (`record` row).
+- Hold at sign-off is +1.17 ps on run full-17 (full-16: +8.0 ps), the
+  worst over corners and modes; the ECO aims 8 ps past zero on the flow's
+  extraction, which read +4.8 ps at FF.
+- clk_core skew is 72.8 ps on run full-17, 7.2 ps inside the limit of 80.
+- The clock-pin slew step reads slew at SS only, with a ratio to TT taken
+  from run full-16's clock pins (1.23 to 1.53); a layout whose clock pins
+  fall outside that ratio could pass the step and miss sign-off at TT.
 - The ECO passes' long-net steps leave nets of placement buffers that
   cross the packer macros routed on M2 and M3 round them: after run
   full-17's first pass 33 pins were over the flow's slew limit at SS, and
@@ -273,8 +285,8 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   step and does not count gains, so it leaves some tree cells in SLVT that a
   full timing update would allow to change; how many was not measured.
   The macro clock pins' mean offset is off the planned 30 to 35 ps in
-  clk_core (run full-16: 38.0 ps in clk_core, 32.8 ps in clk_lnk; run
-  full-15: 26.6 and 26.2 ps).
+  clk_lnk (run full-17: 31.7 ps in clk_core, 26.9 ps in clk_lnk; run
+  full-16: 38.0 and 32.8 ps).
 - The first ECO pass's route stopped with DRT-1231 on the same three scan
   pins of unchanged flops in runs full-13 and full-14 and routed clean in its
   fourth session; the Makefile allows five. Runs full-15 and full-16 gave
