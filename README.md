@@ -183,7 +183,7 @@ Closed:
   of lines, 99.6% of branches) and mutants (28 of 30, 20 of 20 in control
   logic) pass on the present RTL, and four deliberate bench faults are
   caught (`signoff run --only lock,design,bench,coverage,mutants,faults` at
-  commit 7ce1340, and run full-16's sign-off).
+  commit 7ce1340, and run full-17's record run).
 - The four-state check (`make fourstate`, Icarus): no control output unknown
   after reset, with a deliberate fault that it catches (`make fourstate-fault`).
 - 16 scan chains stitched by location and domain after global placement; the
@@ -239,8 +239,8 @@ Closed:
   figures.
 - Synthesis keeps each register's RTL name: it maps each array of
   registers word by word before generic synthesis, and the `rtl` check
-  pairs every register by name on run full-16 (it failed on 32 packer
-  registers in run full-15).
+  pairs every register by name on runs full-16 and full-17 (it failed on
+  32 packer registers in run full-15).
 - Standard-cell power meets the goal on run full-17: 20.50 mW against
   21.4 mW (full-16: 20.08 mW; full-15: 22.01 mW). The clock step cuts a
   clock gate's group into the fewest pieces of at most 24 flops (1,125
@@ -289,7 +289,7 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   full-16: 38.0 and 32.8 ps).
 - The first ECO pass's route stopped with DRT-1231 on the same three scan
   pins of unchanged flops in runs full-13 and full-14 and routed clean in its
-  fourth session; the Makefile allows five. Runs full-15 and full-16 gave
+  fourth session; the Makefile allows five. Runs full-15 to full-17 gave
   no stop. Why those pins lost their access points is not found.
 - Detailed route still rewires 1,905 of the 1,906 clock nets among the
   signals (1,925 of 1,926 in full-6), so the spacing rule is not the cause
