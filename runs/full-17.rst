@@ -224,9 +224,17 @@ length and entry count read before and after it) found all 77,876 routed
 wires changed, for example ``_00001_`` from 282 to 132 in length and from
 127 to 23 entries. The step now writes the routed database and DEF before
 the extraction and takes its outputs from them (commit 4d16587). ``make
-eco`` ran the step again at that commit in the run's build folder (from
-21:21); sign-off has not read its database, and the views, the clock-tree
-check and the record run have not been run on it.
+eco`` ran the step again at that commit in the run's build folder (21:21
+to 21:51; route 25.7 min, 0 violations; ``build/flow/eco/eco.rpt`` as
+above: no pin over the slew limit, +13.0 ps at SS, hold +4.8 ps at FF).
+The same probe read its wires against the third pass's: 12 of the 77,876
+routed nets differ (the two cut nets and ten that the router moved beside
+them), where the database that sign-off failed differed on all 77,876.
+That probe is no sign-off: the views, the clock-tree check and the record
+run have not been run on this database, and its routing, DRC and LVS
+stand open in ``signoff/pending``. ``make ci`` in a fresh clone of commit
+798747c, with an empty HOME and build folder, passed every step (21:24 to
+21:41).
 
 Layout
 ------

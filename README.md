@@ -261,8 +261,10 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
 - Run full-17 does not sign off: routing, DRC and LVS fail on the
   database that the ECO's last step wrote after extraction. The step now
   writes it before (commit 4d16587), and `make eco` ran it again in the
-  run's build folder; the views, the clock-tree check and a record run on
-  that database have not been run. The misses are in `signoff/pending`,
+  run's build folder: no pin over the slew limit, and a probe found 12 of
+  77,876 routed wires changed from the third pass's, against all of them
+  before. The views, the clock-tree check and a record run on that
+  database have not been run. The misses are in `signoff/pending`,
   and `runs/signoff.csv` still holds release 1.1's figures (`record` row).
 - Hold at sign-off is +1.17 ps on run full-17 (full-16: +8.0 ps), the
   worst over corners and modes; the ECO aims 8 ps past zero on the flow's
