@@ -230,9 +230,11 @@ above: no pin over the slew limit, +13.0 ps at SS, hold +4.8 ps at FF).
 The same probe read its wires against the third pass's: 12 of the 77,876
 routed nets differ (the two cut nets and ten that the router moved beside
 them), where the database that sign-off failed differed on all 77,876.
-That probe is no sign-off: the views, the clock-tree check and the record
-run have not been run on this database, and its routing, DRC and LVS
-stand open in ``signoff/pending``. ``make ci`` in a fresh clone of commit
+``signoff run signoff/hxe.toml --only routing -j 12`` on this database
+(21:53 to 21:59, ``build/signoff-runs/route17b``) ends ``PASS  routing  5
+of 5 items passed``, so the routing rows are out of ``signoff/pending``.
+The views, the clock-tree check, DRC and the record run have not been run
+on this database, and the DRC and LVS rows stand in ``signoff/pending``. ``make ci`` in a fresh clone of commit
 798747c, with an empty HOME and build folder, passed every step (21:24 to
 21:41).
 
