@@ -232,9 +232,11 @@ routed nets differ (the two cut nets and ten that the router moved beside
 them), where the database that sign-off failed differed on all 77,876.
 ``signoff run signoff/hxe.toml --only routing -j 12`` on this database
 (21:53 to 21:59, ``build/signoff-runs/route17b``) ends ``PASS  routing  5
-of 5 items passed``, so the routing rows are out of ``signoff/pending``.
-The views, the clock-tree check, DRC and the record run have not been run
-on this database, and the DRC and LVS rows stand in ``signoff/pending``. ``make ci`` in a fresh clone of commit
+of 5 items passed``, and ``--only lvs`` (22:00 to 22:03,
+``build/signoff-runs/lvs17b``) ``PASS  lvs  7 of 7 items passed``, with no
+wire missing from the GDS, so the routing and LVS rows are out of
+``signoff/pending``. The views, the clock-tree check, DRC and the record
+run have not been run on this database, and the DRC rows stand. ``make ci`` in a fresh clone of commit
 798747c, with an empty HOME and build folder, passed every step (21:24 to
 21:41).
 

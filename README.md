@@ -87,7 +87,7 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`.
 | Hold buffers | < 10% of standard-cell area | estimate: 4.7% (8,269 buffers, 602.8 of 12,771.2 um2) | full-17 ECO, `make check-clock-tree` |
 | SLVT cells | <= 25% | 1.4% (1,079 of 74,502) | full-17 ECO, `make check-clock-tree` |
 | Outline | 1.3 : 1 at 54% starting utilization | 1.301 : 1 at 53.5%, core 279.50 x 213.84 um, die 283.82 x 218.16 um, from 8,708.0 um2 of synthesized cells and 23,243.1 um2 of macros | full-1 floorplan (full-2 the same) |
-| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 49.4 min with 0 violations; ECO routes 17.8, 15.7, 15.0 and 24.2 (last step) min with 0 violations; sign-off's routing check failed on the database that the last step wrote after extraction (34,553 corner-spacing and minimum-area violations), with DRC and LVS (34 wires missing from the GDS); the step now writes it before, and sign-off's routing check passes on the database so written (`--only routing`; DRC, LVS and the record run not yet run on it); full-16: sign-off's routing, DRC and LVS pass | full-17 record run, `runs/full-17.rst` |
+| Routing | no overflow, signals on M2 to M7 | 0 overflow at global route; detailed route 49.4 min with 0 violations; ECO routes 17.8, 15.7, 15.0 and 24.2 (last step) min with 0 violations; sign-off's routing check failed on the database that the last step wrote after extraction (34,553 corner-spacing and minimum-area violations), with DRC and LVS (34 wires missing from the GDS); the step now writes it before, and sign-off's routing and LVS checks pass on the database so written (`--only routing`, `--only lvs`; DRC and the record run not yet run on it); full-16: sign-off's routing, DRC and LVS pass | full-17 record run, `runs/full-17.rst` |
 | Static IR drop | <= 3% per rail | 1.41% (9.9 mV, VDD) and 1.17% (8.2 mV, VSS), macros at their Liberty power plus the specified figure; full-16: 1.48%; release 1.1: 1.34% (VDD) and 1.17% (VSS); release 1.0: 1.46% | full-17 record run |
 | Power | recorded | 132.8 mW in the sign-off workload (full-17); full-16: 132.4 mW; release 1.1: 133.6 mW; release 1.0: 136.14 mW | full-17 record run |
 | Standard-cell power (`power_mw - macro_power_mw`), workload at TT | at most 21.4 mW, 10% below release 1.0's 23.86 mW (the project's goal) | 20.50 mW with 1,125 clock gates of at most 24 flops (full-17); full-16: 20.08 mW with 999 of at most 32; full-15: 22.01 mW with 1,384; release 1.1: 21.32 mW (release 1.0: 23.86 mW) | full-17 record run, `runs/full-17.rst`; full-16 sign-off, `runs/full-16.rst` |
@@ -263,8 +263,9 @@ Open (every sign-off miss is in `signoff/pending` with its figure):
   writes it before (commit 4d16587), and `make eco` ran it again in the
   run's build folder: no pin over the slew limit, 12 of 77,876 routed wires
   changed from the third pass's (all of them before), and sign-off's
-  routing check passes on it (`--only routing`). The views, the clock-tree
-  check, DRC, LVS and a record run on that database have not been run. The misses are in `signoff/pending`,
+  routing and LVS checks pass on it (`--only routing`, `--only lvs`). The
+  views, the clock-tree check, DRC and a record run on that database have
+  not been run. The misses are in `signoff/pending`,
   and `runs/signoff.csv` still holds release 1.1's figures (`record` row).
 - Hold at sign-off is +1.17 ps on run full-17 (full-16: +8.0 ps), the
   worst over corners and modes; the ECO aims 8 ps past zero on the flow's
