@@ -518,3 +518,14 @@ modes; its DRC column is the router's and sign-off's count.
      - 74,502 standard cells
      - 12,771.2 (standard cells)
      - `Seventeenth full run <full-17.rst>`_
+   * - full-18
+     - abf13e2 (flow 174b011: the ECO's last step writes its database before the extraction, 4d16587)
+     - clean clone, empty build folder and HOME, make signoff; signoff run --record at 2b053f2: SIGNOFF PASS, 30 passed; the clock-tree check passes (clk_core skew 72.8 ps, core-fab 30.8 ps, hold buffers 4.7%); routing, DRC and LVS pass
+     - +12.98 (worst over corners and modes)
+     - 0.0
+     - +1.17 (worst over corners and modes)
+     - 0
+     - 0 (router, every ECO pass and the last step; sign-off's routing, DRC and LVS)
+     - 74,502 standard cells
+     - 12,771.2 (standard cells)
+     - `Eighteenth full run <full-18.rst>`_

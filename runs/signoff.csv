@@ -5,17 +5,17 @@ hxe,bench_tx_batch_rows_per_kcycle,463
 hxe,bench_tx_rows_per_kcycle,461
 hxe,bench_tx_single_peer_batch_rows_per_kcycle,466
 hxe,bench_tx_single_peer_rows_per_kcycle,464
-hxe,cell_area_um2,12757.2
+hxe,cell_area_um2,12771.1
 hxe,core_area_um2,59769.1
 hxe,die_area_um2,61919
 hxe,excepted_endpoints,164
 hxe,exceptions,18
-hxe,hold_slack_ns,0.006813
+hxe,hold_slack_ns,0.001166
 hxe,max_delays_ns,1
 hxe,period_ns,1
-hxe,power_mw,133.604
-hxe,setup_slack_ns,0.022135
-hxe,standard_cell_power_mw,21.3156
-hxe,synth_cells,52907
-hxe,timed_endpoints,87957
-hxe,wire_length_um,1.1157e+06
+hxe,power_mw,132.789
+hxe,setup_slack_ns,0.01298
+hxe,standard_cell_power_mw,20.4994
+hxe,synth_cells,53347
+hxe,timed_endpoints,87857
+hxe,wire_length_um,1.12463e+06
