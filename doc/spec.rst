@@ -7,7 +7,7 @@ the feature rows of its chip's boundary nodes to up to eight peer chips and
 writes the rows that its peers send into a halo cache, which the aggregation
 engine reads. A row is 512 bits (32 BF16 features).
 
-The block is built in ASAP7 at a 1.0 GHz core clock. It holds about 69,000
+The block is built in ASAP7 at a 1.0 GHz core clock. It holds about 74,500
 standard cells once placed and repaired (about 48,000 in the plan, see `Cell
 count by unit`_) and 24 SRAM macros. Everything seen at the ports, including
 packet, configuration and status formats, is given in "Bentbill-HXE

@@ -30,9 +30,12 @@ every corner, and `runs/signoff.csv` holds its figures. The views in
 `views/` and `doc/pin_order.rst` are that database's. The run record is
 `runs/full-18.rst`.
 
-Release 1.1 (commit 3aa8f4a, tag `v1.1`) is the previous signed-off
-layout, of the RTL before the last three port repairs (see RTL). Releases
-1.0 (commit 32b0c6e) and 1.0.1 (commit 71ae1ad) came before it.
+Release 1.2 is commit ca6a98f (tag `v1.2`), with this layout.
+`signoff run signoff/hxe.toml --release` at that commit ends SIGNOFF PASS
+with 31 checks, the lock, the rebuilt views and the record among them
+(`runs/release-1.2.rst`). Release 1.1 (commit 3aa8f4a, tag `v1.1`) is the
+previous one, of the RTL before the last three port repairs (see RTL).
+Releases 1.0 (commit 32b0c6e) and 1.0.1 (commit 71ae1ad) came before it.
 
 Timing, clock and power figures are estimates, because the SRAM macros have
 a typical view only, timed at SS and FF with a 10% derate.
